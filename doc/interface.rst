@@ -1,0 +1,300 @@
+Interface specification
+=======================
+
+The hash ID dictionary (``id_dict``) turns 64-bit vertex IDs into dense 32-bit
+global IDs for one ingest channel. The host streams each window's edges twice
+on a 128-bit AXI4-Stream input, two IDs per beat. In the build pass every
+distinct ID gets a local ID from the bank that its hash selects. After the
+build pass the four bank counts are summed into bank offsets. In the rewrite
+pass every ID is looked up again and leaves on the 128-bit output stream as
+its 24-bit sequence tag and its global ID, which is the window base plus the
+bank offset plus the local ID, modulo 2^32.
+
+Everything is synchronous to the rising edge of ``clk``. Every reset is
+synchronous and active low.
+
+Top-level ports
+---------------
+
+=================  ====  =====  ==========================================================
+Port               Dir   Width  Description
+=================  ====  =====  ==========================================================
+``clk``            in    1      Core clock, 909 ps in ``func``, 10 ns in ``scan_shift``
+``rst_n``          in    1      Synchronous reset, active low, at least 2 cycles
+``s_axis_tdata``   in    128    Lane 0 is bits 63:0, lane 1 is bits 127:64
+``s_axis_tvalid``  in    1      Input beat valid
+``s_axis_tready``  out   1      Input beat accepted when high with ``s_axis_tvalid``
+``s_axis_tlast``   in    1      Last data beat of a pass
+``s_axis_tuser``   in    1      Beat is a configuration packet
+``m_axis_tdata``   out   128    Two result lanes, lane 0 in bits 63:0
+``m_axis_tvalid``  out   1      Output beat valid
+``m_axis_tready``  in    1      Output beat taken when high with ``m_axis_tvalid``
+``m_axis_tlast``   out   1      Last beat of a pass (set on every status beat)
+``m_axis_tkeep``   out   16     Byte enables: 16'h00FF for one result, 16'hFFFF otherwise
+``m_axis_tuser``   out   1      Beat is a status beat
+``pwr_iso_en``     in    1      Isolation enable from the power controller, active high
+``pwr_dict_ready`` out   1      Banks are out of reset and their tables are clear
+``pwr_dict_idle``  out   1      No request, result or clear is in flight in any bank
+``scan_en``        in    1      Scan shift enable, also the clock gates' test enable
+``scan_in``        in    10     Scan chain inputs
+``scan_out``       out   10     Scan chain outputs
+=================  ====  =====  ==========================================================
+
+Scan chain bits 1:0 belong to the top (VDD). Bits 2b+3:2b+2 belong to bank b
+(VDD_DICT), and their outputs pass the bank's isolation clamp, which is closed
+by ``pwr_iso_en`` alone. In ``func`` mode ``scan_en`` is low and the scan
+outputs carry no information.
+
+The input stream
+----------------
+
+A beat with ``s_axis_tuser`` low is a data beat and carries two vertex IDs,
+lane 0 in bits 63:0 and lane 1 in bits 127:64. Every data beat carries exactly
+two IDs. Within a pass, lane 0 of the n-th data beat (counting from 0) gets the
+sequence tag 2n and lane 1 gets 2n+1, modulo 2^24. The tag counter restarts at
+0 with every pass start.
+
+A beat with ``s_axis_tuser`` high is a configuration packet:
+
+=========  =========================================================
+Bits       Field
+=========  =========================================================
+1:0        Opcode: 0 no operation, 1 window start, 2 build pass
+           start, 3 rewrite pass start
+31:2       Zero
+63:32      Window base ID (window start only)
+127:64     Zero
+=========  =========================================================
+
+``s_axis_tlast`` on a data beat ends the open pass. It has no meaning on a
+configuration packet.
+
+Window and pass sequence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps one window state:
+
+================  ==================================================================
+State             Meaning
+================  ==================================================================
+no window         After reset or an abort. Data beats are accepted and discarded.
+                  Pass starts are ignored.
+ready             Tables cleared by a window start. No pass has run.
+build             A build pass is open.
+built             The build pass has ended and the offsets are summed.
+rewrite           A rewrite pass is open.
+================  ==================================================================
+
+A window start is accepted in any state. If a pass is open, that pass is first
+closed as an abort (see below). The block then lowers ``s_axis_tready`` until
+every request of the previous window has left the block, clears every bank's
+table, stash, dense count, late count and overflow bit, and loads the window
+base. The window is then ready. Each window therefore starts from empty tables
+and its global IDs are dense from its base.
+
+A build pass start is accepted in the ready state and opens the build pass.
+Data beats of the build pass insert their IDs. The data beat with
+``s_axis_tlast`` ends the pass. The block sums the offsets only after that beat
+has left the input slice, the hash pipeline, the staging registers, the bucket
+buffers and the bank port registers, and every bank is drained. It then sends
+the build status beat and enters the built state.
+
+A rewrite pass start is accepted in the built state, and also in the ready
+state, where every lookup misses. A rewrite pass start that arrives while the
+build pass is still being drained is held, with ``s_axis_tready`` low, until the
+offsets are summed. Data beats of the rewrite pass return one result for each
+ID. The beat with ``s_axis_tlast`` ends the pass, and the rewrite status beat
+follows the pass's last result. The window is then in the built state again,
+so the host can run another rewrite pass over the same dictionary.
+
+Any other configuration packet is a sequence error. A build pass start in the
+built or rewrite state, and any pass start while a pass is open, close the
+open pass as an abort and leave the block with no window. A no-operation
+packet does nothing.
+
+An abort drops every ID of the open pass that has not yet produced a result,
+sends an abort status beat after the results that were already on their way
+to the output, and leaves the block in the no-window state. Data beats that
+arrive in the no-window state, including those that a DMA engine still holds
+after an abort or a reset, are accepted and discarded and produce no insert
+and no result.
+
+The output stream
+-----------------
+
+Each 64-bit result lane has this format:
+
+=========  ======================================
+Bits       Field
+=========  ======================================
+31:0       Global ID
+55:32      Sequence tag
+56         Miss: the ID is not in the dictionary
+63:57      Zero
+=========  ======================================
+
+A result beat carries one or two results. With one result it is in lane 0,
+lane 1 is zero and ``m_axis_tkeep`` is 16'h00FF. Result beats have
+``m_axis_tuser`` and ``m_axis_tlast`` low. The global ID of a miss is zero.
+
+Every pass ends with one status beat (``m_axis_tuser`` and ``m_axis_tlast``
+high, ``m_axis_tkeep`` 16'hFFFF):
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+1:0        Kind: 1 build pass done, 2 rewrite pass done, 3 abort
+5:2        Overflow bit of each bank (bit 2 is bank 0)
+7:6        Zero
+31:8       Misses in this rewrite pass (0 for build and abort)
+63:32      Distinct IDs in the window (sum of the four counts)
+79:64      Late keys in the window, over all banks
+127:80     Count of each bank, 12 bits each (bits 91:80 are bank 0)
+=========  ==========================================================
+
+After a reset there is no status beat. After an isolation abort the status
+beat has kind 3 and its counts read zero.
+
+Results of one pass may leave in any order, and every tag leaves exactly
+once. The host matches results to IDs by tag.
+
+Hashing and placement
+---------------------
+
+Each ID is folded to 32 bits (bits 63:32 XOR bits 31:0) and multiplied by the
+odd constant 32'h9E3779B1, keeping the low 32 bits of the product as the hash.
+Hash bits 31:30 select the bank and bits 29:22 the home row.
+
+A bank's table has 256 rows of eight slots. Key macro k holds slots 2k (bits
+63:0) and 2k+1 (bits 127:64) of a row. The valid and ID macro holds slot s in
+bits 16s+15:16s, with the valid bit in bit 16s+15 and the 12-bit local ID in
+bits 16s+11:16s.
+
+A probe reads the home row and then the following rows, modulo 256. A row that
+holds the key (a valid slot with an equal key) ends the probe as a hit. A row
+without the key that has an empty slot ends the probe as a miss, and in the
+build pass the key is inserted in the lowest empty slot of that row with the
+bank's next dense count as its local ID. A row whose eight slots are valid and
+that does not hold the key continues the probe into the next row. A bank holds
+at most 2,048 keys in its table and 8 in its stash, so local IDs run from 0 to
+2,055 and are 12 bits wide.
+
+The stash has eight entries (key and local ID) and is compared with the key in
+every row read. A build probe that finds rows 0 to 5 of its chain (counted from
+the home row) full and without the key puts the key in the stash, if it has a
+free entry, instead of reading row 6. With the stash full the probe continues
+along the chain, and such a key counts as late. A probe that has read all 256
+rows ends: in the build pass the key is dropped and the bank's overflow bit is
+set until the next window start, and in the rewrite pass the ID is a miss.
+
+Local IDs of a bank are dense, from 0 to count-1, in the order in which inserts
+finish. That order is free, so the bench checks that each distinct key of bank
+b gets exactly one ID in bank b's range, that equal keys get equal IDs in both
+passes, and that every tag comes back once.
+
+Requests that meet
+------------------
+
+=====================================  ==============================================================
+Case                                   Outcome
+=====================================  ==============================================================
+Same key twice in one pass             Both copies get the same local ID, and the count rises once.
+Same key in both lanes of a beat       Lane 1 is a repeat of lane 0.
+Same key in consecutive beats of       The later copy is a repeat. In the build pass a repeat is
+one lane                               dropped. In the rewrite pass it is not sent to a bank and
+                                       leaves with the first copy's global ID and miss bit.
+First key of a pass, window or after   Never a repeat: the previous-key registers are invalid after
+an abort or reset                      a window start, a pass start, an abort and a reset.
+Two keys for one row in flight         The later probe waits until the earlier one has written or
+                                       hit, so both see the row as if they had run one after the
+                                       other.
+Both lanes to one bank in one beat     Both are queued for that bank, lane 0 first.
+Output order                           Free. Every tag leaves once.
+Local ID order within a bank           Free, dense from 0.
+=====================================  ==============================================================
+
+Rewrite latency
+---------------
+
+With no other traffic and the key within five rows of its home row or in the
+stash, a rewrite ID leaves at most 15 cycles after its input handshake (10 in
+its home row). A late key takes one more cycle for each further row.
+
+Reset and power sequence
+------------------------
+
+``rst_n`` must be low at the rising edge of ``clk`` for at least 2 cycles. It
+resets every register of the top, empties every buffer, drops every result,
+lowers ``m_axis_tvalid`` and ``s_axis_tready``, and starts the power sequence.
+
+A rising ``pwr_iso_en`` starts the same sequence without resetting the top's
+window registers: it aborts the window (abort status beat after the results
+already on their way), empties the bucket buffers and the repeat queue, and
+waits for the output to take the abort beat. ``pwr_iso_en`` may stay high for
+any number of cycles, and a pulse of one cycle is enough to start the
+sequence.
+
+The sequence sets ``iso_hold``, which closes the clamps on every bank output,
+and holds the banks' reset, with the bank ports' credit counters and boundary
+registers, for as long as ``pwr_iso_en`` or ``rst_n`` is active and for 16
+cycles after both are released. It then releases the bank reset, waits 4
+cycles for the bank boundary registers to settle, opens the clamps and clears
+every table (256 cycles). ``s_axis_tready`` and ``pwr_dict_ready`` are low from
+the start of the sequence until the clear has finished. The block is then in
+the no-window state. A top reset therefore always resets and clears the banks,
+also at power-on.
+
+``pwr_dict_idle`` is high when every bank is drained and no clear runs, and
+during isolation. ``VDD_DICT`` may be cut while ``pwr_iso_en`` is high.
+
+Bank partition ports
+--------------------
+
+Each bank (``dict_bank``, instances ``u_bank0`` to ``u_bank3``) registers every
+port at its boundary. Every output is active high and low after reset, so a
+clamped bank reads as idle, with no results and no credits.
+
+==================  ====  =====  =========================================================
+Port                Dir   Width  Description
+==================  ====  =====  =========================================================
+``clk``             in    1      Core clock
+``rst_n``           in    1      Bank reset from the top's power sequence, at least 16 cycles
+``req_valid``       in    1      Request valid, one request a cycle at most
+``req_key``         in    64     Key
+``req_tag``         in    24     Sequence tag
+``req_row``         in    8      Home row
+``req_rewrite``     in    1      1 for a lookup (rewrite pass), 0 for an insert
+``req_credit``      out   1      Pulse: one request slot has been freed
+``rsp_valid``       out   1      Result valid (lookups only)
+``rsp_tag``         out   24     Sequence tag of the lookup
+``rsp_local_id``    out   12     Local ID (zero on a miss)
+``rsp_miss``        out   1      The key is not in the table or stash
+``rsp_credit``      in    1      Pulse: the top has freed one result slot
+``ctl_clear``       in    1      Pulse: start a table clear
+``sts_count``       out   12     Dense count (keys inserted since the last clear)
+``sts_busy``        out   1      A request, write or clear is in flight in the bank
+``sts_overflow``    out   1      A key was dropped since the last clear
+``sts_late``        out   12     Keys stored past row 5 of their chain since the last clear
+``scan_en``         in    1      Scan shift enable
+``scan_in``         in    2      Scan chain inputs
+``scan_out``        out   2      Scan chain outputs (low until the chains are stitched)
+==================  ====  =====  =========================================================
+
+Flow control is by credits in both directions. The top holds 8 request
+credits for each bank and the bank holds 8 result credits, both full after
+reset. The top sends a request only with a credit in hand, and the bank sends
+a result only with a credit in hand. The bank returns a request credit in the
+cycle in which the request leaves its queue, and raises ``sts_busy`` in that
+same cycle, so the credit and the busy bit reach the top together. A bank is
+drained when all 8 request credits are back and ``sts_busy`` is low in the
+same cycle. ``sts_count``, ``sts_late`` and ``sts_overflow`` are final no
+later than the cycle in which ``sts_busy`` falls.
+
+An insert request produces no result. A lookup produces exactly one result.
+``ctl_clear`` is sent only to a drained bank. During the clear the bank takes
+no requests and ``sts_busy`` is high. The clear sets the dense count, the late
+count and the overflow bit to zero and empties the stash.
+
+A bank reset alone empties the bank's queues, tracker and pipeline, zeroes its
+counts and overflow bit and leaves the table macros as they are, so the top
+always follows it with a clear.
