@@ -185,7 +185,7 @@ the home row) full and without the key puts the key in the stash, if it has a
 free entry, instead of reading row 6. With the stash full the probe continues
 along the chain, and such a key counts as late. A probe that has read all 256
 rows ends: in the build pass the key is dropped and the bank's overflow bit is
-set until the next window start, and in the rewrite pass the ID is a miss.
+set until the next clear, and in the rewrite pass the ID is a miss.
 
 Local IDs of a bank are dense, from 0 to count-1, in the order in which inserts
 finish. That order is free, so the bench checks that each distinct key of bank

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a
+failing case. The plan was then fixed, and the Interface specification
+carries the fixes at the ports. Each finding is covered by a run of the
+testbench or of the flow, named as in the Design plan, Test plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One new key sent twice to a bank a cycle apart. The second probe reads
+       the row before the first insert has written it, so both insert, the
+       count ends one high and all later bank offsets are off by one. A chain
+       that runs into a row with an insert in flight writes the row back from
+       a stale read and loses the other key.
+     - serious
+     - The tracker holds each build probe from issue until its write lands or
+       it hits. Each issue (new key, retry or continuation) compares its row
+       with all entries in one cycle and parks on a match.
+     - ``duplicates``
+   * - R2
+     - The platform's SRAM models OR a write into the old word and give
+       unknown data after a cycle without chip enable. After a clear the old
+       valid bits stay set, a key written over a stale slot misses, and the
+       write-back takes unknown data.
+     - serious
+     - The project writes its own models of both macros. The read words are
+       registered in the compare cycle, and result registers load only on a
+       valid result.
+     - ``two_windows``, ``workload``
+   * - R3
+     - Isolation or ``rst_n`` is released while the clamps open onto bank
+       registers that are not yet reset. Unknown values reach the credit
+       counters and the result path, and the top later holds twice its
+       credits. A top reset alone left the banks running with old tables.
+     - serious
+     - One ``power_seq`` sequence serves ``pwr_iso_en`` and ``rst_n``.
+       ``iso_hold`` keeps the clamps closed, and the banks, the credit
+       counters and the boundary registers are held in reset during isolation
+       and for 16 cycles after it. The tables are then cleared, with
+       ``s_axis_tready`` and ``pwr_dict_ready`` low until the clear ends.
+     - ``resets``, ``isolation``, gate-level power-cut simulation
+   * - R4
+     - A rewrite key stored four or more rows past its home row leaves 16 or
+       more cycles after it arrives. A placement model of 4,915 random keys
+       puts such a key in 37% of tables at 60% load.
+     - serious
+     - Empty bucket buffers are bypassed (10 cycles in the home row), rewrite
+       continuations are read back to back, and an eight-entry stash per bank
+       takes keys that would lie more than five rows out. Keys past a full
+       stash are counted as late.
+     - ``latency``
+   * - R5
+     - A bank receives 2,049 distinct keys. The chain of the last key wraps
+       forever, the bank stops taking requests, the input stalls until a power
+       cycle, and overflow is never set.
+     - serious
+     - A chain ends after 256 rows. The key is dropped and a sticky overflow
+       bit is set until the next clear and reported. In the rewrite pass the
+       key returns a miss.
+     - ``overflow``
+   * - R6
+     - The clamp forced an active-low idle bit to mean busy, and idle read one
+       cycle early let the prefix sum take a count that was one short.
+     - moderate
+     - Bank outputs are active high (``sts_busy``). A bank is drained when its
+       credits are back and busy is low. Offsets are summed only with all
+       bucket buffers empty and all banks drained.
+     - ``workload``, ``isolation``
+   * - R7
+     - A rewrite miss left the block with what looked like a valid global ID
+       (the first ID of the bank).
+     - moderate
+     - Miss bit 56 in the result lane, and a miss count in the status beat.
+     - ``misses``
+   * - R8
+     - The row of bank macros was 110.88 um wide in a 111 um outline, with no
+       room left for the core inset.
+     - moderate
+     - Channels of 20.9 um, a 1.08 um core inset and no macro halo, with the
+       outline sized again from the first synthesis.
+     - Floorplan check script in CI, placement
+   * - R9
+     - Counting the rate to the last accepted input beat included 278 IDs
+       still in buffers (2.3% high), and the build rate was averaged over
+       loads from 0 to 60%.
+     - moderate
+     - The build rate counts until all banks are drained, the rewrite rate
+       until the last output beat, and a build-tail figure covers the last
+       third of the build pass (40% to 60% load).
+     - ``workload``
+   * - R10
+     - A source-ordered edge list, with one vertex in lane 0 for hundreds of
+       beats, sends 1.25 IDs a beat to one bank, which is 1.48 IDs a cycle in
+       the build pass.
+     - moderate
+     - ``scatter`` compares each key with the previous key of its lane and
+       with the key in the other lane. Build repeats are dropped, and rewrite
+       repeats wait in the top and leave with the first copy's ID.
+     - ``workload``, ``duplicates``
+
+Second review
+-------------
+
+A second review of the fixed plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The offsets are summed while the last build keys are still in the
+       pipeline of the top. The banks look drained, a later key raises a
+       count after the sum, and two keys get the same global ID.
+     - serious
+     - Offsets are summed only after the last build beat has left the input
+       slice, the hash, the staging registers, the bucket buffers and the bank
+       port registers, and all banks are drained. Rewrite data is held until
+       then.
+     - ``sequence``
+   * - S2
+     - The repeat filter matches across pass and abort boundaries. If the
+       first rewrite key equals the last build key, it waits for a first copy
+       that never comes and the block hangs. After an abort and a replay, the
+       first replayed key is taken for a repeat and lost.
+     - serious
+     - Each previous-key register has a valid bit, cleared at a window start,
+       a pass start, an abort and a reset.
+     - ``sequence``
+   * - S3
+     - Nothing cleared the tables between two windows of one job, so the
+       second window found the keys and counts of the first.
+     - serious
+     - A window start waits for the previous window to finish, then clears the
+       tables, stashes, counts and overflow bits with ``s_axis_tready`` low.
+     - ``two_windows``
+   * - S4
+     - With the stash a bank can hold 2,056 keys, but local IDs had 11 bits.
+       The 2,049th key of a bank got the ID of the first.
+     - serious
+     - Local IDs are 12 bits in the slot field, the stash, ``rsp_local_id`` and
+       the offset adder.
+     - ``overflow`` (2,049 to 2,057 keys in one bank)
+   * - S5
+     - The fate of input beats left over from an aborted window was not
+       defined.
+     - moderate
+     - Data beats are accepted and discarded until the next window start, in
+       both passes.
+     - ``sequence``
