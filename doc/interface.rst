@@ -223,7 +223,12 @@ its home row). A late key takes one more cycle for each further row.
 Reset and power sequence
 ------------------------
 
-``rst_n`` must be low at the rising edge of ``clk`` for at least 2 cycles. It
+``rst_n`` must be low at the rising edge of ``clk`` for at least 2 cycles. The
+top registers it once before it fans out, so the reset acts from the second
+edge at which ``rst_n`` is low. A beat offered at the first such edge is
+accepted and discarded. From the cycle after that first edge
+``s_axis_tready``, ``m_axis_tvalid`` and ``pwr_dict_ready`` are low, because
+they are gated with the registered reset. The reset
 resets every register of the top, empties every buffer, drops every result,
 lowers ``m_axis_tvalid`` and ``s_axis_tready``, and starts the power sequence.
 

@@ -1,0 +1,940 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files (tests/cases/*.hex) from the reference model."""
+
+import argparse
+import copy
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import dict_model as dm  # noqa: E402
+
+# Command word: beat data or arguments in bits 127:0, opcode in bits 135:128
+END, BEAT, IDLE, WAIT_OUTPUT, WAIT_IDLE, PULSE, WAIT_PULSE, WINDOW_INFO, MODE, REPLAY, HOLD, LIMIT = range(12)
+EXPECT_HIT, EXPECT_MISS = 1, 2
+MARK_START, MARK_TAIL = 1, 2
+MAX_CLASSES = 16384
+MAX_WORDS = 32768
+MASK64 = dm.MASK64
+
+
+def arguments(*values):
+    word = 0
+    for index, value in enumerate(values):
+        word |= (value & dm.MASK32) << (32 * index)
+    return word
+
+
+class Case:
+    """One run's command list, built alongside the reference model."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.words = []
+        self.model = dm.Dictionary()
+        self.reference = self.model
+        self.used = set()
+        self.windows = []
+        self.info_at = None
+        self.ended = False
+        self.order_reason = None
+
+    # keys
+    def key(self, bank=None, row=None, avoid=None):
+        """A fresh key, in a chosen bank and home row if given, away from rows in avoid."""
+        avoid = avoid or {}
+        while True:
+            if bank is None:
+                key = self.rng.getrandbits(64)
+            else:
+                home = self.rng.randrange(dm.ROWS) if row is None else row
+                key = dm.craft_key(bank, home, self.rng.getrandbits(22), self.rng.getrandbits(32))
+            if key in self.used or dm.home_row(key) in avoid.get(dm.bank_of(key), ()):
+                continue
+            self.used.add(key)
+            return key
+
+    def keys(self, count, **where):
+        return [self.key(**where) for _ in range(count)]
+
+    # beats
+    def _meta(self, key):
+        classes = self.windows[-1]["classes"] if self.windows else {}
+        if key not in classes:
+            classes[key] = len(classes)
+            if len(classes) > MAX_CLASSES:
+                raise ValueError(f"{self.name}: more than {MAX_CLASSES} keys in one window")
+        bank, probe, _ = self.reference.find(key)
+        return classes[key] | (EXPECT_HIT if probe.found else EXPECT_MISS) << 16 | bank << 18
+
+    def _take(self, data, user, last):
+        state = self.model.state
+        if not user and state in (dm.READY, dm.BUILT):
+            raise ValueError(f"{self.name}: a data beat outside a pass has no specified outcome")
+        self.model.beat(data, user, last)
+        if not user and state == dm.REWRITE:
+            window = self.windows[-1]
+            window["looked_up"].update(key for key in (data & MASK64, data >> 64) if self.model.find(key)[1].found)
+            if last:
+                inserted = set().union(*(bank.local for bank in self.model.banks))
+                window["complete"] &= inserted <= window["looked_up"]
+        if not user and last and state in (dm.BUILD, dm.REWRITE):
+            self.ended = state
+        return state
+
+    def send(self, data, user=False, last=False, gap=0, marks=0):
+        self._take(data, user, last)
+        control = BEAT | user << 8 | last << 9 | gap << 10 | marks << 18
+        if not user:
+            control |= self._meta(data & MASK64) << 21 | self._meta(data >> 64) << 41
+        self._emit(control << 128 | data)
+
+    def edges(self, pairs, last=True, gap=0, marks=None):
+        first = len(self.words)
+        for index, (lane0, lane1) in enumerate(pairs):
+            self.send(dm.data_beat(lane0, lane1), last=last and index == len(pairs) - 1, gap=gap,
+                      marks=(marks or {}).get(index, 0))
+        return first
+
+    def replay(self, start, count):
+        """Send beats again from earlier words, which must still carry the right meta."""
+        for index in range(start, start + count):
+            word = self.words[index]
+            control, data = word >> 128, word & ((1 << 128) - 1)
+            user, last = control >> 8 & 1, control >> 9 & 1
+            if control & 0xFF != BEAT:
+                raise ValueError(f"{self.name}: word {index} is no beat")
+            self._take(data, user, last)
+            if not user and control >> 21 != self._meta(data & MASK64) | self._meta(data >> 64) << 20:
+                raise ValueError(f"{self.name}: beat {index} would replay with another outcome")
+        self._emit(REPLAY << 128 | arguments(start, count))
+
+    # configuration packets
+    def configure(self, opcode, base=0, last=False):
+        held = opcode == dm.REWRITE_START and self.ended == dm.BUILD
+        if self.ended and not held:
+            self.wait_output()
+        self.ended = False
+        if opcode == dm.WINDOW_START:
+            self._finish_window()
+        self.send(dm.config_packet(opcode, base), user=True, last=last)
+        if opcode == dm.WINDOW_START:
+            self.reference = self.model
+            self.windows.append({"classes": {}, "looked_up": set(), "complete": True, "outputs_from": len(self.model.outputs)})
+            self.info_at = len(self.words)
+            self._emit(WINDOW_INFO << 128)
+
+    def window(self, base):
+        self.configure(dm.WINDOW_START, base)
+
+    def window_under_isolation(self, base, cycles):
+        """A window start offered in the cycle in which pwr_iso_en rises."""
+        self._emit(PULSE << 128 | arguments(0, 0, 0, cycles))
+        self.window(base)
+        self._finish_window()
+        self.reference = copy.deepcopy(self.model)
+        self.model.isolate()
+
+    def build(self):
+        self.configure(dm.BUILD_START)
+
+    def rewrite(self):
+        self.configure(dm.REWRITE_START)
+
+    def noop(self):
+        self.configure(dm.NO_OPERATION)
+
+    def _finish_window(self):
+        if self.info_at is None:
+            return
+        model, window = self.model, self.windows[-1]
+        reported = any(isinstance(output, dm.Status) and output.kind in (dm.BUILD_DONE, dm.REWRITE_DONE)
+                       for output in model.outputs[window.get("outputs_from", 0):])
+        if reported and not model.order_free() and not self.order_reason:
+            raise ValueError(f"{self.name}: the stash or late count depends on the order of inserts")
+        counts = model.counts()
+        info = sum(count << (12 * bank) for bank, count in enumerate(counts))
+        info |= model.overflow_bits() << 48 | model.late() << 52 | window["complete"] << 68
+        self.words[self.info_at] = WINDOW_INFO << 128 | info
+        window["counts"], window["late"], window["overflow"] = counts, model.late(), model.overflow_bits()
+        self.info_at = None
+        self.order_reason = None
+
+    # host and bench control
+    def idle(self, cycles):
+        self._emit(IDLE << 128 | arguments(cycles))
+
+    def wait_output(self, extra=0):
+        self.ended = False
+        self._emit(WAIT_OUTPUT << 128 | arguments(extra))
+
+    def wait_idle(self, busy_at_least=0):
+        self._emit(WAIT_IDLE << 128 | arguments(busy_at_least))
+
+    def pulse(self, reset=None, isolation=None):
+        """rst_n low and pwr_iso_en high for (delay, cycles) each, while the host goes on."""
+        if isolation and self.ended:
+            self.wait_output()
+        self._finish_window()
+        self.reference = copy.deepcopy(self.model)
+        if isolation and (not reset or isolation[0] < reset[0]):
+            self.model.isolate()
+        if reset:
+            self.model.reset()
+        self.ended = False
+        reset_delay, reset_cycles = reset or (0, 0)
+        isolation_delay, isolation_cycles = isolation or (0, 0)
+        self._emit(PULSE << 128 | arguments(reset_delay, reset_cycles, isolation_delay, isolation_cycles))
+
+    def wait_pulse(self):
+        self._emit(WAIT_PULSE << 128)
+
+    def mode(self, ready_percent=100, gap_percent=0, longest_gap=0):
+        self._emit(MODE << 128 | arguments(ready_percent, gap_percent, longest_gap))
+
+    def hold_output(self, cycles):
+        self._emit(HOLD << 128 | arguments(cycles))
+
+    def latency_limit(self, cycles):
+        self._emit(LIMIT << 128 | arguments(cycles))
+
+    def power_on(self, cycles):
+        self.pulse(reset=(0, cycles))
+
+    def _emit(self, word):
+        self.words.append(word)
+        if len(self.words) >= MAX_WORDS:
+            raise ValueError(f"{self.name}: over {MAX_WORDS} words")
+
+    def finish(self):
+        self._finish_window()
+        self.wait_output(16)
+        self._emit(END << 128)
+
+    def write(self, folder):
+        text = [f"// Generated by tests/gen_cases.py from model/dict_model.py; do not edit. Run: {self.name}"]
+        text += [f"{word:048x}" for word in self.words]
+        (folder / f"{self.name}.hex").write_text("\n".join(text) + "\n")
+
+    def summary(self):
+        windows = " ".join(f"[{sum(w.get('counts', [0]))} ids, late {w.get('late', 0)}, ovf {w.get('overflow', 0):x}]"
+                           for w in self.windows)
+        return f"{self.name:12} {len(self.words):6} words  windows {windows}"
+
+
+def pairs_of(keys):
+    """Two keys a beat, the last key paired with itself when the count is odd."""
+    keys = list(keys)
+    if len(keys) % 2:
+        keys.append(keys[-1])
+    return list(zip(keys[0::2], keys[1::2]))
+
+
+def shuffled(case, items):
+    items = list(items)
+    case.rng.shuffle(items)
+    return items
+
+
+# Workload: 4,915 distinct IDs (60% of 8,192 slots), 6,144 edges a pass
+def workload_edges(case, distinct=4915, beats=6144, stretches=5):
+    """Random edges mixed with source-ordered stretches (one vertex in lane 0).
+
+    New vertices appear at an even rate over the pass, so the table load
+    rises steadily and the last third of the pass takes it from 40 to 60%.
+    """
+    rng = case.rng
+    lengths = [rng.randrange(250, 600) for _ in range(stretches)]
+    cuts = sorted(rng.sample(range(beats - sum(lengths) + 1), stretches))
+    sources, position = {}, 0
+    for cut, length in zip(cuts, lengths):
+        start = cut + position
+        sources.update({beat: start for beat in range(start, start + length)})
+        position += length
+    slots = [None] * (2 * beats)
+    vertices = case.keys(distinct)
+    stretch_vertex = dict(zip(sorted(set(sources.values())), vertices[:stretches]))
+    fresh = vertices[stretches:]
+    free = [slot for slot in range(2 * beats) if slot % 2 or slot // 2 not in sources]
+    introduce = {free[index * len(free) // len(fresh)]: key for index, key in enumerate(fresh)}
+    pool = []
+    for slot in range(2 * beats):
+        beat = slot // 2
+        if slot % 2 == 0 and beat in sources:
+            vertex = stretch_vertex[sources[beat]]
+            if beat == sources[beat]:
+                pool.append(vertex)
+        elif slot in introduce:
+            vertex = introduce[slot]
+            pool.append(vertex)
+        else:
+            vertex = rng.choice(pool)
+        slots[slot] = vertex
+    return list(zip(slots[0::2], slots[1::2]))
+
+
+def case_workload():
+    case = Case("workload", 1)
+    case.power_on(8)
+    case.window(0x0100_0000)
+    case.build()
+    edges = workload_edges(case)
+    tail = 2 * len(edges) // 3
+    first = case.edges(edges, marks={0: MARK_START, tail: MARK_TAIL})
+    case.rewrite()
+    case.replay(first, len(edges))
+    case.finish()
+    return case
+
+
+# Latency: one lookup at a time over a table at 60% load
+def quiet_background(case, count, bands):
+    """Random keys away from the crafted bands that leave no run of six full rows."""
+    while True:
+        keys = case.keys(count, avoid=bands)
+        banks = [dm.Bank() for _ in range(dm.BANKS)]
+        for key in keys:
+            banks[dm.bank_of(key)].insert(key, dm.home_row(key))
+        if all(bank.placement_is_order_free() for bank in banks):
+            return keys
+        case.used.difference_update(keys)
+
+
+def case_latency():
+    case = Case("latency", 2)
+    case.power_on(4)
+    crafted = {0: (100, 56), 1: (30, 40), 2: (200, 51)}
+    bands = {bank: set(range(row - 12, row + 13)) for bank, (row, _) in crafted.items()}
+    chain_keys = {bank: case.keys(count, bank=bank, row=row) for bank, (row, count) in crafted.items()}
+    background = quiet_background(case, 4915 - sum(count for _, count in crafted.values()), bands)
+    case.window(0x2000_0000)
+    case.order_reason = "the crafted chains hold only keys of one home row each, so any order fills them alike"
+    case.build()
+    everything = background + [key for keys in chain_keys.values() for key in keys]
+    case.edges(pairs_of(shuffled(case, everything)))
+
+    # Deep and stashed keys first, then a sample of the rest, and a few misses
+    deep = [key for key in background if case.model.find(key)[1].depth >= 2]
+    shallow = case.rng.sample([key for key in background if key not in deep], 40)
+    misses = [key for key in case.keys(40, avoid=bands) if case.model.find(key)[1].depth <= dm.LAST_ROW_BEFORE_STASH][:16]
+    chosen = [key for keys in chain_keys.values() for key in keys] + deep + shallow + misses
+    by_bank = {bank: [key for key in chosen if dm.bank_of(key) == bank] for bank in range(dm.BANKS)}
+    beats = []
+    while any(by_bank.values()):
+        banks = sorted(by_bank, key=lambda bank: -len(by_bank[bank]))
+        first = by_bank[banks[0]].pop()
+        second = by_bank[banks[1]].pop() if by_bank[banks[1]] else first
+        beats.append((first, second))
+    # Repeats: the same key in both lanes, and in lane 0 of the next beat
+    for key in case.rng.sample(deep + shallow, 6):
+        other = case.rng.choice([k for k in shallow if dm.bank_of(k) != dm.bank_of(key)])
+        beats += [(key, key), (key, other), (key, other)]
+
+    case.wait_output()
+    case.latency_limit(dm.HOME_ROW_LATENCY + dm.LAST_ROW_BEFORE_STASH)
+    case.rewrite()
+    for index, (lane0, lane1) in enumerate(beats):
+        case.send(dm.data_beat(lane0, lane1), last=index == len(beats) - 1)
+        case.wait_output()
+    case.finish()
+    return case
+
+
+def full_window(case, base, distinct, extra_lookups=0, gap=0):
+    """A window that is built and rewritten and checked in full."""
+    keys = case.keys(distinct)
+    case.window(base)
+    case.build()
+    edges = pairs_of(shuffled(case, keys + case.rng.choices(keys, k=distinct // 2)))
+    case.edges(edges, gap=gap)
+    case.rewrite()
+    lookups = shuffled(case, keys + case.rng.choices(keys, k=extra_lookups))
+    case.edges(pairs_of(lookups))
+    case.wait_output()
+    return keys
+
+
+# Resets: rst_n alone in mid-traffic, at its minimum length, first access after
+def case_resets():
+    case = Case("resets", 3)
+    case.power_on(1)
+
+    # Reset in the build pass; the held beats arrive in no window and vanish
+    keys = case.keys(500)
+    case.window(0x0000_0100)
+    case.build()
+    edges = pairs_of(keys + case.rng.choices(keys, k=300))
+    case.edges(edges[:200], last=False)
+    case.pulse(reset=(0, 5))
+    case.edges(edges[200:])
+    case.rewrite()
+    case.edges(pairs_of(keys[:100]))
+    case.wait_output(40)
+
+    full_window(case, 0x0001_0000, 400)
+
+    # Reset at its minimum length while results are leaving
+    keys = case.keys(300)
+    case.window(0x0002_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    lookups = pairs_of(shuffled(case, keys + keys))
+    case.edges(lookups[:150], last=False)
+    case.pulse(reset=(0, 2))
+    case.edges(lookups[150:])
+
+    # Reset while the output is stalled with results in it
+    keys = case.keys(200)
+    case.window(0x0002_8000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    case.edges(pairs_of(keys)[:60], last=False)
+    case.hold_output(40)
+    case.idle(20)
+    case.pulse(reset=(0, 3))
+    case.edges(pairs_of(keys)[60:])
+
+    # A configuration packet in the first cycle after reset
+    case.pulse(reset=(3, 2))
+    case.wait_pulse()
+    full_window(case, 0x0003_0000, 300)
+
+    # Reset right after the build pass ends, and during a window-start clear
+    keys = case.keys(200)
+    case.window(0x0004_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.pulse(reset=(2, 3))
+    case.wait_pulse()
+    case.window(0x0005_0000)
+    case.pulse(reset=(120, 2))
+    case.wait_pulse()
+
+    # Reset during the clear of the power sequence
+    case.pulse(reset=(0, 4))
+    case.idle(150)
+    case.pulse(reset=(0, 2))
+    full_window(case, 0x0006_0000, 350, extra_lookups=100)
+    case.finish()
+    return case
+
+
+# Isolation: pwr_iso_en alone, with rst_n, and the first access after each
+def case_isolation():
+    case = Case("isolation", 4)
+    case.power_on(6)
+
+    # Isolation mid-build; the host keeps offering beats
+    keys = case.keys(500)
+    case.window(0x0010_0000)
+    case.build()
+    edges = pairs_of(keys + case.rng.choices(keys, k=300))
+    case.edges(edges[:250], last=False)
+    case.pulse(isolation=(0, 30))
+    case.edges(edges[250:])
+    case.wait_output(40)
+
+    # A one-cycle pulse while rewrite results are leaving
+    keys = case.keys(300)
+    case.window(0x0011_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    lookups = pairs_of(shuffled(case, keys + keys))
+    case.edges(lookups[:120], last=False)
+    case.pulse(isolation=(0, 1))
+    case.edges(lookups[120:])
+    case.wait_output(40)
+
+    # Isolation in the ready state, then a window start as soon as it ends
+    case.window(0x0012_0000)
+    case.wait_idle()
+    case.pulse(isolation=(0, 20))
+    case.wait_pulse()
+    full_window(case, 0x0013_0000, 300)
+
+    # Both together, mid-build
+    keys = case.keys(300)
+    case.window(0x0014_0000)
+    case.build()
+    case.edges(pairs_of(keys[:200]), last=False)
+    case.pulse(reset=(0, 4), isolation=(0, 4))
+    case.wait_pulse()
+    full_window(case, 0x0015_0000, 300)
+
+    # Reset inside a long isolation, mid-rewrite
+    keys = case.keys(300)
+    case.window(0x0016_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    case.edges(pairs_of(keys)[:80], last=False)
+    case.pulse(reset=(25, 3), isolation=(0, 60))
+    case.wait_pulse()
+    full_window(case, 0x0017_0000, 250)
+
+    # Isolation while the output is stalled; the abort beat waits for it
+    keys = case.keys(300)
+    case.window(0x0018_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    case.edges(pairs_of(keys)[:60], last=False)
+    case.hold_output(150)
+    case.pulse(isolation=(4, 6))
+    case.wait_pulse()
+    case.idle(200)
+
+    # Isolation in the cycle after a window start: the block ends with no window
+    keys = case.keys(100)
+    case.window(0x001B_0000)
+    case.pulse(isolation=(0, 10))
+    case.wait_pulse()
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    case.edges(pairs_of(keys))
+    case.wait_output(40)
+
+    # A window start taken in the cycle in which isolation begins
+    case.window_under_isolation(0x001B_8000, 8)
+    case.wait_pulse()
+    case.build()
+    case.edges(pairs_of(keys[:40]))
+    case.rewrite()
+    case.edges(pairs_of(keys[:40]))
+    case.wait_output(40)
+
+    # The output stalls for longer than the whole sequence
+    keys = case.keys(200)
+    case.window(0x001C_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    case.edges(pairs_of(keys)[:40], last=False)
+    case.hold_output(450)
+    case.pulse(isolation=(4, 6))
+    case.wait_pulse()
+    case.idle(500)
+
+    # Isolation during the power-sequence clear and during a window-start clear
+    case.pulse(isolation=(0, 3))
+    case.idle(150)
+    case.pulse(isolation=(0, 2))
+    case.wait_pulse()
+    case.window(0x0019_0000)
+    case.pulse(isolation=(100, 5))
+    case.wait_pulse()
+    full_window(case, 0x001A_0000, 400, extra_lookups=100)
+    case.finish()
+    return case
+
+
+# Overflow: a bank with exactly 2,056 keys, then with 2,057
+# A dropped key reads all 256 rows; the margin allows for any probe pipeline
+DROP_BUSY = 200
+
+
+def fill_bank(case, bank, others):
+    """Eight keys a row for every row, so no chain forms whatever the order."""
+    table = [case.key(bank=bank, row=row) for row in range(dm.ROWS) for _ in range(dm.SLOTS)]
+    spread = [case.key(bank=other) for other in range(dm.BANKS) if other != bank for _ in range(others)]
+    return table, spread
+
+
+def case_overflow():
+    case = Case("overflow", 5)
+    case.power_on(4)
+    for base, extra in ((0x0000_0000, 0), (0xFFFF_F800, 1)):
+        table, spread = fill_bank(case, 0, 30)
+        stash = [case.key(bank=0) for _ in range(dm.STASH_ENTRIES)]
+        dropped = [case.key(bank=0, row=case.rng.randrange(dm.ROWS)) for _ in range(extra)]
+        case.window(base)
+        case.order_reason = "the table fills without chains before the stash keys and the dropped key arrive"
+        case.build()
+        mixed = shuffled(case, table + spread)
+        case.edges(pairs_of(mixed), last=False)
+        case.wait_idle()
+        case.edges(pairs_of(stash), last=not dropped)
+        if dropped:
+            case.wait_idle()
+            case.edges([(dropped[0], spread[0])], last=False)
+            case.wait_idle(DROP_BUSY)
+            case.edges([(spread[1], dropped[0])])
+            case.wait_idle(DROP_BUSY)
+        case.rewrite()
+        lookups = shuffled(case, table + spread + stash + dropped * 2)
+        case.edges(pairs_of(lookups))
+        case.wait_output()
+
+    # The overflow bit is cleared by the next window start
+    full_window(case, 0x0000_4000, 200)
+    case.finish()
+    return case
+
+
+# Duplicates of new keys and chains into rows with inserts in flight (R1)
+def duplicate_bursts(case, bank, rows):
+    """Beats that send keys to one bank twice, a few cycles apart, and into busy rows."""
+    beats = []
+    for row in rows:
+        a, b, c, d = case.keys(4, bank=bank, row=row)
+        beats += [(a, b), (b, a), (c, d), (d, c)]
+        e, f = case.keys(2, bank=bank)
+        filler = case.keys(3)
+        beats += [(e, filler[0]), (filler[1], e), (f, filler[2]), (filler[0], f), (e, f)]
+        # A key of the full row chains into the next row while that row takes an insert
+        chain, next_row = case.key(bank=bank, row=row), case.key(bank=bank, row=(row + 1) % dm.ROWS)
+        beats += [(chain, next_row), (next_row, chain)]
+        chain2, next_row2 = case.key(bank=bank, row=row), case.key(bank=bank, row=(row + 1) % dm.ROWS)
+        beats += [(next_row2, case.key()), (chain2, case.key()), (case.key(), chain2)]
+    return beats
+
+
+def tracker_storm(case, bank, rows):
+    """Four new keys for each row, each sent three times a few places apart."""
+    keys = [case.key(bank=bank, row=row) for row in rows for _ in range(4)]
+    places = sorted((index * 3 + case.rng.randrange(9), key) for index, key in enumerate(keys) for _ in range(3))
+    return pairs_of([key for _, key in places])
+
+
+def cluster_storm(case, bank, first_row):
+    """Five adjacent rows with three keys each, then six new keys a row, each twice.
+
+    The rows fill up and keys chain into the next row while it takes its
+    own inserts. The run of full rows stays at five, so no key reaches the
+    stash in any order.
+    """
+    rows = range(first_row, first_row + 5)
+    prefill = [case.key(bank=bank, row=row) for row in rows for _ in range(3)]
+    fresh = [case.key(bank=bank, row=row) for row in rows for _ in range(6)]
+    return prefill, pairs_of(shuffled(case, fresh + fresh))
+
+
+def row_piles(case, bank, rows):
+    """Six new keys for each row in a row, so most of them park, with copies of earlier ones."""
+    beats = []
+    for row in rows:
+        keys = [case.key(bank=bank, row=row) for _ in range(6)]
+        beats += pairs_of(keys)
+        beats += [(keys[0], keys[3]), (keys[5], keys[1])]
+    return beats
+
+
+def double_repeats(keys):
+    """Both lanes repeat the beat before, then one key in both lanes twice."""
+    first, second = keys[0], keys[1]
+    return [(first, second), (first, second), (first, second), (second, second), (second, second)]
+
+
+def case_duplicates():
+    case = Case("duplicates", 6)
+    case.power_on(3)
+    for base, gap_percent in ((0x4000_0000, 0), (0x5000_0000, 30)):
+        case.mode(100, gap_percent, 3)
+        rows = {bank: sorted(case.rng.sample(range(0, 192, 4), 12)) for bank in range(dm.BANKS)}
+        storms = [cluster_storm(case, bank, 210 + 4 * bank) for bank in range(dm.BANKS)]
+        prefill = []
+        for bank, chosen in rows.items():
+            for index, row in enumerate(chosen):
+                prefill += [case.key(bank=bank, row=row) for _ in range(dm.SLOTS - index % 2)]
+        avoid = {bank: {r + d for r in chosen for d in range(-2, 6)} | set(range(200, 256)) for bank, chosen in rows.items()}
+        background = case.keys(300, avoid=avoid)
+        prefill += [key for storm, _ in storms for key in storm]
+        case.window(base)
+        case.build()
+        case.edges(pairs_of(shuffled(case, prefill + background)), last=False)
+        case.wait_idle()
+        bursts = []
+        for bank, chosen in rows.items():
+            bursts += duplicate_bursts(case, bank, chosen[:6])
+        # Every key three times within a few beats, all in one bank, to fill the tracker
+        for bank, chosen in rows.items():
+            bursts += tracker_storm(case, bank, chosen[6:])
+        for _, beats in storms:
+            bursts += beats
+        for bank in range(dm.BANKS):
+            bursts += row_piles(case, bank, [236 + 3 * step for step in range(6)])
+        # Twenty new keys for one row at once: a chain of three rows under the tracker
+        crowd = case.keys(20, bank=1, row=(rows[1][-1] + 2) % dm.ROWS)
+        bursts += pairs_of(crowd + crowd[::-1])
+        case.edges(bursts)
+        case.mode(100, 0, 0)
+        case.rewrite()
+        keys = list(case.windows[-1]["classes"])
+        case.edges(pairs_of(shuffled(case, keys)))
+        case.wait_output()
+    case.finish()
+    return case
+
+
+# Two windows in one job, no power cut (R2)
+def case_two_windows():
+    case = Case("two_windows", 7)
+    case.power_on(4)
+    first = full_window(case, 0x0000_1000, 900, extra_lookups=200)
+
+    # The second window reuses half of the first one's keys; the rest must miss
+    kept = case.rng.sample(first, 450)
+    fresh = case.keys(450) + [0, MASK64]
+    keys = kept + fresh
+    case.window(0xFFFF_FF00)
+    case.build()
+    case.edges(pairs_of(shuffled(case, keys + case.rng.choices(keys, k=300))))
+    case.rewrite()
+    gone = [key for key in first if key not in kept]
+    case.edges(pairs_of(shuffled(case, keys + gone[:200])))
+    case.wait_output()
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, keys)))
+    case.wait_output()
+
+    # A window started in the middle of a build pass, then a small one
+    half = case.keys(300)
+    case.window(0x0000_8000)
+    case.build()
+    case.edges(pairs_of(half), last=False)
+    full_window(case, 0x7FFF_FFF0, 120)
+    case.finish()
+    return case
+
+
+# Misses (R7): keys never inserted, late keys, rewrite in the ready state
+def case_misses():
+    case = Case("misses", 8)
+    case.power_on(4)
+    chain = (case.keys(206, bank=3, row=40) + case.keys(161, bank=1, row=100) + case.keys(100, bank=0, row=160)
+             + case.keys(100, bank=2, row=200))
+    band = {3: set(range(28, 80)), 1: set(range(88, 140)), 0: set(range(148, 184)), 2: set(range(188, 224))}
+    keys = case.keys(400, avoid=band)
+    case.window(0x0300_0000)
+    case.order_reason = ("each chain holds keys of one home row, so any order stores 48, stashes 8 and "
+                         "leaves the rest late: 150 in bank 3, 105 in bank 1 and 44 in banks 0 and 2")
+    case.build()
+    case.edges(pairs_of(shuffled(case, keys + chain)))
+    case.rewrite()
+    strangers = case.keys(150, avoid=band) + case.keys(10, bank=3, row=40) + [0, MASK64]
+    lookups = shuffled(case, keys + chain + strangers)
+    beats = pairs_of(lookups)
+    beats += double_repeats(keys[:2]) + double_repeats(strangers[:2]) + double_repeats([keys[2], strangers[2]])
+    # Repeated misses in each bank: the same key in both lanes, then in each lane again
+    for bank in range(dm.BANKS):
+        for stranger in [key for key in strangers if dm.bank_of(key) == bank][:2]:
+            beats += [(stranger, stranger), (stranger, case.rng.choice(keys)), (case.rng.choice(keys), stranger),
+                      (case.rng.choice(keys), stranger)]
+    case.edges(beats)
+    case.wait_output()
+
+    # The same chains with every key inverted: the fold is unchanged, so each
+    # stash entry now holds the complement of its earlier key
+    inverted = [key ^ MASK64 for key in chain]
+    case.used.update(inverted)
+    case.window(0x0350_0000)
+    case.order_reason = "the chains are those of the previous window with each key inverted"
+    case.build()
+    case.edges(pairs_of(inverted))
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, inverted + chain[:40])))
+    case.wait_output()
+
+    # A rewrite pass straight after the window start: every lookup misses
+    case.window(0x0400_0000)
+    case.rewrite()
+    case.edges(pairs_of(keys[:100] + strangers[:40]))
+    case.wait_output()
+    case.rewrite()
+    case.edges(pairs_of(keys[100:160]))
+    case.finish()
+    return case
+
+
+# Configuration mid-pass, sequence errors and discarded beats
+def case_sequence():
+    case = Case("sequence", 9)
+    case.power_on(3)
+
+    # No-operation packets inside both passes, tlast on a configuration packet
+    keys = case.keys(200)
+    case.window(0x0900_0000)
+    case.configure(dm.BUILD_START, last=True)
+    edges = pairs_of(keys)
+    case.edges(edges[:50], last=False)
+    case.noop()
+    case.edges(edges[50:])
+    case.rewrite()
+    case.edges(edges[:60], last=False)
+    case.noop()
+    case.edges(edges[60:])
+    case.wait_output()
+    case.rewrite()
+    lookups = pairs_of(shuffled(case, keys))
+    case.edges(lookups)
+    last_key = lookups[-1][0]
+
+    # A window start mid-build aborts; its first key equals the key before it
+    partial = case.keys(120)
+    case.window(0x0A00_0000)
+    case.build()
+    case.edges(pairs_of([last_key] + partial), last=False)
+    fresh = case.keys(150)
+    case.window(0x0B00_0000)
+    case.build()
+    case.edges(pairs_of([partial[-1]] + fresh))
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, [partial[-1]] + fresh + partial[:60])))
+    case.wait_output()
+
+    # Build start while building; the rest of the pass is discarded
+    keys = case.keys(150)
+    case.window(0x0C00_0000)
+    case.build()
+    case.edges(pairs_of(keys[:80]), last=False)
+    case.build()
+    case.edges(pairs_of(keys[80:]))
+    case.build()
+    case.edges(pairs_of(keys[:30]))
+    case.rewrite()
+    case.edges(pairs_of(keys[:40]))
+    case.wait_output(40)
+
+    # Rewrite start while building
+    keys = case.keys(150)
+    case.window(0x0D00_0000)
+    case.build()
+    case.edges(pairs_of(keys[:80]), last=False)
+    case.rewrite()
+    case.edges(pairs_of(keys[80:]))
+    case.wait_output(40)
+
+    # Rewrite start and build start inside a rewrite pass
+    for second in (dm.REWRITE_START, dm.BUILD_START):
+        keys = case.keys(150)
+        case.window(0x0E00_0000)
+        case.build()
+        case.edges(pairs_of(keys))
+        case.rewrite()
+        case.edges(pairs_of(keys)[:50], last=False)
+        case.configure(second)
+        case.edges(pairs_of(keys)[50:])
+        case.wait_output(40)
+
+    # Build start in the built state is a sequence error; later packets are ignored
+    keys = case.keys(100)
+    case.window(0x0F00_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.wait_output()
+    case.build()
+    case.rewrite()
+    case.edges(pairs_of(keys[:40]))
+    case.wait_output(40)
+
+    # The last build beat after a pause: offsets only count once it is in
+    keys = case.keys(300)
+    late_keys = [case.key(bank=0), case.key(bank=1)]
+    case.window(0x1000_0000)
+    case.build()
+    edges = pairs_of(keys)
+    case.edges(edges, last=False)
+    case.wait_idle()
+    case.idle(100)
+    case.edges([tuple(late_keys)])
+    case.rewrite()
+    case.edges([tuple(late_keys)] + pairs_of(shuffled(case, keys)))
+    case.wait_output()
+
+    # A window start while bank 0 is backed up with inserts of one row
+    crowd = [case.key(bank=0, row=row) for row in range(16, 80, 8) for _ in range(7)]
+    case.window(0x1280_0000)
+    case.build()
+    case.edges(pairs_of(crowd), last=False)
+    fresh = case.keys(100)
+    case.window(0x12C0_0000)
+    case.build()
+    case.edges(pairs_of(fresh))
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, fresh + crowd)))
+    case.wait_output()
+
+    # A window start mid-rewrite with the output held
+    keys = case.keys(200)
+    case.window(0x12E0_0000)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    case.edges(pairs_of(keys)[:70], last=False)
+    case.hold_output(60)
+    full_window(case, 0x12F0_0000, 120)
+
+    # Two window starts back to back: the second base counts
+    case.window(0x1300_0000)
+    full_window(case, 0x1400_0000, 150)
+
+    # A rewrite pass in the ready state, then a build start in the built state
+    case.window(0x1100_0000)
+    case.rewrite()
+    case.edges(pairs_of(keys[:30]))
+    case.wait_output()
+    case.build()
+    full_window(case, 0x1200_0000, 200)
+    case.finish()
+    return case
+
+
+# Output backpressure and input gaps
+def case_backpressure():
+    case = Case("backpressure", 10)
+    case.power_on(5)
+    keys = case.keys(2000)
+    bursts = [[case.key(bank=bank, row=row) for row in range(64, 128, 8) for _ in range(7)] for bank in range(dm.BANKS)]
+    case.window(0x0B0B_0000)
+    case.build()
+    case.edges([pair for burst in bursts for pair in pairs_of(burst)], last=False)
+    case.mode(50, 20, 5)
+    edges = pairs_of(shuffled(case, keys + case.rng.choices(keys, k=1000)))
+    case.edges(edges)
+    keys += [key for burst in bursts for key in burst]
+    case.mode(100, 0, 0)
+    case.rewrite()
+    case.edges([pair for burst in bursts for pair in pairs_of(burst)], last=False)
+    case.mode(40, 10, 3)
+    lookups = pairs_of(shuffled(case, keys + case.rng.choices(keys, k=600)))
+    case.edges(lookups[:300], last=False)
+    case.hold_output(300)
+    case.edges(lookups[300:900], last=False)
+    case.mode(90, 40, 8)
+    case.edges(lookups[900:])
+    case.wait_output()
+    case.mode(100, 0, 0)
+    full_window(case, 0x0C0C_0000, 200)
+    case.finish()
+    return case
+
+
+CASES = [case_workload, case_latency, case_resets, case_isolation, case_overflow, case_duplicates,
+         case_two_windows, case_misses, case_sequence, case_backpressure]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    options = parser.parse_args()
+    folder = pathlib.Path(options.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for make in CASES:
+        if options.names and make.__name__[5:] not in options.names:
+            continue
+        case = make()
+        case.write(folder)
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
