@@ -176,6 +176,8 @@ module id_dict (
   logic [1:0]  repeat_miss;
   logic [1:0]  repeat_pop;
   logic        repeat_empty;
+  logic [3:0]  twin_match;
+  logic        twin_taken;
 
   repeat_queue u_repeat_queue (
     .clk              (clk),
@@ -195,6 +197,8 @@ module id_dict (
     .result_tag       (result_tag),
     .result_low_id    (result_low_id),
     .result_miss      (result_miss),
+    .twin_match       (twin_match),
+    .twin_taken       (twin_taken),
     .head_valid       (repeat_valid),
     .head_tag         (repeat_tag),
     .head_bank        (repeat_bank),
@@ -482,6 +486,8 @@ module id_dict (
     .repeat_miss     (repeat_miss),
     .repeat_empty    (repeat_empty),
     .repeat_pop      (repeat_pop),
+    .twin_match      (twin_match),
+    .twin_taken      (twin_taken),
     .bank_base       (bank_base),
     .bank_base_next  (bank_base_next),
     .sum_busy        (sum_busy),

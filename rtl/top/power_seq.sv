@@ -116,7 +116,10 @@ module power_seq (
   end
 
   assign clear_done = clear_finished;
-  assign pwr_dict_ready = power_ready;
+
+  // Gated with the registered reset, so that it is low from the cycle after
+  // the first edge at which the rst_n port is low
+  assign pwr_dict_ready = power_ready && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,7 +3,8 @@
 // part of the leader's global ID and its miss bit out of its bank's results.
 // Repeats of one lane in consecutive beats have tags two apart and are kept
 // as runs (next tag, count, slot), which move one repeat a cycle each into a
-// four-entry output queue once their slot holds the result.
+// four-entry output queue once their slot holds the result. A lane 1 repeat of
+// lane 0 in the same beat (a twin) can instead leave beside its leader.
 module repeat_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +26,9 @@ module repeat_queue (
   input  logic [12:0] result_low_id [4],
   input  logic [3:0]  result_miss,
 
+  output logic [3:0]  twin_match,
+  input  logic        twin_taken,
+
   output logic [1:0]  head_valid,
   output logic [23:0] head_tag [2],
   output logic [1:0]  head_bank [2],
@@ -45,6 +49,7 @@ module repeat_queue (
   logic        slot_miss [SLOTS];
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_busy;
+  logic [3:0]  bank_match [SLOTS];
   logic [SLOTS-1:0] slot_match;
   logic [SLOTS-1:0] allocate_lane0;
   logic [SLOTS-1:0] allocate_lane1;
@@ -57,6 +62,11 @@ module repeat_queue (
   logic [2:0]  slot_lane1;
   logic [2:0]  new_slot_lane1;
   logic [1:0]  slots_needed;
+  logic [SLOTS-1:0] slot_twin;
+  logic [1:0]  slot_twin_run [SLOTS];
+  logic [1:0]  twin_run;
+  logic        paired;
+  logic [1:0]  paired_run;
 
   // Runs of repeats
   logic [RUNS-1:0] run_valid;
@@ -67,6 +77,8 @@ module repeat_queue (
   logic [RUNS-1:0] run_started;
   logic [RUNS-1:0] run_added;
   logic [RUNS-1:0] run_taken;
+  logic [RUNS-1:0] run_paired;
+  logic [RUNS-1:0] run_removed;
   logic [RUNS-1:0] run_low_full;
   logic [1:0]  open_run [2];
   logic [1:0]  open_valid;
@@ -181,12 +193,15 @@ module repeat_queue (
     end
   end
 
-  // Slot contents, and the leader's result taken from the bank's boundary register
+  // Slot contents, and the leader's result taken from the bank's boundary
+  // register. Each slot tag meets all four result tags directly, which keeps
+  // the bank select out of the compare on the way to the output register.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      slot_match[i] = snoop_enable && !slot_done[i]
-                   && result_valid[slot_bank[i]]
-                   && result_tag[slot_bank[i]] == slot_tag[i];
+      for (int b = 0; b < 4; b++) begin
+        bank_match[i][b] = result_valid[b] && slot_bank[i] == 2'(b) && result_tag[b] == slot_tag[i];
+      end
+      slot_match[i] = snoop_enable && !slot_done[i] && (|bank_match[i]);
       allocate_lane0[i] = beat_take && !lane_repeat[0] && free_slot_first == 3'(i);
       allocate_lane1[i] = beat_take && !lane_repeat[1] && new_slot_lane1 == 3'(i);
     end
@@ -219,6 +234,55 @@ module repeat_queue (
         slot_done[i] <= 1'b1;
       end
     end
+  end
+
+  // Twins. A leader in lane 0 with a twin in lane 1 notes the run that the
+  // twin starts. When the leader's result is in its bank's boundary register,
+  // twin_match tells the result merge, which may send the twin in lane 1 of
+  // the leader's beat.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!rst_n || flush || restart) begin
+        slot_twin[i] <= 1'b0;
+      end else if (allocate_lane0[i]) begin
+        slot_twin[i] <= lane1_from_lane0;
+      end else if (allocate_lane1[i]) begin
+        slot_twin[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (allocate_lane0[i]) begin
+        slot_twin_run[i] <= free_run_first;
+      end
+    end
+  end
+
+  always_comb begin
+    twin_match = '0;
+    twin_run = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_match[i] && slot_twin[i]) begin
+        twin_match = twin_match | bank_match[i];
+        twin_run = twin_run | slot_twin_run[i];
+      end
+    end
+  end
+
+  // A twin that left is taken from its run one cycle later. Its run cannot
+  // move in that cycle, because run_ready still follows the slot's old state.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      paired <= 1'b0;
+    end else begin
+      paired <= twin_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    paired_run <= twin_run;
   end
 
   // Runs that can leave: the first two from a turning start, which turns so
@@ -332,6 +396,8 @@ module repeat_queue (
       run_added[r] = beat_take && ((lane_repeat[0] && run_lane0 == 2'(r))
                                 || (lane_repeat[1] && run_lane1 == 2'(r)));
       run_taken[r] = (move[0] && move_run[0] == 2'(r)) || (move[1] && move_run[1] == 2'(r));
+      run_paired[r] = paired && paired_run == 2'(r);
+      run_removed[r] = run_taken[r] || run_paired[r];
     end
   end
 
@@ -343,7 +409,7 @@ module repeat_queue (
         run_valid[r] <= 1'b1;
       end else if (beat_take && start_run[1] && run_lane1 == 2'(r)) begin
         run_valid[r] <= 1'b1;
-      end else if (!run_added[r] && run_taken[r] && run_count[r] == 6'd1) begin
+      end else if (!run_added[r] && run_removed[r] && run_count[r] == 6'd1) begin
         run_valid[r] <= 1'b0;
       end
     end
@@ -360,13 +426,13 @@ module repeat_queue (
         run_tag[r] <= beat_tag1;
         run_count[r] <= 6'd1;
       end else begin
-        if (run_taken[r]) begin
+        if (run_removed[r]) begin
           run_tag[r][8:1] <= run_tag[r][8:1] + 8'd1;
           if (run_low_full[r]) begin
             run_tag[r][23:9] <= run_tag[r][23:9] + 15'd1;
           end
         end
-        run_count[r] <= run_count[r] + 6'(run_added[r]) - 6'(run_taken[r]);
+        run_count[r] <= run_count[r] + 6'(run_added[r]) - 6'(run_removed[r]);
       end
     end
   end
@@ -379,7 +445,7 @@ module repeat_queue (
         run_low_full[r] <= beat_tag0[8:1] == 8'hFF;
       end else if (beat_take && start_run[1] && run_lane1 == 2'(r)) begin
         run_low_full[r] <= beat_tag1[8:1] == 8'hFF;
-      end else if (run_taken[r]) begin
+      end else if (run_removed[r]) begin
         run_low_full[r] <= run_tag[r][8:1] == 8'hFE;
       end
     end
@@ -397,7 +463,7 @@ module repeat_queue (
       end
       for (int l = 0; l < 2; l++) begin
         if (!(beat_take && lane_repeat[l]) && open_valid[l]
-            && run_taken[open_run[l]] && run_count[open_run[l]] == 6'd1) begin
+            && run_removed[open_run[l]] && run_count[open_run[l]] == 6'd1) begin
           open_valid[l] <= 1'b0;
         end
       end

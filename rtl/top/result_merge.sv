@@ -2,8 +2,9 @@
 // Each bank's results wait in an eight-entry queue that matches its result
 // credits, and an empty queue is passed by. Every cycle up to two results are
 // picked (a repeat, the banks in turn, a second repeat) and packed with their
-// global IDs into the output register, after any pending status beat. Outside
-// a rewrite pass bank results are dropped and their credits returned.
+// global IDs into the output register, after any pending status beat. A lone
+// result whose twin waits in the repeat queue takes the twin along in lane 1.
+// Outside a rewrite pass bank results are dropped and their credits returned.
 module result_merge (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +28,8 @@ module result_merge (
   input  logic [1:0]   repeat_miss,
   input  logic         repeat_empty,
   output logic [1:0]   repeat_pop,
+  input  logic [3:0]   twin_match,
+  output logic         twin_taken,
 
   input  logic [31:0]  bank_base [4],
   input  logic [19:0]  bank_base_next [4],
@@ -91,6 +94,8 @@ module result_merge (
   logic        abort_zero;
   logic        send_status;
   logic        send_results;
+  logic        twin_ready;
+  logic        out_fresh;
   logic [1:0]  beat_misses;
   logic [23:0] misses;
   logic [7:0]  misses_low_next;
@@ -191,6 +196,12 @@ module result_merge (
 
   assign send_status = take && !sum_busy && (status_pending || abort_pending);
   assign send_results = take && rewrite_live && !status_pending && !abort_pending && found0;
+
+  // A twin goes along only when its leader is the one candidate, which then
+  // comes from its boundary register. This keeps the twin out of the picks
+  // and the queue pointers.
+  assign twin_ready = |(twin_match & queue_empty);
+  assign twin_taken = send_results && !found1 && twin_ready;
 
   always_comb begin
     picked = '0;
@@ -306,21 +317,22 @@ module result_merge (
     end
   end
 
-  // Misses are counted a cycle after they leave, since the rewrite status
-  // beat comes at least two cycles after the last result. The upper bits
-  // step on registered flags for a low byte near its end, which keeps the
-  // carry chain short.
+  // Misses are counted from the output register in the cycle after it loads,
+  // since the rewrite status beat comes at least two cycles after the last
+  // result. The upper bits step on registered flags for a low byte near its
+  // end, which keeps the carry chain short.
+  assign beat_misses = out_fresh ? 2'(out_data[56]) + 2'(out_data[120]) : 2'd0;
   assign misses_carry = (misses_low_last && beat_misses != 2'd0)
                      || (misses_low_near && beat_misses == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      beat_misses <= '0;
+      out_fresh <= 1'b0;
       misses <= '0;
       misses_low_last <= 1'b0;
       misses_low_near <= 1'b0;
     end else begin
-      beat_misses <= send_results ? 2'(candidate_miss[pick0]) + 2'(found1 && candidate_miss[pick1]) : 2'd0;
+      out_fresh <= send_results;
       misses[7:0] <= misses_low_next;
       if (misses_carry) begin
         misses[23:8] <= misses[23:8] + 16'd1;
@@ -334,7 +346,15 @@ module result_merge (
 
   // Beat contents
   assign lane0 = {7'd0, candidate_miss[pick0], candidate_tag[pick0], candidate_id[pick0]};
-  assign lane1 = found1 ? {7'd0, candidate_miss[pick1], candidate_tag[pick1], candidate_id[pick1]} : 64'd0;
+  always_comb begin
+    if (found1) begin
+      lane1 = {7'd0, candidate_miss[pick1], candidate_tag[pick1], candidate_id[pick1]};
+    end else if (twin_ready) begin
+      lane1 = {lane0[63:33], 1'b1, lane0[31:0]};
+    end else begin
+      lane1 = 64'd0;
+    end
+  end
 
   assign status_is_abort = !status_pending;
   always_comb begin
@@ -363,7 +383,7 @@ module result_merge (
     end else if (take) begin
       out_valid <= send_status || send_results;
       out_status <= send_status;
-      out_pair <= send_status || found1;
+      out_pair <= send_status || found1 || twin_ready;
     end
   end
 

@@ -89,8 +89,11 @@ module stream_in (
   assign accepted = s_axis_tvalid && s_axis_tready;
   assign spare_next = head_valid && !consume && (spare_valid || accepted);
 
+  // An isolation abort empties the slice. Its beats were accepted no later
+  // than the edge at which pwr_iso_en was first high, and a window start
+  // among them would otherwise open a window after the power sequence.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || iso_abort) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       ready <= 1'b0;
