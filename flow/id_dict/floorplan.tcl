@@ -1,0 +1,132 @@
+# Top floorplan: outline, banks, bucket buffers, rows, taps, ports
+source flow/common/flow.tcl
+source flow/id_dict/bumps.tcl
+load_netlist
+set block [ord::get_db_block]
+set row_height 0.27
+set site_width 0.054
+
+# Outline from the bank abstract
+set bank_master [[ord::get_db] findMaster dict_bank]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set core_width [expr {ceil((4 * $bank_width + 3 * $channel_width) / $site_width) * $site_width}]
+set core_height [expr {$strip_height + ceil($bank_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set strip_top [expr {$core_margin + $strip_height}]
+
+# Banks west to east along the north edge, flush with the core, ports facing south
+set banks [lmap cell [get_cells -filter "ref_name == dict_bank"] { sta::sta_to_db_inst $cell }]
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $banks] != 4} {
+  error "found [llength $banks] dict_bank instances, not four"
+}
+set x $core_margin
+set bank_y [expr {$core_margin + $core_height - $bank_height}]
+foreach bank $banks {
+  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
+  set x [expr {$x + $bank_width + $channel_width}]
+}
+
+# A register file belongs to the bank that its read data reaches through a few cells
+proc bank_fed_by {inst} {
+  set seen [dict create [$inst getName] 1]
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          set other [$sink getInst]
+          if {[[$other getMaster] getName] eq "dict_bank"} {
+            return [$other getName]
+          }
+          if {![dict exists $seen [$other getName]]} {
+            dict set seen [$other getName] 1
+            lappend next $other
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  error "register file [$inst getName] reaches no bank"
+}
+
+set buffers [dict create]
+foreach cell [get_cells -filter "ref_name == fakeregfile_64x64"] {
+  set inst [sta::sta_to_db_inst $cell]
+  dict lappend buffers [bank_fed_by $inst] $inst
+}
+
+# Each bank's two register files: the west one mirrored, so that both pin edges face
+# the channel under the bank's request pins
+foreach bank $banks {
+  set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict get $buffers [$bank getName]]]
+  if {[llength $pair] != 2} {
+    error "[$bank getName] has [llength $pair] bucket buffer macros, not two"
+  }
+
+  set pin_x {}
+  foreach mterm [$bank_master getMTerms] {
+    if {[string match req_* [$mterm getName]]} {
+      lappend pin_x [ord::dbu_to_microns [[$mterm getBBox] xCenter]]
+    }
+  }
+  set centre [expr {[ord::dbu_to_microns [[$bank getBBox] xMin]] + [tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+
+  lassign $pair west east
+  set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$west getMaster] getHeight]]
+  set y [expr {round(($strip_top - $buffer_drop - $height) / $row_height) * $row_height}]
+  set west_x [expr {round(($centre - $buffer_channel / 2 - $width) / $site_width) * $site_width}]
+  set east_x [expr {round(($centre + $buffer_channel / 2) / $site_width) * $site_width}]
+  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows in the strip alone: the channels between banks take no cells
+foreach row [$block getRows] {
+  if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $strip_top + 0.001} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo 1] \
+  -row_min_width $row_min_width
+
+source flow/id_dict/pins.tcl
+
+# Constant drivers next to their loads, synthesis buffers out
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+remove_buffers
+
+# Scan flops in place of plain flops. SI stays open until the stitch.
+require_constrained
+swap_scan_flops
+
+# Banks on their own supply, whatever their pin is called. Of several matching rules
+# the first one wins, so this one goes ahead of the common rules.
+set bank_names [lmap bank $banks { string map {\\ \\\\ [ \\[ ] \\] . \\.} [$bank getName] }]
+add_global_connection -net $bank_power_net -inst_pattern "^([join $bank_names |])\$" \
+  -pin_pattern {^VDD(_DICT)?$} -power
+connect_supplies
+save_stage floorplan

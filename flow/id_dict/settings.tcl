@@ -1,0 +1,70 @@
+# Top level settings, by stage
+
+# Design and libraries
+set design id_dict
+set vt_list {L R SL}
+set corners {SS FF}
+set power_net VDD
+set ground_net VSS
+set bank_power_net VDD_DICT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*}
+
+# The banks come in as the abstract of the bank flow, one view a corner
+set bank_abstract build/dict_bank/abstract
+if {[info exists ::env(BANK_ABSTRACT)]} {
+  set bank_abstract $::env(BANK_ABSTRACT)
+}
+set macros {fakeregfile_64x64 dict_bank}
+set macro_views [dict create dict_bank [dict create \
+  lef $bank_abstract/dict_bank.lef \
+  lib [dict create SS $bank_abstract/dict_bank_SS.lib TT $bank_abstract/dict_bank_TT.lib FF $bank_abstract/dict_bank_FF.lib]]]
+
+# Synthesis
+set synth_blackboxes {dict_bank}
+set clock_period_ps 909
+
+# Outline
+# Four banks in a row along the north edge with 10 um channels, and the strip of top
+# logic under them. The die follows the bank abstract's size.
+set core_margin 1.08
+set channel_width 10.0
+set strip_height 49.95
+set macro_orientations {R0 MY}
+
+# Bucket buffers: a bank's two register files face each other across a 20 um channel
+# under the bank's request pins, 8.1 um below the bank edge.
+set buffer_channel 20.0
+set buffer_drop 8.1
+
+# Rows and taps
+# Rows stop 1.08 um short of each register file, which leaves its M4 pins room for
+# their vias. Rows narrower than 14 um are cut, since they would get no tap.
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_row_halo {1.08 0.54}
+set row_min_width 14
+
+# Ports: stream pins on the south edge on M5, the rest on the west edge on M4
+set south_pin_pitch 0.96
+set west_pin_pitch 1.44
+
+# Scan: two chains of the top's own flops
+set scan_enable scan_en
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.60
+set hold_margin 15
+set setup_margin 0
+
+# Clock tree
+# Clock wires are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
