@@ -1,6 +1,20 @@
 include = "signoff/id_dict.limits.toml"
 design = "designs/id_dict.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/id_dict.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/id_dict.scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
