@@ -60,7 +60,8 @@
       "+test=two_windows",
       "+test=misses",
       "+test=sequence",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=tracker"
     ]
   },
   "spec": "doc/interface.rst",

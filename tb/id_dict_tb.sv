@@ -14,6 +14,7 @@ module id_dict_tb;
   localparam logic [7:0] REPLAY = 8'd9;
   localparam logic [7:0] HOLD = 8'd10;
   localparam logic [7:0] LIMIT = 8'd11;
+  localparam logic [7:0] RATE = 8'd12;
 
   localparam int WORDS = 32768;
   localparam int TAGS = 16384;
@@ -142,6 +143,7 @@ module id_dict_tb;
   int unsigned  isolation_wait = 0;
   int unsigned  isolation_left = 0;
   int unsigned  latency_limit = 0;
+  real          rate_floor = 0.0;
   logic [19:0]  offer_meta0 = '0;
   logic [19:0]  offer_meta1 = '0;
   logic [2:0]   offer_marks = '0;
@@ -471,6 +473,13 @@ module id_dict_tb;
     end
   endtask
 
+  task automatic print_rate(input string name, input real rate);
+    $display("FIGURE %s %0.4f", name, rate);
+    if (rate < rate_floor) begin
+      fail($sformatf("%s is %0.4f, under %0.3f", name, rate, rate_floor));
+    end
+  endtask
+
   task automatic print_build_figures();
     real ids;
     real cycles;
@@ -479,9 +488,9 @@ module id_dict_tb;
     end
     ids = 2.0 * build_beats;
     cycles = real'(cycle - build_first + 1);
-    $display("FIGURE build_ids_per_cycle %0.4f", ids / cycles);
+    print_rate("build_ids_per_cycle", ids / cycles);
     if (tail_first >= 0) begin
-      $display("FIGURE build_tail_ids_per_cycle %0.4f", 2.0 * (build_beats - tail_beat) / real'(cycle - tail_first + 1));
+      print_rate("build_tail_ids_per_cycle", 2.0 * (build_beats - tail_beat) / real'(cycle - tail_first + 1));
     end
     $display("FIGURE build_start_ns %0.3f", build_start_ns);
     $display("FIGURE build_end_ns %0.3f", $realtime);
@@ -562,7 +571,7 @@ module id_dict_tb;
           check_dense();
         end
         if (rewrite_first >= 0) begin
-          $display("FIGURE rewrite_ids_per_cycle %0.4f", 2.0 * pass_beats / real'(cycle - rewrite_first + 1));
+          print_rate("rewrite_ids_per_cycle", 2.0 * pass_beats / real'(cycle - rewrite_first + 1));
           rewrite_first = -1;
         end
       end
@@ -847,6 +856,7 @@ module id_dict_tb;
         end
         HOLD: hold_left = argument[0];
         LIMIT: latency_limit = argument[0];
+        RATE: rate_floor = real'(argument[0]) / 1000.0;
         default: fail($sformatf("case file word %0d has no known command", counter - 1));
       endcase
     end

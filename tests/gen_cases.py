@@ -13,12 +13,15 @@ sys.path.insert(0, str(ROOT / "model"))
 import dict_model as dm  # noqa: E402
 
 # Command word: beat data or arguments in bits 127:0, opcode in bits 135:128
-END, BEAT, IDLE, WAIT_OUTPUT, WAIT_IDLE, PULSE, WAIT_PULSE, WINDOW_INFO, MODE, REPLAY, HOLD, LIMIT = range(12)
+END, BEAT, IDLE, WAIT_OUTPUT, WAIT_IDLE, PULSE, WAIT_PULSE, WINDOW_INFO, MODE, REPLAY, HOLD, LIMIT, RATE = range(13)
 EXPECT_HIT, EXPECT_MISS = 1, 2
 MARK_START, MARK_TAIL = 1, 2
 MAX_CLASSES = 16384
 MAX_WORDS = 32768
 MASK64 = dm.MASK64
+
+# Sustained rate of the specification, in both passes, at 60% table load
+TARGET_IDS_PER_CYCLE = 1.6
 
 
 def arguments(*values):
@@ -202,6 +205,9 @@ class Case:
     def latency_limit(self, cycles):
         self._emit(LIMIT << 128 | arguments(cycles))
 
+    def rate_floor(self, ids_per_cycle):
+        self._emit(RATE << 128 | arguments(round(1000 * ids_per_cycle)))
+
     def power_on(self, cycles):
         self.pulse(reset=(0, cycles))
 
@@ -238,6 +244,34 @@ def shuffled(case, items):
     items = list(items)
     case.rng.shuffle(items)
     return items
+
+
+def repeat_beats(case, keys, count, density):
+    """Rewrite beats in count groups, of which about the share density hold repeats.
+
+    A group is one plain beat, or a run of one key in lane 0, twins (one key
+    in both lanes), a run in lane 1, a beat repeated whole, or a twin
+    followed by a lane 0 copy.
+    """
+    rng = case.rng
+    beats = []
+    for _ in range(count):
+        a, b, c = rng.sample(keys, 3)
+        if rng.random() > density:
+            beats.append((a, b))
+            continue
+        kind = rng.randrange(5)
+        if kind == 0:
+            beats += [(a, b)] + [(a, rng.choice(keys)) for _ in range(rng.randrange(1, 5))]
+        elif kind == 1:
+            beats += [(a, a)] * rng.randrange(1, 3)
+        elif kind == 2:
+            beats += [(c, a), (b, a), (b, a)]
+        elif kind == 3:
+            beats += [(a, b), (a, b)]
+        else:
+            beats += [(a, a), (a, c)]
+    return beats
 
 
 # Workload: 4,915 distinct IDs (60% of 8,192 slots), 6,144 edges a pass
@@ -280,6 +314,7 @@ def workload_edges(case, distinct=4915, beats=6144, stretches=5):
 def case_workload():
     case = Case("workload", 1)
     case.power_on(8)
+    case.rate_floor(TARGET_IDS_PER_CYCLE)
     case.window(0x0100_0000)
     case.build()
     edges = workload_edges(case)
@@ -479,13 +514,14 @@ def case_isolation():
     case.wait_pulse()
     full_window(case, 0x0017_0000, 250)
 
-    # Isolation while the output is stalled; the abort beat waits for it
+    # Isolation while the output is stalled with repeats waiting; the abort
+    # beat waits for the output, and the repeat queue must be empty after it
     keys = case.keys(300)
     case.window(0x0018_0000)
     case.build()
     case.edges(pairs_of(keys))
     case.rewrite()
-    case.edges(pairs_of(keys)[:60], last=False)
+    case.edges(repeat_beats(case, keys, 30, 0.7), last=False)
     case.hold_output(150)
     case.pulse(isolation=(4, 6))
     case.wait_pulse()
@@ -536,44 +572,44 @@ def case_isolation():
     return case
 
 
-# Overflow: a bank with exactly 2,056 keys, then with 2,057
+# Overflow: every bank with exactly 2,056 keys, then with 2,057
 # A dropped key reads all 256 rows; the margin allows for any probe pipeline
 DROP_BUSY = 200
 
 
-def fill_bank(case, bank, others):
+def fill_bank(case, bank):
     """Eight keys a row for every row, so no chain forms whatever the order."""
-    table = [case.key(bank=bank, row=row) for row in range(dm.ROWS) for _ in range(dm.SLOTS)]
-    spread = [case.key(bank=other) for other in range(dm.BANKS) if other != bank for _ in range(others)]
-    return table, spread
+    return [case.key(bank=bank, row=row) for row in range(dm.ROWS) for _ in range(dm.SLOTS)]
 
 
 def case_overflow():
     case = Case("overflow", 5)
     case.power_on(4)
     for base, extra in ((0x0000_0000, 0), (0xFFFF_F800, 1)):
-        table, spread = fill_bank(case, 0, 30)
-        stash = [case.key(bank=0) for _ in range(dm.STASH_ENTRIES)]
-        dropped = [case.key(bank=0, row=case.rng.randrange(dm.ROWS)) for _ in range(extra)]
+        table = [key for bank in range(dm.BANKS) for key in fill_bank(case, bank)]
+        # The stash keys come after a full table, so their local IDs run
+        # from 2,048 to 2,055 in every bank
+        stash = [case.key(bank=bank) for bank in range(dm.BANKS) for _ in range(dm.STASH_ENTRIES)]
+        dropped = [case.key(bank=bank) for bank in range(dm.BANKS) for _ in range(extra)]
         case.window(base)
-        case.order_reason = "the table fills without chains before the stash keys and the dropped key arrive"
+        case.order_reason = "the tables fill without chains before the stash keys and the dropped keys arrive"
         case.build()
-        mixed = shuffled(case, table + spread)
-        case.edges(pairs_of(mixed), last=False)
+        case.edges(pairs_of(shuffled(case, table)), last=False)
         case.wait_idle()
         case.edges(pairs_of(stash), last=not dropped)
         if dropped:
             case.wait_idle()
-            case.edges([(dropped[0], spread[0])], last=False)
+            case.edges(pairs_of(dropped), last=False)
             case.wait_idle(DROP_BUSY)
-            case.edges([(spread[1], dropped[0])])
+            # Each dropped key once more, now in the other lane
+            case.edges(pairs_of(dropped[1:] + dropped[:1]))
             case.wait_idle(DROP_BUSY)
         case.rewrite()
-        lookups = shuffled(case, table + spread + stash + dropped * 2)
+        lookups = shuffled(case, table + stash + dropped * 2)
         case.edges(pairs_of(lookups))
         case.wait_output()
 
-    # The overflow bit is cleared by the next window start
+    # The overflow bits are cleared by the next window start
     full_window(case, 0x0000_4000, 200)
     case.finish()
     return case
@@ -670,6 +706,119 @@ def case_duplicates():
         keys = list(case.windows[-1]["classes"])
         case.edges(pairs_of(shuffled(case, keys)))
         case.wait_output()
+    case.finish()
+    return case
+
+
+# Tracker: every entry of every bank in use (R1)
+def hit_pile(case, bank, row, other, phases):
+    """Copies of the keys of one full row for the build pass, with new keys among them.
+
+    A copy hits without a write, so one row's probes finish more slowly than
+    the bank takes new ones, and they park one behind the other until every
+    tracker entry is taken. Each phase gives a length, how often a new key
+    (of the row, the next row or the other row) comes, and whether copies of
+    the other row's keys are mixed in. New keys of the full row end the pile,
+    so the last keys of the pass are parked inserts.
+    """
+    rng = case.rng
+    full = case.keys(dm.SLOTS, bank=bank, row=row)
+    near = case.keys(5, bank=bank, row=other)
+    pile = []
+    for length, new_every, mixed in phases:
+        for index in range(length):
+            if new_every and index % new_every == new_every - 1:
+                pile.append(case.key(bank=bank, row=rng.choice([row, row + 1, other])))
+            elif mixed and index % 3 == 1:
+                pile.append(near[index % len(near)])
+            else:
+                pile.append(full[index % dm.SLOTS])
+    pile += case.keys(3, bank=bank, row=row)
+    return full + near, pile
+
+
+def stash_pile(case, bank):
+    """Piles of parked keys in a bank whose stash is full, in three batches.
+
+    Keys of home row 10 fill rows 10 to 15 and the stash, and keys of home
+    row 30 then fill rows 30 to 45 as late keys. Rows 16 and 46 hold eight
+    keys of their own home row each, and rows 80 and 81 sixteen keys of home
+    row 80, built first. Keys of home row 60 fill rows 60 to 64, and the
+    first eight of them, sent alone, sit in row 60.
+
+    The piles send copies of row 60's keys with sixteen new keys of home row
+    60, which park and walk the five full rows. Eight of them land in row
+    65, one row short of late, and eight in row 66 as late keys. Copies of
+    the keys of rows 16 and 46 then keep those rows busy while sixteen new
+    keys of home rows 10 and 30 each arrive along their chains. These park
+    there, six and sixteen rows out, and land in the next two rows as late
+    keys.
+    """
+    short_chain = case.keys(2 * dm.SLOTS, bank=bank, row=80)
+    first_row = case.keys(dm.SLOTS, bank=bank, row=60)
+    blockers = {row: case.keys(dm.SLOTS, bank=bank, row=row) for row in (16, 46)}
+    first = first_row + short_chain + blockers[16] + blockers[46]
+    stash_chain = case.keys(dm.STASH_ENTRIES + 6 * dm.SLOTS, bank=bank, row=10)
+    stash_chain += case.keys(4 * dm.SLOTS, bank=bank, row=60)
+    long_chain = case.keys(16 * dm.SLOTS, bank=bank, row=30)
+
+    fresh = case.keys(2 * dm.SLOTS, bank=bank, row=60)
+    pile = [first_row[index % dm.SLOTS] for index in range(50)]
+    for index in range(80):
+        pile.append(fresh.pop() if index % 2 and fresh else first_row[index % dm.SLOTS])
+    pile += fresh
+
+    # Each bank spaces its arrivals differently, so that they park in other entries
+    every = 4 + bank % 3
+    for row, home in ((16, 10), (46, 30)):
+        arrivals = case.keys(2 * dm.SLOTS, bank=bank, row=home)
+        pile += [blockers[row][index % dm.SLOTS] for index in range(30 + 7 * bank)]
+        for index in range(every * len(arrivals)):
+            pile.append(arrivals.pop() if index % every == every - 1 else blockers[row][index % dm.SLOTS])
+    return first, stash_chain, long_chain, pile
+
+
+def case_tracker():
+    case = Case("tracker", 11)
+    case.power_on(2)
+
+    # Piles of build hits in one bank after the other, in two patterns
+    plans = ([(60, 0, False), (60, 8, False), (60, 0, True), (20, 4, True)],
+             [(70, 0, False), (50, 6, True), (40, 0, True), (30, 3, False)])
+    base_rows, piles = [], []
+    for plan, (row, other) in zip(plans, ((194, 200), (120, 126))):
+        for bank in range(dm.BANKS):
+            first, pile = hit_pile(case, bank, row, other, plan)
+            base_rows += first
+            piles += pairs_of(pile)
+    case.window(0x0600_0A37)
+    case.build()
+    case.edges(pairs_of(base_rows), last=False)
+    case.wait_idle()
+    case.edges(piles)
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, list(case.windows[-1]["classes"]))))
+    case.wait_output()
+
+    # Piles in banks with a full stash, where a parked key that resumes its
+    # chain with a wrong row count would change the late count
+    batches, piles = [[], [], []], []
+    for bank in range(dm.BANKS):
+        *parts, pile = stash_pile(case, bank)
+        for batch, part in zip(batches, parts):
+            batch += part
+        piles += pairs_of(pile)
+    case.window(0x0700_05D1)
+    case.order_reason = ("every chain that reaches the stash holds keys of one home row, and the batches fill "
+                         "the stash from home row 10 alone, so any order fills the rows and the stash alike")
+    case.build()
+    for batch in batches:
+        case.edges(pairs_of(shuffled(case, batch)), last=False)
+        case.wait_idle()
+    case.edges(piles)
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, list(case.windows[-1]["classes"]))))
+    case.wait_output()
     case.finish()
     return case
 
@@ -893,7 +1042,7 @@ def case_backpressure():
     case.power_on(5)
     keys = case.keys(2000)
     bursts = [[case.key(bank=bank, row=row) for row in range(64, 128, 8) for _ in range(7)] for bank in range(dm.BANKS)]
-    case.window(0x0B0B_0000)
+    case.window(0x0B0B_0C6B)
     case.build()
     case.edges([pair for burst in bursts for pair in pairs_of(burst)], last=False)
     case.mode(50, 20, 5)
@@ -911,6 +1060,20 @@ def case_backpressure():
     case.mode(90, 40, 8)
     case.edges(lookups[900:])
     case.wait_output()
+
+    # A second rewrite pass full of repeats. Each stretch sets the output
+    # ready rate, a hold at its start and how many beat groups repeat.
+    stretches = [(25, 200, 0.5, 0), (50, 200, 0.5, 100), (75, 200, 0.5, 0), (10, 200, 0.6, 0), (35, 200, 0.8, 60)]
+    stretches += [(20, 40, 0.5, 30), (50, 40, 0.9, 40), (30, 40, 0.4, 30), (60, 40, 0.7, 80), (15, 40, 0.6, 20),
+                  (45, 40, 0.5, 30), (25, 40, 1.0, 30), (70, 40, 0.5, 120), (35, 40, 0.3, 30), (50, 40, 0.6, 50)] * 2
+    case.rewrite()
+    for ready, count, density, hold in stretches:
+        case.mode(ready, 10, 3)
+        if hold:
+            case.hold_output(hold)
+        case.edges(repeat_beats(case, keys, count, density), last=False)
+    case.edges(pairs_of(case.rng.sample(keys, 10)))
+    case.wait_output()
     case.mode(100, 0, 0)
     full_window(case, 0x0C0C_0000, 200)
     case.finish()
@@ -918,7 +1081,7 @@ def case_backpressure():
 
 
 CASES = [case_workload, case_latency, case_resets, case_isolation, case_overflow, case_duplicates,
-         case_two_windows, case_misses, case_sequence, case_backpressure]
+         case_two_windows, case_misses, case_sequence, case_backpressure, case_tracker]
 
 
 def main():
