@@ -1,0 +1,59 @@
+Testbench and mutants
+=====================
+
+The bench runs ten named cases plus a tracker case (eleven runs), all against the reference
+model, in under 40 s of Verilator time together. On the first integration
+three runs failed on the RTL:
+
+====================  =========================================================  ==============================================
+Run                   Failure                                                     Fix in the RTL
+====================  =========================================================  ==============================================
+latency               a lane-1 repeat of lane 0 left 16 cycles after its input   the repeat leaves in lane 1 of its leader's beat
+resets                ``pwr_dict_ready`` high one cycle into the reset           output gated with the registered reset
+isolation             a window start taken at the isolation edge survived        the isolation abort empties the input slice
+====================  =========================================================  ==============================================
+
+After the fixes every run passes. The workload run prints
+``build_ids_per_cycle`` 1.8153, ``build_tail_ids_per_cycle`` 1.8998 and
+``rewrite_ids_per_cycle`` 1.8700, and the latency run
+``rewrite_latency_cycles`` 15.
+
+The first mutant draw caught 22 of 30 mutants over all modules and 16 of 20
+in control logic at the top, and 21 of 30 at the bank. The bench then gained
+rewrite repeats under output backpressure, isolation while repeats wait
+followed by a full window, rate checks against the 1.6 target, deep tracker
+occupancy and stash lookups of local IDs 2,048 and above. The mutant run then
+caught 29 of 30 and 18 of 20 at the top, and 30 of 30 and 19 of 20 at the bank
+(first draw). A second draw (``--seed 2``) caught 29 of 30 and 20 of 20 at the
+top and 29 of 30 and 19 of 20 at the bank. The final top mutant run took
+402 s and the bank run 120 s with five cores.
+
+Survivors at the top, first draw:
+
+- ``scatter.sv:147`` (``lane1_older``): swaps the queue order of lane 1 of
+  one beat and lane 0 of the next. The specification leaves that order free,
+  so no port shows it.
+- ``stream_in.sv:132`` (``quiet_needed``): changes only when
+  ``s_axis_tready`` rises in the ready state, where the result path is
+  already idle.
+- ``bucket_buffer.sv:42`` (``count != 64`` inverted in the info-store
+  write): the buffer then passes every request by bypass, which changes only
+  stalls at this load.
+
+Survivors at the bank and in the second draw:
+
+- ``dict_bank.sv:368`` (the clear's idle term ignores the probe stages):
+  redundant, because a clear starts only on a drained bank.
+- ``tracker.sv:68`` (one entry's row match left out of the park decision,
+  second draw): needs that entry to be the only one of its row while two new
+  keys of the row issue back to back at about twelve occupied entries. Three
+  crafted patterns reached that state too rarely, so it is listed as a miss
+  of the bench.
+- ``rsp_queue.sv:122`` (``rsp_tag`` reloads while ``rsp_valid`` is low,
+  second draw): the top reads ``rsp_tag`` only with ``rsp_valid``, so no port
+  shows it.
+
+A weakness found on the way: the bucket-buffer survivor shows that the bench
+has no check that fails when a bucket buffer stops storing. On bursty
+single-bank traffic the rates with and without that fault differ by less than
+the run-to-run spread, so no rate floor separates them.
