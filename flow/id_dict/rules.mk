@@ -18,7 +18,7 @@ $(eval $(call image,id_dict,place))
 
 # Inputs beyond the stage script, settings and constraints
 $(TOP)/synth.v: $(TOP)/synth.views
-$(TOP)/synth.views: FORCE
+$(TOP)/synth.views: FORCE $(BANK_VIEWS)
 	$(call hash_inputs,$(BANK_VIEWS))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.extra
