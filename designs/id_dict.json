@@ -68,7 +68,8 @@
   "model": "model/dict_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dict_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -33,22 +33,22 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Function checks at both levels
-step "bank: lock, design, bench, mutants" signoff_step build/ci/bank_function.log \
-  run signoff/dict_bank.toml --only lock,design,bench,mutants --out build/ci/dict_bank -j "${THREADS:-4}"
-step "top: lock, design, bench, mutants" signoff_step build/ci/top_function.log \
-  run signoff/id_dict.toml --only lock,design,bench,mutants --out build/ci/id_dict -j "${THREADS:-4}"
-
 # Bank flow through global placement, with its own checks
 step "bank: flow to global placement" make bank-ci-flow THREADS="${THREADS:-4}"
 step "bank: floorplan and scan targets" make bank-check-floorplan
 step "bank: signoff --early" signoff_step build/ci/bank_early.log \
   run signoff/dict_bank.toml --early build/dict_bank/ci_placed.odb --out build/ci/dict_bank_early
 
-# Top constraints on its synthesized netlist
+# Top synthesis, which also builds the bank abstract that the top configuration names
 step "top: synthesis" make top-synth THREADS="${THREADS:-4}"
 step "top: signoff --early" signoff_step build/ci/top_early.log \
   run signoff/id_dict.toml --early build/id_dict/synth.v --out build/ci/id_dict_early
+
+# Function checks at both levels, once the bank abstract exists
+step "bank: lock, design, bench, mutants" signoff_step build/ci/bank_function.log \
+  run signoff/dict_bank.toml --only lock,design,bench,mutants --out build/ci/dict_bank -j 8
+step "top: lock, design, bench, mutants" signoff_step build/ci/top_function.log \
+  run signoff/id_dict.toml --only lock,design,bench,mutants --out build/ci/id_dict -j 8
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

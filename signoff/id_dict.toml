@@ -22,3 +22,9 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# The bank partition, as the bank flow's abstract
+[[macro]]
+name = "dict_bank"
+lef = "build/dict_bank/abstract/dict_bank.lef"
+lib = { slow = "build/dict_bank/abstract/dict_bank_SS.lib", typical = "build/dict_bank/abstract/dict_bank_TT.lib", fast = "build/dict_bank/abstract/dict_bank_FF.lib" }
