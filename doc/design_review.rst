@@ -30,7 +30,7 @@ First review
      - The tracker holds each build probe from issue until its write lands or
        it hits. Each issue (new key, retry or continuation) compares its row
        with all entries in one cycle and parks on a match.
-     - ``duplicates``
+     - ``duplicates``, ``tracker``
    * - R2
      - The platform's SRAM models OR a write into the old word and give
        unknown data after a cycle without chip enable. After a clear the old

@@ -16,29 +16,29 @@ synchronous and active low.
 Top-level ports
 ---------------
 
-=================  ====  =====  ==========================================================
-Port               Dir   Width  Description
-=================  ====  =====  ==========================================================
-``clk``            in    1      Core clock, 909 ps in ``func``, 10 ns in ``scan_shift``
-``rst_n``          in    1      Synchronous reset, active low, at least 2 cycles
-``s_axis_tdata``   in    128    Lane 0 is bits 63:0, lane 1 is bits 127:64
-``s_axis_tvalid``  in    1      Input beat valid
-``s_axis_tready``  out   1      Input beat accepted when high with ``s_axis_tvalid``
-``s_axis_tlast``   in    1      Last data beat of a pass
-``s_axis_tuser``   in    1      Beat is a configuration packet
-``m_axis_tdata``   out   128    Two result lanes, lane 0 in bits 63:0
-``m_axis_tvalid``  out   1      Output beat valid
-``m_axis_tready``  in    1      Output beat taken when high with ``m_axis_tvalid``
-``m_axis_tlast``   out   1      Last beat of a pass (set on every status beat)
-``m_axis_tkeep``   out   16     Byte enables: 16'h00FF for one result, 16'hFFFF otherwise
-``m_axis_tuser``   out   1      Beat is a status beat
-``pwr_iso_en``     in    1      Isolation enable from the power controller, active high
-``pwr_dict_ready`` out   1      Banks are out of reset and their tables are clear
-``pwr_dict_idle``  out   1      No request, result or clear is in flight in any bank
-``scan_en``        in    1      Scan shift enable, also the clock gates' test enable
-``scan_in``        in    10     Scan chain inputs
-``scan_out``       out   10     Scan chain outputs
-=================  ====  =====  ==========================================================
+===================  ====  =====  ==========================================================
+Port                 Dir   Width  Description
+===================  ====  =====  ==========================================================
+``clk``              in    1      Core clock, 909 ps in ``func``, 10 ns in ``scan_shift``
+``rst_n``            in    1      Synchronous reset, active low, at least 2 cycles
+``s_axis_tdata``     in    128    Lane 0 is bits 63:0, lane 1 is bits 127:64
+``s_axis_tvalid``    in    1      Input beat valid
+``s_axis_tready``    out   1      Input beat accepted when high with ``s_axis_tvalid``
+``s_axis_tlast``     in    1      Last data beat of a pass
+``s_axis_tuser``     in    1      Beat is a configuration packet
+``m_axis_tdata``     out   128    Two result lanes, lane 0 in bits 63:0
+``m_axis_tvalid``    out   1      Output beat valid
+``m_axis_tready``    in    1      Output beat taken when high with ``m_axis_tvalid``
+``m_axis_tlast``     out   1      Last beat of a pass (set on every status beat)
+``m_axis_tkeep``     out   16     Byte enables: 16'h00FF for one result, 16'hFFFF otherwise
+``m_axis_tuser``     out   1      Beat is a status beat
+``pwr_iso_en``       in    1      Isolation enable from the power controller, active high
+``pwr_dict_ready``   out   1      Banks are out of reset and their tables are clear
+``pwr_dict_idle``    out   1      No request, result or clear is in flight in any bank
+``scan_en``          in    1      Scan shift enable, also the clock gates' test enable
+``scan_in``          in    10     Scan chain inputs
+``scan_out``         out   10     Scan chain outputs
+===================  ====  =====  ==========================================================
 
 Scan chain bits 1:0 belong to the top (VDD). Bits 2b+3:2b+2 belong to bank b
 (VDD_DICT), and their outputs pass the bank's isolation clamp, which is closed

@@ -548,6 +548,9 @@ Run                  Covers
                      discarded after an abort in both passes, repeated rewrite passes
 ``backpressure``     Random and long stalls of ``m_axis_tready``, gaps in ``s_axis_tvalid``,
                      credits at both ends of the bank ports
+``tracker``          Every bank's tracker filled to all entries by piles of build copies of
+                     one row, a full stash, keys exactly five rows out and chains that park
+                     further along
 ===================  ==========================================================================
 
 The ``workload`` and ``latency`` runs print these figures as ``FIGURE``
