@@ -15,12 +15,14 @@ stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 ![Placed bank partition](runs/dict_bank_place.png)
 
 The design is **not signed off**. This is the trial netlist: both levels are
-placed at 909 ps. Clock trees, routing, GDS and the full `signoff run` are the
+placed at 909 ps, the bank 0.9 ps and the top 12.3 ps short of setup at SS. Clock trees, routing, GDS and the full `signoff run` are the
 next milestone (see Open items).
 
 ## Targets and measured figures
 
-Figures come from the runs named in runs/runs.rst, on commit COMMIT.
+The flow and bench figures come from a clean checkout of commit ea0ecb6
+(CI's steps and `make top-place`); runs/runs.rst has the table and the
+records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,11 +31,12 @@ Figures come from the runs named in runs/runs.rst, on commit COMMIT.
 | Rewrite rate | at least 1.6 IDs a cycle | 1.870 | bench `workload` |
 | Rewrite latency | at most 15 cycles | 15 | bench `latency` |
 | Bank setup slack at SS, placed | -45 ps or better (trial goal), 0 at sign-off | -0.9 ps | bank placement run |
-| Top setup slack at SS, placed | -45 ps or better (trial goal), 0 at sign-off | +1.4 ps | top placement run |
+| Top setup slack at SS, placed | -45 ps or better (trial goal), 0 at sign-off | -12.3 ps (TNS -228 ps) | top placement run |
 | Bank cells (estimate 21,000, `TRACKER_DEPTH` 24) | at most 42,000 synthesized | 13,959 synthesized, 14,185 placed | bank synthesis and placement |
-| Top cells of its own (estimate 15,000) | at most 30,000 synthesized | 24,011 synthesized, 26,516 placed | top synthesis and placement |
-| SLVT share | at most 32% | bank 4.9%, top 5.9% | placement Vt reports |
-| Bank utilization | 53% | 51% placed, 52.9% after the trial clock tree | bank placement |
+| Top cells of its own (estimate 15,000) | at most 30,000 synthesized | 24,284 synthesized, 26,580 placed | top synthesis and placement |
+| SLVT share | at most 32% | bank 4.9%, top 8.3% | placement Vt reports |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 18, bank 30 and 19 | CI mutant runs |
+| Bank utilization | 53% | 51% placed | bank placement |
 | Channels between banks | at most 10 um | 10 um (floorplan) | top floorplan |
 | Static IR drop at 1.25x peak | at most 3% | not yet measured | needs a routed grid |
 | Sign-off at both levels | SIGNOFF PASS | not run in full | see Open items |
@@ -78,8 +81,12 @@ changes.
 - Clock trees, routing, GDS, hand-off views and the full `signoff run` at
   both levels are not done. No IR drop, DRC, LVS, antenna or extracted timing
   figure exists yet.
-- Mutant coverage: see runs/runs.rst for the last counts; survivors are listed
-  there with their reason.
+- The top misses setup at placement by 12.3 ps on paths from the
+  `pwr_iso_en` pin to registers in the middle of the strip (see
+  runs/top_place_trial.rst); the fix belongs in the RTL.
+- Mutant survivors are listed in runs/bench_and_mutants.rst with their
+  reasons. One (a tracker park term, second draw) is a miss of the bench.
+- Coverage is not yet in CI; it starts at RTL freeze.
 - The bank's compare logic does not yet gather in the channel between the
   first pair of key macros (see the bank placement record); routing may show
   congestion in the compare channels.
