@@ -59,9 +59,3 @@ set_input_delay {*}$outside -max 410 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# The bank chains leave through scan_out[9:2], from each bank's last flop
-# through its clamp to the west edge, up to 470 um away. In this mode the
-# scan outputs carry nothing, so those ports are not timed here. The
-# scan_shift mode times them.
-set_false_path -to [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]

@@ -59,10 +59,3 @@ set_input_delay {*}$outside -max 4510 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4950 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# The bank scan outputs pass a clamp on pwr_iso_en alone, so there is a
-# path from that input port straight to scan_out[9:2], and its two port
-# budgets add up to more than the period. The enable stands still while
-# the chains shift, so that path is not timed.
-set_false_path -from [get_ports pwr_iso_en] \
-  -to [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]

@@ -166,3 +166,39 @@ A second review of the fixed plan found five more cases.
      - Data beats are accepted and discarded until the next window start, in
        both passes.
      - ``sequence``
+
+Changes after the trial placement
+---------------------------------
+
+The top's trial placement showed two faults of the plan in its timing report.
+They are fixed in the plan and the Interface specification. These changes
+have not yet had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The clamps were closed by the ``pwr_iso_en`` port directly. It arrives
+       500 ps into the cycle on the west edge and reaches about 300 clamps
+       under banks up to 470 um away, so the placed top missed setup by 12 ps
+       on the bank count registers, and no buffering recovers that distance.
+     - moderate
+     - The clamps close on the registered ``iso_hold``, one edge after
+       ``pwr_iso_en`` is first sampled high, and the Interface specification
+       allows ``VDD_DICT`` to be cut only after that edge.
+     - ``isolation``, and the gate-level power-cut simulation
+   * - T2
+     - The bank scan outputs were clamped by ``pwr_iso_en`` alone, a path from
+       that input port through the clamp to ``scan_out[9:2]`` that could not
+       meet 500 + 450 ps and needed false paths in both modes.
+     - minor
+     - The bank scan outputs are ANDed with ``scan_en``, so in function they
+       read low and carry no timing path, and in shift they pass. Scan runs
+       with ``VDD_DICT`` on.
+     - Scan shift simulation through every chain

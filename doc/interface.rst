@@ -41,9 +41,10 @@ Port                 Dir   Width  Description
 ===================  ====  =====  ==========================================================
 
 Scan chain bits 1:0 belong to the top (VDD). Bits 2b+3:2b+2 belong to bank b
-(VDD_DICT), and their outputs pass the bank's isolation clamp, which is closed
-by ``pwr_iso_en`` alone. In ``func`` mode ``scan_en`` is low and the scan
-outputs carry no information.
+(VDD_DICT), and their outputs are ANDed with ``scan_en``. Scan runs with
+``VDD_DICT`` on. In ``func`` mode ``scan_en`` is low, so ``scan_out[9:2]`` read
+low whether the banks are on or off, and ``scan_out[1:0]`` carry no
+information.
 
 The input stream
 ----------------
@@ -250,7 +251,14 @@ the no-window state. A top reset therefore always resets and clears the banks,
 also at power-on.
 
 ``pwr_dict_idle`` is high when every bank is drained and no clear runs, and
-during isolation. ``VDD_DICT`` may be cut while ``pwr_iso_en`` is high.
+from the second edge at which ``pwr_iso_en`` is high.
+
+The clamps are driven by ``iso_hold``, a register, so they close one edge after
+the first edge at which ``pwr_iso_en`` is sampled high. Bank outputs are still
+taken at that first edge. ``VDD_DICT`` may therefore be cut after the first
+rising edge of ``clk`` at which ``pwr_iso_en`` is high, and must be on again,
+with ``pwr_iso_en`` still high, for at least one cycle before ``pwr_iso_en``
+falls.
 
 Bank partition ports
 --------------------

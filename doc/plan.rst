@@ -421,7 +421,7 @@ Part (estimates at SS)                             Into the bank   Out of the ba
 Clock of the top register away from the mean       30              30
 Clock to output of the top register (SDFHx1)       110
 Buffer and up to 100 um of wire, strip to pin      80              80
-Clamp AND (``pwr_iso_en`` or ``iso_hold``)                         45
+Clamp AND (``iso_hold``)                                           45
 Setup of the top register                                          40
 OCV                                                10              10
 Total                                              230             205
@@ -450,13 +450,19 @@ VSS            Both domains                                     No
 The UPF has two domains. Both supplies have the same voltage and VDD_DICT is
 switched off the chip. There is no switch cell and no level shifter.
 Isolation is done by AND gates of the top on VDD, one on each bank output,
-closed (output low) by ``pwr_iso_en`` or by the top's ``iso_hold`` register.
-For this reason all bank outputs are active high and low after reset. A
-clamped bank reads as not busy, with no results and no credits.
+closed (output low) by the top's ``iso_hold`` register. For this reason all
+bank outputs are active high and low after reset. A clamped bank reads as not
+busy, with no results and no credits.
 
-VDD_DICT may be cut only while ``pwr_iso_en`` is high. The power controller
-must keep ``pwr_iso_en`` high until VDD_DICT is back, because the block cannot
-see the supply.
+``iso_hold`` is set at the first edge at which ``pwr_iso_en`` is high, so the
+clamps close one cycle after the port rises. We first drove the clamps from
+the port itself, but ``pwr_iso_en`` arrives 500 ps into the cycle on the west
+edge and fans out to about 300 clamps under four banks up to 470 um away. The
+trial placement missed setup on those paths by 12 ps (the top placement trial
+in runs/), and no buffering recovers that distance. VDD_DICT may therefore be
+cut only after the first rising edge at which ``pwr_iso_en`` is high, and the
+power controller must keep ``pwr_iso_en`` high until VDD_DICT is back, because
+the block cannot see the supply.
 
 Resets
 ------
@@ -506,9 +512,11 @@ so the data inverts along a chain. Shift runs at 100 MHz in ``scan_shift``
 with ``scan_en`` held at 1. ``scan_en`` also drives the test enable of the
 clock gates.
 
-The bank scan outputs pass clamps like the other bank outputs, but these
-clamps are closed by ``pwr_iso_en`` alone. ``iso_hold`` is itself a scan flop
-in a top chain, and during shift it would close the clamps at random.
+The bank scan outputs are ANDed with ``scan_en`` in place of a clamp.
+``iso_hold`` is itself a scan flop in a top chain, and during shift it would
+close the clamps at random. With ``scan_en`` low in function, these ports read
+low whether the banks are on or off, and the func mode has no timing path to
+them. Scan therefore runs with VDD_DICT on.
 
 Test plan
 ---------

@@ -85,6 +85,9 @@ proc read_constraints {} {
   # Shift runs at 10 ns, so the scan enable has no setup path at the core clock. The
   # flow drops those and keeps hold.
   set_false_path -setup -from [get_ports $::scan_enable]
+  if {[info exists ::shift_only_outputs]} {
+    set_false_path -setup -to [get_ports $::shift_only_outputs]
+  }
 }
 
 proc set_parasitic_models {} {

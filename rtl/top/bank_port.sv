@@ -2,8 +2,8 @@
 module bank_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pwr_iso_en,
   input  logic        iso_hold,
+  input  logic        scan_en,
 
   input  logic        request_valid,
   input  logic [63:0] request_key,
@@ -75,8 +75,11 @@ module bank_port (
   end
 
   // Isolation clamps. Every bank output meets one AND gate before its
-  // register, so an unknown value from a bank that is off stops there.
-  assign open = !(pwr_iso_en || iso_hold);
+  // register, so an unknown value from a bank that is off stops there. The
+  // clamps close on the registered iso_hold, one edge after pwr_iso_en is
+  // sampled, because the port's 500 ps budget leaves too little time to fan
+  // pwr_iso_en out to every bank across the die.
+  assign open = !iso_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,8 +104,9 @@ module bank_port (
     late <= sts_late & {12{open}};
   end
 
-  // Scan outputs pass the clamp under pwr_iso_en alone
-  assign scan_out = bank_scan_out & {2{!pwr_iso_en}};
+  // Bank scan outputs pass only while scan_en is high. Scan runs with the
+  // bank on, and in function the ports read low whether the bank is on or off.
+  assign scan_out = bank_scan_out & {2{scan_en}};
 
   // Request credits
   always_ff @(posedge clk) begin

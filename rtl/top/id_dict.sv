@@ -290,8 +290,8 @@ module id_dict (
     bank_port u_bank_port (
       .clk             (clk),
       .rst_n           (bank_rst_n),
-      .pwr_iso_en      (pwr_iso_en),
       .iso_hold        (iso_hold),
+      .scan_en         (scan_en),
       .request_valid   (request_valid),
       .request_key     (request_key),
       .request_tag     (request_tag),

@@ -125,7 +125,7 @@ module power_seq (
     if (!rst_n) begin
       pwr_dict_idle <= 1'b1;
     end else begin
-      pwr_dict_idle <= pwr_iso_en || ((&bank_drained) && state != CLEAR);
+      pwr_dict_idle <= iso_sampled || ((&bank_drained) && state != CLEAR);
     end
   end
 
