@@ -45,10 +45,10 @@ step "top: signoff --early" signoff_step build/ci/top_early.log \
   run signoff/id_dict.toml --early build/id_dict/synth.v --out build/ci/id_dict_early
 
 # Function checks at both levels, once the bank abstract exists
-step "bank: lock, design, bench, mutants" signoff_step build/ci/bank_function.log \
-  run signoff/dict_bank.toml --only lock,design,bench,mutants --out build/ci/dict_bank -j 8
-step "top: lock, design, bench, mutants" signoff_step build/ci/top_function.log \
-  run signoff/id_dict.toml --only lock,design,bench,mutants --out build/ci/id_dict -j 8
+step "bank: lock, design, bench, coverage, mutants" signoff_step build/ci/bank_function.log \
+  run signoff/dict_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/dict_bank -j 8
+step "top: lock, design, bench, coverage, mutants" signoff_step build/ci/top_function.log \
+  run signoff/id_dict.toml --only lock,design,bench,coverage,mutants --out build/ci/id_dict -j 8
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -778,6 +778,33 @@ def stash_pile(case, bank):
     return first, stash_chain, long_chain, pile
 
 
+def pair_pile(case, bank, blocks=10, row=20):
+    """Piles of copies of one full row, each followed by pairs of new keys of a fresh row.
+
+    The pile holds most tracker entries, so the first key of a pair takes
+    whichever entry is the lowest free one, and the second key checks its row
+    in the next cycle while the first is alone there and not yet written. It
+    must park behind it. The pile and pair counts vary from block to block,
+    which over four banks puts the first key in every entry from 0 to 22.
+    Entry 23 cannot take part, because the second key needs a free entry too.
+    """
+    rng = case.rng
+    full = case.keys(dm.SLOTS, bank=bank, row=row)
+    rows = list(range(row + 10, dm.ROWS)) * 3
+    rng.shuffle(rows)
+    pile, copies = [], 0
+    for _ in range(blocks):
+        for _ in range(rng.choice([24, 48, 72])):
+            copies += 1
+            pile.append(full[copies % dm.SLOTS])
+        for _ in range(rng.choice([8, 16])):
+            pile += case.keys(2, bank=bank, row=rows.pop())
+            for _ in range(rng.choice([1, 1, 2, 3])):
+                copies += 1
+                pile.append(full[copies % dm.SLOTS])
+    return full, pile
+
+
 def case_tracker():
     case = Case("tracker", 11)
     case.power_on(2)
@@ -815,6 +842,21 @@ def case_tracker():
     for batch in batches:
         case.edges(pairs_of(shuffled(case, batch)), last=False)
         case.wait_idle()
+    case.edges(piles)
+    case.rewrite()
+    case.edges(pairs_of(shuffled(case, list(case.windows[-1]["classes"]))))
+    case.wait_output()
+
+    # Pairs of new keys of one row, issued back to back beside a pile
+    rows, piles = [], []
+    for bank in range(dm.BANKS):
+        full, pile = pair_pile(case, bank)
+        rows += full
+        piles += pairs_of(pile)
+    case.window(0x0800_0C11)
+    case.build()
+    case.edges(pairs_of(rows), last=False)
+    case.wait_idle()
     case.edges(piles)
     case.rewrite()
     case.edges(pairs_of(shuffled(case, list(case.windows[-1]["classes"]))))
@@ -892,10 +934,11 @@ def case_misses():
     case.edges(pairs_of(shuffled(case, inverted + chain[:40])))
     case.wait_output()
 
-    # A rewrite pass straight after the window start: every lookup misses
+    # A rewrite pass straight after the window start: every lookup misses.
+    # With 560 misses the status count carries past its low byte twice.
     case.window(0x0400_0000)
     case.rewrite()
-    case.edges(pairs_of(keys[:100] + strangers[:40]))
+    case.edges(pairs_of(keys + strangers[:160]))
     case.wait_output()
     case.rewrite()
     case.edges(pairs_of(keys[100:160]))
@@ -1037,6 +1080,49 @@ def case_sequence():
 
 
 # Output backpressure and input gaps
+def bank_pair_stretches(case, base, beats=3072, length=64, new_share=0.8, noop_every=32):
+    """A build to 60% load in stretches that load two banks at a time.
+
+    Lane 0 goes to bank 0 and lane 1 to bank 1 for a stretch, then lane 0 to
+    bank 2 and lane 1 to bank 3. Four keys in five are new, the rest are
+    copies of earlier keys of the same bank. An insert holds the bank for
+    two cycles, so the two loaded banks fall behind by about half a stretch
+    and catch up during the next one. Only the bucket buffers keep the input
+    at full rate meanwhile. A bucket buffer that stops storing brings the
+    build rate from about 1.8 to about 1.4 IDs a cycle.
+
+    Both passes carry the specification's rate floor and a no-operation
+    packet after every noop_every beats. Such a packet must cost no more than
+    its own beat, also while results are leaving.
+    """
+    rng = case.rng
+    seen = {bank: [] for bank in range(dm.BANKS)}
+    edges = []
+    for stretch in range(beats // length):
+        first = 2 * (stretch % 2)
+        for _ in range(length):
+            pair = []
+            for bank in (first, first + 1):
+                if seen[bank] and rng.random() >= new_share:
+                    pair.append(rng.choice(seen[bank]))
+                else:
+                    seen[bank].append(case.key(bank=bank))
+                    pair.append(seen[bank][-1])
+            edges.append(tuple(pair))
+
+    case.window(base)
+    case.rate_floor(TARGET_IDS_PER_CYCLE)
+    for start_pass in (case.build, case.rewrite):
+        start_pass()
+        for first in range(0, len(edges), noop_every):
+            if first:
+                case.noop()
+            case.edges(edges[first:first + noop_every], last=first + noop_every >= len(edges),
+                       marks={0: MARK_START} if first == 0 else None)
+    case.wait_output()
+    case.rate_floor(0)
+
+
 def case_backpressure():
     case = Case("backpressure", 10)
     case.power_on(5)
@@ -1076,6 +1162,7 @@ def case_backpressure():
     case.wait_output()
     case.mode(100, 0, 0)
     full_window(case, 0x0C0C_0000, 200)
+    bank_pair_stretches(case, 0x0D0D_0000)
     case.finish()
     return case
 
