@@ -57,3 +57,10 @@ A weakness found on the way: the bucket-buffer survivor shows that the bench
 has no check that fails when a bucket buffer stops storing. On bursty
 single-bank traffic the rates with and without that fault differ by less than
 the run-to-run spread, so no rate floor separates them.
+
+Later case data (the Coverage record) kills ``stream_in.sv:132``,
+``bucket_buffer.sv:42`` and ``tracker.sv:68``, and makes the backpressure
+run fail on a bucket buffer that stops storing, through its rate floor.
+``scatter.sv:147``, ``dict_bank.sv:368`` and ``rsp_queue.sv:122`` still
+survive, with ``bank_port.sv:82`` (``open`` stuck at 1), which only the
+gate-level power-cut simulation can show.
