@@ -1,0 +1,77 @@
+# The project's own checks: scan shift, four-state RTL, flat timing, targets and the
+# gate-level power cut. Each prints one PASS or FAIL line and stops make on a FAIL.
+
+CHECKS := $(BUILD)/checks
+PYTHON ?= python3
+
+# The scripts import each other from scripts/checks, which must stay free of caches
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Inputs: the newest database of each level, and signoff's netlists and parasitics once
+# a full run has written them
+CHECK_BANK_DB ?= $(firstword $(wildcard $(BUILD)/dict_bank/final.odb $(BUILD)/dict_bank/cts.odb) $(BUILD)/dict_bank/place.odb)
+CHECK_TOP_DB ?= $(firstword $(wildcard $(BUILD)/id_dict/final.odb $(BUILD)/id_dict/cts.odb) $(BUILD)/id_dict/place.odb)
+CHECK_BANK_SIGNOFF ?= $(BUILD)/signoff/dict_bank
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/id_dict
+CHECK_BANK_NETLIST ?= $(firstword $(wildcard $(CHECK_BANK_SIGNOFF)/layout/final.v) $(CHECKS)/netlists/dict_bank.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v) $(CHECKS)/netlists/id_dict.v)
+# A % in a parasitics path stands for the corner (SS, FF)
+CHECK_BANK_SPEF ?= $(CHECK_BANK_SIGNOFF)/parasitics/%.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/%.spef
+CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
+BANK_ABSTRACT ?= $(BUILD)/dict_bank/abstract
+
+.PHONY: own-checks check-scan check-scan-bank check-scan-top check-xprop check-flat-timing check-targets check-power-cut
+
+# Cell models from the kit's Liberty
+$(CHECK_CELLS): scripts/checks/cell_models.py
+	$(PYTHON) scripts/checks/cell_models.py --out $@
+
+# Netlists of databases that signoff has not exported. They follow the database's
+# content, so the checks never start the flow.
+CHECK_DB_dict_bank = $(CHECK_BANK_DB)
+CHECK_DB_id_dict = $(CHECK_TOP_DB)
+
+$(CHECKS)/netlists/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(CHECK_DB_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(CHECKS)/netlists/%.v: $(CHECKS)/netlists/%.inputs scripts/checks/write_netlist.tcl
+	DATABASE=$$(cut -d' ' -f3 $<) NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit -threads 1 \
+	  scripts/checks/write_netlist.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+
+check-scan: check-scan-bank check-scan-top
+
+check-scan-bank: $(CHECK_CELLS) $(CHECK_BANK_NETLIST)
+	LEVEL=dict_bank NETLIST=$(CHECK_BANK_NETLIST) CELLS=$(CHECK_CELLS) OUT=$(CHECKS)/scan scripts/checks/scan_shift.sh
+
+check-scan-top: $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	LEVEL=id_dict NETLIST=$(CHECK_TOP_NETLIST) BANK_NETLIST=$(CHECK_BANK_NETLIST) CELLS=$(CHECK_CELLS) \
+	  OUT=$(CHECKS)/scan scripts/checks/scan_shift.sh
+
+# XPROP_RTL replaces the RTL file list of designs/id_dict.json
+check-xprop: $(CHECK_CELLS)
+	CELLS=$(CHECK_CELLS) OUT=$(CHECKS)/xprop scripts/checks/xprop.sh
+
+check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) BANK_NETLIST=$(CHECK_BANK_NETLIST) TOP_SPEF='$(CHECK_TOP_SPEF)' \
+	  BANK_SPEF='$(CHECK_BANK_SPEF)' OUT=$(CHECKS)/flat_timing scripts/checks/flat_timing.sh
+
+# Parasitics at the slow corner for the clock insertion; estimated from placement without them
+check-targets:
+	$(PYTHON) scripts/checks/targets.py --bank-db $(CHECK_BANK_DB) --top-db $(CHECK_TOP_DB) \
+	  --bank-parasitics $(subst %,SS,$(CHECK_BANK_SPEF)) --top-parasitics $(subst %,SS,$(CHECK_TOP_SPEF)) \
+	  --bank-abstract $(BANK_ABSTRACT) --out $(CHECKS)/targets
+
+check-power-cut: $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) BANK_NETLIST=$(CHECK_BANK_NETLIST) CELLS=$(CHECK_CELLS) \
+	  OUT=$(CHECKS)/power_cut scripts/checks/power_cut.sh
+
+# Every check runs, and the target fails at the end if any of them failed
+OWN_CHECKS := check-scan-bank check-scan-top check-xprop check-flat-timing check-targets check-power-cut
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"

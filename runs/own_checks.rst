@@ -1,0 +1,268 @@
+Own checks on the trial databases
+=================================
+
+Besides ``signoff``, the project runs five checks of its own on the two
+levels: a scan shift through every chain, a four-state RTL run, flat timing
+across the hierarchy, the targets that ``signoff`` does not measure, and the
+gate-level power cut of VDD_DICT. ``make own-checks`` runs them all (the
+targets are in ``flow/common/checks.mk``), and each prints one ``PASS`` or
+``FAIL`` line with its figure. A check that cannot run (a missing file, a
+netlist that does not parse, a tool that stops or times out) fails.
+
+Every run below was made on the databases that exist today: the bank's
+``cts.odb`` and the top's ``cts.odb`` (clock tree built, not routed; the top
+rebuilt from the RTL whose bank scan clamps close on ``scan_en``), which the
+checks take by default until ``final.odb`` appears. Netlists are written from
+them with ``write_verilog``. Once ``signoff run`` has exported each level, the
+checks take ``OUT/layout/final.v`` and ``OUT/parasitics/CORNER.spef`` instead
+(make variables ``CHECK_BANK_SIGNOFF`` and ``CHECK_TOP_SIGNOFF``, by default
+``build/signoff/dict_bank`` and ``build/signoff/id_dict``, or
+``CHECK_BANK_SPEF`` and ``CHECK_TOP_SPEF``, where ``%`` stands for the
+corner). Some checks were also run on the top's previous clock-tree database,
+built from the RTL before that clamp change, and are marked so below.
+
+What the checks do
+------------------
+
+============================  ====================================================================
+Check (make target)           Method
+============================  ====================================================================
+Scan shift                    Each chain is traced in the netlist from ``scan_out[i]`` back to
+(``check-scan``)              ``scan_in[i]`` through buffers, inverters, clamps and, at the top,
+                              the bank instances and the bank's own netlist. Every scan flop must
+                              lie on one chain. Icarus then shifts a pseudo-random stream through
+                              all chains at once with ``scan_en`` high at 100 MHz and compares
+                              256 bits at each output, delayed by the traced length and inverted
+                              once per SDFH stage (QN only) and per inverter.
+Four-state RTL                Icarus on the RTL of ``designs/id_dict.json``, from an unknown start,
+(``check-xprop``)             ``rst_n`` low for the specified 2 cycles, unknown ``tdata``,
+                              ``tlast``, ``tuser`` and ``scan_in`` between beats. A window with a
+                              build and a rewrite pass and a one-cycle isolation follow. The top's
+                              stream control outputs, ``pwr_dict_ready`` and ``pwr_dict_idle`` are
+                              checked every cycle from the second reset edge, and each bank's
+                              ``req_credit``, ``rsp_valid``, ``sts_busy`` and ``sts_overflow`` from
+                              the third, when the bank reset has acted.
+Flat timing                   OpenSTA with the top's netlist and the bank's netlist linked four
+(``check-flat-timing``)       times, the top's SPEF and the bank's SPEF read with ``-path`` for
+                              each bank, the top's SDC of each mode, clocks propagated, one corner
+                              (SS or FF) a session. The bank's 10% macro derate is added, since the
+                              top's SDC does not name the bank's macros. Fails on negative setup or
+                              hold slack, and when a SPEF is missing.
+Targets                       Bank utilization, channels between the banks, SLVT share, clock
+(``check-targets``)           insertion across the levels, and the clock-path slew limit (see
+                              below).
+Power cut                     Icarus on the top's netlist with the four bank netlists, zero delay
+(``check-power-cut``)         (see below).
+============================  ====================================================================
+
+The cell models are built from the kit's typical Liberty of all three Vt
+flavours by ``yosys read_liberty`` (``scripts/checks/cell_models.py``). The
+kit ships Verilog only for RVT, so the Liberty serves all cells alike.
+``read_liberty`` leaves out the clock gates, whose Liberty is a statetable,
+so the script writes each ``ICG*`` cell as a latch that is open while
+``CLK`` is low and takes ``ENA | SE``, ANDed with ``CLK``. Cells with supply
+pins alone (taps, fill and decap) get empty modules from the kit's LEF. The
+macros use the project's own models in ``models/``.
+
+Targets and their rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==================================================  ================
+Target                          Rule                                                Limit
+==============================  ==================================================  ================
+Bank utilization                Area of the placed cells, taps and macros over the  51 to 55%
+                                core area. Fill and decap cells are left out.
+Channels between banks          Gap between the outlines of neighbouring banks at   at most 10 um
+                                the top
+SLVT share                      Cells named ``*_ASAP7_75t_SL`` over all standard    at most 32%
+                                cells (taps, fill and decap left out), for the
+                                bank, the top and the whole (four banks and the
+                                top)
+Clock insertion across levels   For each bank and corner: the top's insertion to    at most 30 ps
+                                the bank's ``clk`` pin, plus the bank's own mean
+                                register insertion from its pin, minus the top's
+                                mean register insertion
+Clock-path slew                 Only if an SDC sets ``set_max_transition``          n/a today
+                                ``-clock_path``
+==============================  ==================================================  ================
+
+The 30 ps limit on clock insertion comes from the bank port budgets in the
+design plan. Both ends of a boundary path are constrained from their own
+level's mean clock arrival with a minimum delay of 0, and the shortest real
+boundary path is about 45 ps (clock to output at FF). Less the 8 ps hold
+uncertainty that leaves 37 ps, of which we allow 30 ps for the offset between
+the two levels' mean arrivals and keep 7 ps as margin. The same 30 ps is the
+plan's allowance for a port register's clock away from the mean. Insertion is
+read with the functional SDC at both corners. The bank is timed as its
+abstract is, from its ``clk`` pin without a driving cell. Without SPEF the
+wires are estimated from placement, with clock nets on M5.
+
+The power cut
+~~~~~~~~~~~~~
+
+The bench (``tb/gate/power_cut_tb.sv``) runs ``tests/cases/workload.hex``,
+the workload of the RTL bench with the model's classes, counts and expected
+misses, and checks every result and status beat as that bench does. At power-on every
+register of both levels holds a random value and the macros hold unknown
+words. The run goes through reset, the power sequence and a window start,
+and stops feeding the build pass after 2,000 beats. ``pwr_iso_en`` then
+rises. Just after the next rising edge but one (the first edge after the one
+that samples ``pwr_iso_en`` high) every bank output is forced unknown, and it
+stays so for 400 cycles. Power then returns: the forces are released, and
+every bank register, clock-gate latch and macro word is set unknown. After
+20 more cycles ``pwr_iso_en`` falls and the workload runs again from its
+first word, with reset, power sequence, table clear, build pass and rewrite
+pass. From the end of the first reset to the end, every cycle, no top
+register (flop or clock-gate latch) and no top output may be unknown. The run
+must stay under 40,000 cycles.
+
+Results on the current databases
+--------------------------------
+
+==================  ========  =================================================================
+Check               Result    Figures
+==================  ========  =================================================================
+Scan, bank          PASS      2 of 2 chains, 2,389 flops (inverting) and 2,390 flops, 4,779 in
+                              all; 2 min
+Scan, top           FAIL      ``net scan_out[0] has two drivers, wire10373 and an assign from
+                              _01304_`` (see below)
+Four-state RTL      PASS      1,061 cycles checked; 2 s
+Flat timing         FAIL      no SPEF yet (the check fails for that alone); worst setup
+                              -3.2 ps, worst hold -194.9 ps without parasitics (table below)
+Targets             FAIL      clock insertion across levels, 233.8 ps against its 30 ps limit;
+                              the other targets pass (table below)
+Power cut           FAIL      ``a top output is unknown at cycle 10``, the same netlist fault as
+                              in the scan shift
+==================  ========  =================================================================
+
+On the top's previous clock-tree netlist both simulations passed. The scan
+shift passed with 10 of 10 chains and 23,895 flops (the top's 4,779 and
+4 x 4,779 in the banks) in 10 min. The power cut passed with 400 cycles
+without VDD_DICT and 16,814 cycles checked, and 12,288 results matched the
+model in 16,823 cycles (30 min). Its workload gave the same rate figures as
+the RTL bench (``build_ids_per_cycle`` 1.8153, ``build_tail_ids_per_cycle``
+1.8998, ``rewrite_ids_per_cycle`` 1.8700). The power cut passed with the same
+figures on the netlists of both levels' ``place.odb`` too (26 min). Run times
+are with other jobs on the machine.
+
+Scan outputs of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the current top database the ports ``scan_out[0]`` and ``scan_out[1]``
+sit on the nets ``_01304_`` and ``_05185_``, the QN of the last flop of each
+chain, while another net named ``scan_out[0]`` (and ``scan_out[1]``) is
+driven by a repair buffer (``wire10373``, from ``counts[47]``) and feeds
+functional logic. Net and port names are separate in the database, but the
+written Verilog joins them, so the netlist has two drivers on each of these
+ports:
+
+.. code-block:: text
+
+   BUFx16f_ASAP7_75t_R wire10373 (.A(_05318_),
+       .Y(scan_out[0]));
+   ...
+   assign scan_out[0] = _01304_;
+
+Both simulations see the two drivers disagree, as unknown bits at
+``scan_out[1:0]``, and the netlist reader now stops on them. The chains
+themselves trace correctly through ``_01304_`` and ``_05185_``. The net that
+keeps the port's name must be renamed in the flow, or any tool that reads the
+written netlist (``signoff`` included) will see the same short.
+
+Flat timing
+~~~~~~~~~~~
+
+============  =======  ===========  =========  ========================  =======================
+Mode          Corner   Setup (ps)   Hold (ps)  Setup across a boundary   Hold across a boundary
+============  =======  ===========  =========  ========================  =======================
+func          SS       -3.2         -194.9     +222.6                    -120.3
+func          FF       +179.6       -115.8     +363.9                    -79.0
+scan_shift    SS       +4,201.4     -120.3     +4,918.3                  -120.3
+scan_shift    FF       +4,332.4     -79.0      +4,974.4                  -79.0
+============  =======  ===========  =========  ========================  =======================
+
+The worst boundary hold paths run from a bank's boundary register to the
+top's ``bank_port`` (``u_bank1/req_credit`` to
+``g_bank[1].u_bank_port.credit_back``), which the late bank clock explains
+(next section). The worst hold paths overall start at the top's inputs
+(``scan_in[1]``, ``rst_n``, ``m_axis_tready``). In flat timing the port
+budgets count from the mean clock arrival over the registers of both levels
+(``at_mean_arrival`` may pick a bank register as the reference), so the late
+bank registers also move the port paths. These figures have no parasitics and
+serve only to locate the problem.
+
+Targets
+~~~~~~~
+
+=============================  ==========================================================
+Target                         Measured (``cts.odb`` of both levels)
+=============================  ==========================================================
+Bank utilization               52.9% (pass)
+Channels between banks         10.00 um, 10.00 um, 10.00 um (pass)
+SLVT share                     bank 4.7% of 17,892 cells, top 6.1% of 30,312, whole
+                               design 5.1% of 101,880 (pass)
+Clock insertion                largest difference 233.8 ps (FAIL)
+Clock-path slew                no SDC sets a clock-path limit, so nothing is measured
+=============================  ==========================================================
+
+The top's tree reaches the bank ``clk`` pins at 497 to 511 ps at SS, about
+its own mean register arrival of 517 ps, and the bank adds its own 240 ps of
+insertion (145 ps at FF). The bank registers are therefore clocked 220 to
+234 ps after the top's registers at SS and 163 to 176 ps after them at FF.
+The top's tree has to reach each bank pin about one bank insertion (240 ps at
+SS) ahead of its own registers. On the top's previous database the
+difference was 295 to 444 ps. The figures rest on wires estimated from
+placement.
+
+Failing runs on bad inputs
+--------------------------
+
+Each check was run once on a damaged copy of one input in
+``build/checks/bad/``. None of these copies is kept in the repository.
+
+==================  ===================================================================================
+Check               Input fed
+==================  ===================================================================================
+Scan                Bank netlist with ``SE`` of one chain flop
+                    (``u_req_queue.g_entry[0].entry_request[48]``) tied to ``1'b0``
+Four-state RTL      ``power_seq.sv`` with the reset of ``power_ready`` removed
+Flat timing         Bank netlist cut off after 1.3 MB
+Targets             Top database with ``u_bank3`` moved 5 um east
+Power cut           Top netlist of the previous clock-tree database with the clamp of bank 0's
+                    ``rsp_valid`` (``AND3x1`` ``_41484_``) held open by tying its other two inputs
+                    to ``1'b1``
+==================  ===================================================================================
+
+They printed, in the same order:
+
+.. code-block:: text
+
+   SCAN chain 0: 2389 flops, 111 of 256 bits out as sent, inverted 1, 145 wrong, 0 unknown
+   FAIL scan dict_bank: 1 of 2 chains shift as expected, exit status 0, see build/checks/bad/scan/dict_bank.log
+
+   ERROR top control output unknown: tready 0 tvalid 0 tlast 0 tuser 0 ready x idle 1 at cycle 3
+   FAIL xprop: ERROR top control output unknown: tready 0 tvalid 0 tlast 0 tuser 0 ready x idle 1 at cycle 3, ...
+
+   flat timing func SS: no result, see build/checks/bad/flat_timing/func_SS.log
+   Error: 171 build/checks/bad/dict_bank_truncated.v line 54054, syntax error
+   FAIL flat timing: worst setup none ps, worst hold none ps over func and scan_shift at SS and FF
+
+   FAIL channels between banks: u_bank0-u_bank1 10.00 um, u_bank1-u_bank2 10.00 um, u_bank2-u_bank3 15.00 um (at most 10 um)
+
+   CUT pwr_iso_en rises at cycle 2688, after 2000 build beats
+   unknown: dut.g_bank[0].u_bank_port.result_valid$_SDFF_PN0_ .IQN
+   FAIL power cut: ERROR a top register is unknown at cycle 2691 (2448.810 ns), see build/checks/bad/power_cut/power_cut.log
+
+The damaged clamp lets the forced bank output into ``result_valid`` at the
+first edge after the cut, three cycles after ``pwr_iso_en`` rose. With the
+clamp intact the same netlist passes. The current top netlist could not serve
+here, since it fails at cycle 10 for its scan outputs.
+
+Not run
+-------
+
+No SPEF exists yet, so flat timing and the clock insertion are without
+extracted parasitics. The power cut and the scan shift are zero-delay runs
+without SDF. The checks have not yet run on routed databases or on
+``signoff``'s exported netlists, and the power cut and the top's scan shift
+have not passed on the current top database.
