@@ -1,6 +1,11 @@
 include = "signoff/dict_bank.limits.toml"
 design = "designs/dict_bank.json"
 
+[files]
+synth = "build/dict_bank/synth.v"
+odb = "build/dict_bank/final.odb"
+gds = "build/dict_bank/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dict_bank.func.sdc"]
@@ -35,3 +40,7 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+
+# The specification's figure for IR analysis, 4 mW a 256x128 macro
+[power]
+macro_mw.fakeram_256x128 = 4.0

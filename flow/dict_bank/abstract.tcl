@@ -1,24 +1,42 @@
-# Bank abstract for the top: LEF, and Liberty for one corner a session
+# Bank views for the top: LEF, and Liberty for one corner a session
 source flow/common/flow.tcl
+source flow/common/route.tcl
 set corner $::env(CORNER)
 set source_stage $::env(SOURCE_STAGE)
 set abstract_dir [file join $build_dir abstract]
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set abstract_dir $::env(ABSTRACT_DIR)
+}
 file mkdir $abstract_dir
 
 read_platform [list $corner]
 read_db [stage_file $source_stage]
 set ::clock_tree_built [expr {$source_stage ni {gplace place}}]
+set routed [expr {$source_stage in {route eco final}}]
 
 # The clock port gets no driving cell here. write_timing_model would add its delay to
 # every arc of the view, and the top times that port with its own tree.
 set ::abstract_view 1
 read_constraints
 set_parasitic_models
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join $abstract_dir ${design}_$corner.spef]
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "extraction wrote no parasitics for $source_stage"
+  }
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $abstract_dir ${design}_$corner.lib]
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $design.lef]
+  if {$routed} {
+    write_verilog -remove_cells [physical_only_masters] [file join $abstract_dir $design.v]
+  }
 }

@@ -10,28 +10,64 @@ $(eval $(call stage,dict_bank,gplace,$(BANK)/grid.odb))
 $(eval $(call stage,dict_bank,place,$(BANK)/gplace.odb))
 $(eval $(call image,dict_bank,place))
 $(eval $(call stage,dict_bank,cts,$(BANK)/place.odb))
+$(eval $(call stage,dict_bank,grt,$(BANK)/cts.odb))
+$(eval $(call stage,dict_bank,route,$(BANK)/grt.odb))
+$(eval $(call stage,dict_bank,eco,$(BANK)/route.odb))
+$(eval $(call stage,dict_bank,final,$(BANK)/eco.odb))
+$(eval $(call image,dict_bank,final))
+$(eval $(call gds,dict_bank,final,$(ASAP7)/lef/fakeram_256x128.lef,fakeram_256x128))
 
-.PHONY: bank-synth bank-floorplan bank-grid bank-gplace bank-place bank-cts bank-abstract bank-ci-flow bank-check-floorplan
+# The routed stages also read the shared routing procedures
+BANK_ROUTED := $(foreach stage,grt route eco final,$(BANK)/$(stage).odb)
+$(BANK_ROUTED): $(BANK)/route_library.inputs
+$(BANK)/route_library.inputs: FORCE
+	$(call hash_inputs,flow/common/route.tcl)
+
+$(BANK)/final.def $(BANK)/final.v: $(BANK)/final.odb ;
+
+.PHONY: bank-synth bank-floorplan bank-grid bank-gplace bank-place bank-cts bank-grt bank-route bank-eco bank-final \
+  bank-gds bank-views bank-image bank-abstract bank-ci-flow bank-check-floorplan
 bank-synth: $(BANK)/synth.v
 bank-floorplan: $(BANK)/floorplan.odb
 bank-grid: $(BANK)/grid.odb
 bank-gplace: $(BANK)/gplace.odb
 bank-place: $(BANK)/place.odb $(BANK)/place.png
 bank-cts: $(BANK)/cts.odb
+bank-grt: $(BANK)/grt.odb
+bank-route: $(BANK)/route.odb
+bank-eco: $(BANK)/eco.odb
+bank-final: $(BANK)/final.odb
+bank-gds: $(BANK)/final.gds
+bank-image: $(BANK)/final.png
 
-# Abstract for the top, each corner in a session of its own: with several corners
-# loaded, every view gets the slow clock-to-output.
+# Views, each corner in a session of its own: with several corners loaded, every view
+# gets the slow clock-to-output. A routed source also gives each corner's SPEF and, with
+# the typical corner, the netlist.
+# $(call bank_views,folder,source stage)
+define bank_views
+$(1)/dict_bank_%.lib: $(BANK)/$(2).odb flow/dict_bank/abstract.tcl flow/common/route.tcl constraints/dict_bank.func.sdc
+	@mkdir -p $$(@D)
+	LEVEL=dict_bank BUILD_DIR=$(BUILD) THREADS=$(THREADS) CORNER=$$* SOURCE_STAGE=$(2) ABSTRACT_DIR=$(1) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BANK)/logs/views_$(2)_$$*.log \
+	  flow/dict_bank/abstract.tcl > /dev/null || { tail -n 20 $(BANK)/logs/views_$(2)_$$*.log; exit 1; }
+
+$(1)/dict_bank.lef: $(1)/dict_bank_TT.lib
+endef
+
+# Abstract for the top, from placement unless BANK_ABSTRACT_SOURCE names a later stage
+# (final for the routed views)
 BANK_ABSTRACT_SOURCE ?= place
 BANK_ABSTRACT := $(BANK)/abstract
 bank-abstract: $(BANK_ABSTRACT)/dict_bank.lef $(BANK_ABSTRACT)/dict_bank_SS.lib $(BANK_ABSTRACT)/dict_bank_FF.lib
+$(eval $(call bank_views,$(BANK_ABSTRACT),$(BANK_ABSTRACT_SOURCE)))
 
-$(BANK_ABSTRACT)/dict_bank_%.lib: $(BANK)/$(BANK_ABSTRACT_SOURCE).odb flow/dict_bank/abstract.tcl constraints/dict_bank.func.sdc
-	@mkdir -p $(@D)
-	LEVEL=dict_bank BUILD_DIR=$(BUILD) THREADS=$(THREADS) CORNER=$* SOURCE_STAGE=$(BANK_ABSTRACT_SOURCE) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BANK)/logs/abstract_$*.log \
-	  flow/dict_bank/abstract.tcl > /dev/null
-
-$(BANK_ABSTRACT)/dict_bank.lef: $(BANK_ABSTRACT)/dict_bank_TT.lib
+# Hand-off views of the routed bank
+BANK_FINAL := $(BANK)/final
+$(eval $(call bank_views,$(BANK_FINAL),final))
+$(BANK_FINAL)/dict_bank.v: $(BANK_FINAL)/dict_bank_TT.lib
+$(BANK_FINAL)/dict_bank_%.spef: $(BANK_FINAL)/dict_bank_%.lib ;
+bank-views: $(BANK)/final.gds $(BANK_FINAL)/dict_bank.lef $(BANK_FINAL)/dict_bank.v \
+  $(foreach corner,SS TT FF,$(BANK_FINAL)/dict_bank_$(corner).lib $(BANK_FINAL)/dict_bank_$(corner).spef)
 
 # CI stops at global placement
 bank-ci-flow: $(BANK)/ci_placed.odb

@@ -1,0 +1,123 @@
+# Routing, extraction and clock reports shared by the routed stages of both levels
+
+proc set_route_layers {} {
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+# Fill of every Vt, since a gap takes fill of its neighbours' implant
+proc fill_cells {} {
+  set masters {}
+  foreach vt $::vt_list {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
+# Parasitics from the platform's extraction rules, written as the stage's SPEF. Each
+# corner reads the file on its own, as sign-off does: read once for all corners, the
+# fast corner's hold has been seen a few ps off.
+proc extract_stage {stage} {
+  set spef [stage_file $stage spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_stage_parasitics $stage
+  return $spef
+}
+
+proc read_stage_parasitics {stage} {
+  set spef [stage_file $stage spef]
+  if {![file exists $spef]} {
+    error "no parasitics for stage $stage ($spef)"
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Router markers, one "violation type" line each in the report
+proc count_route_violations {report} {
+  if {![file exists $report]} {
+    error "detailed route wrote no violation report ($report)"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc require_routed {} {
+  set open_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      puts "net [$net getName] has no wire"
+      incr open_nets
+    }
+  }
+  if {$open_nets} {
+    error "$open_nets nets are not routed"
+  }
+}
+
+# Clock figures: insertion delay and spread over the registers, and each macro's lead
+# on the registers' mean, a line each corner.
+proc report_clock_tree {stage} {
+  lassign [::clock_arrival::measure clk] clock_name sinks means
+  set lines {}
+  foreach corner $::corners {
+    set times {}
+    dict for {pin corners} $sinks {
+      lappend times [dict get $corners $corner]
+    }
+    set mean [dict get $means $corner]
+    lappend lines [format "%s %s: %d registers, insertion %.1f ps (min %.1f, max %.1f), skew %.1f ps" \
+      $stage $corner [llength $times] [expr {1e12 * $mean}] \
+      [expr {1e12 * [tcl::mathfunc::min {*}$times]}] [expr {1e12 * [tcl::mathfunc::max {*}$times]}] \
+      [expr {1e12 * ([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/clk]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      lappend lines [format "%s %s: macro %s clock %.1f ps, %.1f ps ahead of the registers" \
+        $stage $corner [$inst getName] [expr {1e12 * [dict get $arrival clk $corner]}] \
+        [expr {1e12 * ($mean - [dict get $arrival clk $corner])}]]
+    }
+  }
+  set channel [open [file join $::report_dir $stage.clock.txt] w]
+  foreach line $lines {
+    puts "Clock $line"
+    puts $channel $line
+  }
+  close $channel
+}
+
+# Worst slack a corner, in ps
+proc worst_slack {corner side} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+}
+
+# Masters without logic (taps, fill, decap), which a netlist leaves out
+proc physical_only_masters {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {$name in $names} {
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match FILLER* $name] || [string match DECAP* $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}

@@ -1,0 +1,133 @@
+Bank partition: clock tree, global and detailed route
+=====================================================
+
+Built from the working tree after c2af3c7 (065ee3d when the run started),
+which had uncommitted changes. ``make bank-route`` rebuilt ``dict_bank`` from
+its floorplan (the flow library had changed) through the clock tree, then
+ran the new stages: global route with repair (``grt``) and detailed route
+with fill (``route``). The ECO, final, GDS and view stages and the sign-off
+run had not yet run when this record was written, because detailed routing
+had not finished. Four threads were used for every openroad run.
+
+Clock tree
+----------
+
+The rebuild gave exactly the figures of the trial run (17,892 cells, setup
++1.7 ps at SS, hold +1.0 ps). With the placement estimate, the tree reads:
+
+======  ===========================  ============  =============================
+Corner  Register insertion (ps)      Spread (ps)   Macro lead (ps)
+======  ===========================  ============  =============================
+SS      278.8 (256.0 to 299.5)       43.6          61.5 to 70.5
+FF      159.2 (144.3 to 176.1)       31.8          29.5 to 38.0
+======  ===========================  ============  =============================
+
+The spread counts the 4,779 registers only. ``report_clock_skew`` gives
+174 ps, because it also counts the clock gates' CLK pins as targets. About
+100 ps of the insertion is a chain of five BUFx12f delay buffers at the
+root of the ungated branch, which the tree builder added to balance it
+against the branches behind the clock gates (44 gate sinks on the
+root net).
+
+The lead stays below the planned 80 ps, and we kept it. The paths on both
+sides of the macros are equally tight at SS:
+
+.. code-block:: text
+
+   u_key_sram0.u_macro/addr_in[7]   slack  2.4   (register into the macro, loses with the lead)
+   u_key_sram0.u_macro/addr_in[7]   slack  3.1   (macro to macro, no gain from the lead)
+   rsp_local_id[7] D                slack  1.7   (macro read and first match, gains with the lead)
+
+Another 10 ps of lead would move about 10 ps from the address paths to the
+read path, and the address paths would then fail. Hold into the macros is
++4.4 ps at FF (``u_id_sram.u_macro/wd_in[63]``).
+
+Global route
+------------
+
+The platform's 0.25 adjustment on M2 to M5 routed without overflow after 15
+extra iterations of the router. Usage is highest on M3:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        324466    65333      20.14%          0
+   M3        445740   138033      30.97%          0
+   M4        341458    42959      12.58%          0
+   M5        328752    42509      12.93%          0
+
+With global-route parasitics, setup fell to -108.1 ps (TNS -4,506 ps) and
+hold to -41.4 ps. The worst path runs from ``probe_key[14]`` through a
+15-fanout buffer and an OA222x2 of 174 ps, then the OR trees of the first
+match, to ``u_rsp_queue.stored[1][7]``. Repair at global route
+(``estimate_parasitics -global_routing``, then ``repair_design`` and
+``repair_timing`` with a hold margin of 8 ps) brought setup to +0.3 ps at SS
+and hold to +6.1 ps at FF, with 58 slew buffers and 1,011 hold buffers. Most
+hold repairs are scan shifts between flops on different clock gates, for
+example ``u_tracker.entry_key[1492]`` (entry 23) to
+``u_tracker.entry_key[404]`` (entry 6). The hold repair took about 20 of the
+stage's 27 minutes.
+
+With global-route parasitics the register spread grows to 95 ps at SS
+(insertion 266.7 to 362.1 ps), while the port registers stay within 21.4 ps
+of the mean at SS and 10.8 ps at FF. The layout picture shows that channel A
+(between K0 and K1) is still almost empty of cells, as after placement.
+
+Detailed route
+--------------
+
+Fill of all three Vt flavours is placed before the router runs, so that it
+routes around the decap cells' metal (fill of one flavour only stopped
+``filler_placement`` with DPL-0050, "No fillers found for RVTN"). Pin access
+took 6 minutes. The first pass took 33 minutes and left 7,741 markers,
+mostly M2 end-of-line keep-out and M2 and M3 spacing and shorts:
+
+.. code-block:: text
+
+   Viol/Layer     M1   V1    M2   V2   M3   V3   M4   V4   M5
+   CutSpcTbl       0    0     0    0    0  122    0   88    0
+   EOL             0    0   356    0   87    0   41    0    1
+   Metal Spacing  29    0   183    0  454    0  125    0   79
+   Recheck         0    0  1065    0  761    0  231    0   32
+   Short           0    1   676   44  323    9  102   13   58
+   eolKeepOut      0    0  2307    0  306    0  239    0    9
+
+The first repair iteration was still running about an hour later.
+
+Figures
+-------
+
+=====================  ==========  ==========  ==========  ========  ======  ======  ===================
+Stage                  WNS (ps)    TNS (ps)    Hold (ps)   Overflow  DRC     Cells   Area, utilization
+=====================  ==========  ==========  ==========  ========  ======  ======  ===================
+Clock tree             +1.7        0           +1.0        n/a       n/a     17,892  10,241 um2, 53%
+Global route, before   -108.1      -4,506      -41.4       0         n/a     17,892  10,241 um2, 53%
+Global route, repaired +0.3        0           +6.1        0         n/a     18,965  10,331 um2, 53%
+Detailed route, pass 0 n/a         n/a         n/a         n/a       7,741   18,965  10,331 um2, 53%
+=====================  ==========  ==========  ==========  ========  ======  ======  ===================
+
+Slack is setup at SS and hold at FF, both read by the flow with its own
+parasitics (placement estimate at the clock tree, global route after that).
+SLVT is 4.9% of the cells after global route.
+
+Stream-out check
+----------------
+
+The GDS rule stops on any warning of the stream-out other than the empty
+``fakeram_256x128`` cell and the DEF units note. This was checked once by
+hand on a scratch copy of the global-route database: with a ``.lyt`` whose
+LEF paths were counted from the wrong folder, KLayout printed ``Warning:
+Invalid via name: VIA45`` for every via, and the rule failed and left no GDS.
+With the generated ``.lyt``, the same DEF streamed with its vias (V2 to V5
+present). The view script stops when extraction writes no SPEF: on that
+unrouted copy, RCX-0107 ("Nothing is extracted out of 19321 nets") left no
+SPEF.
+
+Not run
+-------
+
+Detailed routing had not finished, so no extracted slack, router violation
+count, GDS, hand-off views, IR drop or DRC figure exists yet, and neither
+the full ``signoff run`` nor the ECO stage has run. The ECO script has not
+been tried on a real database. ``signoff run --early`` on
+``build/dict_bank/ci_placed.odb`` passed (5 checks, SIGNOFF PARTIAL).
