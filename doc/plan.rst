@@ -582,10 +582,19 @@ through ``rst_n`` and ``pwr_iso_en``, which both hold it for 16 cycles after
 their release. With a single clock there is no transfer between clocks to
 reset in.
 
-Planned work beyond the testbench: a gate-level simulation of the final
-netlists cuts VDD_DICT in mid-window, with all bank outputs forced unknown,
-and checks that no top register or output goes unknown. After power-up, reset
-and clear, the same simulation runs a sustained workload of under 40,000
-cycles and matches the reference model. Our own scripts also cover a scan
-shift simulation through all ten chains and a short four-state simulation in
-Icarus, in which no control output is unknown after reset.
+Beyond the testbench, a gate-level simulation of the final netlists cuts
+VDD_DICT in mid-window, with all bank outputs forced unknown, and checks that
+no top register or output goes unknown. After power-up, reset and clear, the
+same simulation runs a sustained workload of under 40,000 cycles and matches
+the reference model. Our own scripts also cover a scan shift simulation
+through all ten chains and a short four-state simulation in Icarus, in which
+no control output is unknown after reset. They run in ``make signoff``
+(runs/own_checks.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4f83c8d, in which the clamps close on
+``iso_hold`` and the bank scan outputs are gated by ``scan_en``. Coverage
+runs in CI from then on. A later RTL change needs a reason from a report, a
+review or a failing test, and is listed in the Design review.
