@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # level's locked limits.
 set targets [dict create \
   dict_bank {utilization_max 53.0 chains 2 pin_edges {* south} partitions {} partition_gap_max {}} \
-  id_dict {utilization_max {} chains 2 pin_edges {s_axis_* south m_axis_* south * west} partitions dict_bank partition_gap_max 10.0}]
+  id_dict {utilization_max {} chains 2 pin_edges {s_axis_* south m_axis_* south clk south * west} partitions dict_bank partition_gap_max 10.0}]
 set target [dict get $targets $level]
 set limits [read [open signoff/$level.limits.toml]]
 regexp {top_layer\s*=\s*"(\w+)"} $limits -> signal_top_layer

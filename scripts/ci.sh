@@ -39,16 +39,18 @@ step "bank: floorplan and scan targets" make bank-check-floorplan
 step "bank: signoff --early" signoff_step build/ci/bank_early.log \
   run signoff/dict_bank.toml --early build/dict_bank/ci_placed.odb --out build/ci/dict_bank_early
 
-# Top synthesis, which also builds the bank abstract that the top configuration names
+# Top synthesis, which also builds the bank abstract from placement. The top
+# configuration names the routed views by default, so CI points it at this one.
 step "top: synthesis" make top-synth THREADS="${THREADS:-4}"
 step "top: signoff --early" signoff_step build/ci/top_early.log \
-  run signoff/id_dict.toml --early build/id_dict/synth.v --out build/ci/id_dict_early
+  run signoff/id_dict.toml --early build/id_dict/synth.v --out build/ci/id_dict_early -D BANK_VIEWS=build/dict_bank/abstract
 
 # Function checks at both levels, once the bank abstract exists
 step "bank: lock, design, bench, coverage, mutants" signoff_step build/ci/bank_function.log \
   run signoff/dict_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/dict_bank -j 8
 step "top: lock, design, bench, coverage, mutants" signoff_step build/ci/top_function.log \
-  run signoff/id_dict.toml --only lock,design,bench,coverage,mutants --out build/ci/id_dict -j 8
+  run signoff/id_dict.toml --only lock,design,bench,coverage,mutants --out build/ci/id_dict -j 8 \
+  -D BANK_VIEWS=build/dict_bank/abstract
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,5 +1,10 @@
-include = "signoff/id_dict.limits.toml"
+include = ["signoff/id_dict.limits.toml", "flow/id_dict/power_sources.toml"]
 design = "designs/id_dict.json"
+
+[files]
+synth = "build/id_dict/synth.v"
+odb = "build/id_dict/final.odb"
+gds = "build/id_dict/final.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +20,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
+# IR drop at the build pass; the bump feed points come from the grid stage.
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
@@ -23,8 +32,12 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# The bank partition, as the bank flow's abstract
+# The bank partition, as the routed bank's views
 [[macro]]
 name = "dict_bank"
-lef = "build/dict_bank/abstract/dict_bank.lef"
-lib = { slow = "build/dict_bank/abstract/dict_bank_SS.lib", typical = "build/dict_bank/abstract/dict_bank_TT.lib", fast = "build/dict_bank/abstract/dict_bank_FF.lib" }
+lef = "$BANK_VIEWS/dict_bank.lef"
+lib = { slow = "$BANK_VIEWS/dict_bank_SS.lib", typical = "$BANK_VIEWS/dict_bank_TT.lib", fast = "$BANK_VIEWS/dict_bank_FF.lib" }
+gds = "build/dict_bank/final.gds"
+
+[vars]
+BANK_VIEWS = "build/dict_bank/final"

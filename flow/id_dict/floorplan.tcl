@@ -1,6 +1,5 @@
 # Top floorplan: outline, banks, bucket buffers, rows, taps, ports
 source flow/common/flow.tcl
-source flow/id_dict/bumps.tcl
 load_netlist
 set block [ord::get_db_block]
 set row_height 0.27
@@ -93,6 +92,14 @@ foreach bank $banks {
   set east_x [expr {round(($centre + $buffer_channel / 2) / $site_width) * $site_width}]
   place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
+
+  # Soft blockage over the channel between the pair. Global placement otherwise fills
+  # it with logic, and the first routed trial detoured nets around it for hundreds of
+  # um, since about 290 M4 pins face each other across it. Repair buffers may still
+  # go there.
+  set blockage [odb::dbBlockage_create $block [$block micronsToDbu [expr {$west_x + $width}]] \
+    [$block micronsToDbu $y] [$block micronsToDbu $east_x] [$block micronsToDbu [expr {$y + $height}]]]
+  $blockage setSoft
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

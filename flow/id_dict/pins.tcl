@@ -1,5 +1,5 @@
-# Ports in the written order: stream pins on the south edge, the rest on the west edge
-# beside the strip
+# Ports in the written order: stream pins and the clock on the south edge, the rest
+# on the west edge beside the strip
 
 set order_file [open flow/id_dict/pin_order.txt]
 set south {}

@@ -14,7 +14,12 @@ $(eval $(call stage,id_dict,grid,$(TOP)/floorplan.odb))
 $(eval $(call stage,id_dict,gplace,$(TOP)/grid.odb))
 $(eval $(call stage,id_dict,place,$(TOP)/gplace.odb))
 $(eval $(call stage,id_dict,cts,$(TOP)/place.odb))
+$(eval $(call stage,id_dict,grt,$(TOP)/cts.odb))
+$(eval $(call stage,id_dict,route,$(TOP)/grt.odb))
+$(eval $(call stage,id_dict,eco,$(TOP)/route.odb))
+$(eval $(call stage,id_dict,final,$(TOP)/eco.odb))
 $(eval $(call image,id_dict,place))
+$(eval $(call image,id_dict,final))
 
 # Inputs beyond the stage script, settings and constraints
 $(TOP)/synth.v: $(TOP)/synth.views
@@ -33,14 +38,47 @@ $(TOP)/gplace.odb: $(TOP)/gplace.extra
 $(TOP)/gplace.extra: FORCE
 	$(call hash_inputs,flow/id_dict/scan_stitch.tcl)
 
-.PHONY: top-synth top-floorplan top-grid top-gplace top-place top-cts top-image top-early top-pin-order top-power-sources
+TOP_ROUTED := $(foreach stage,grt route eco final,$(TOP)/$(stage).odb)
+$(TOP)/cts.odb $(TOP_ROUTED): $(TOP)/clock.extra
+$(TOP)/clock.extra: FORCE
+	$(call hash_inputs,flow/id_dict/scan_stitch.tcl flow/id_dict/clock_balance.tcl $(BANK_VIEWS))
+$(TOP_ROUTED): $(TOP)/route_library.extra
+$(TOP)/route_library.extra: FORCE
+	$(call hash_inputs,flow/common/route.tcl)
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+
+# GDS: the final DEF streamed with the kit's cells and the routed bank's GDS. The
+# register files have no layout and stay empty cells.
+BANK_GDS ?= $(BUILD)/dict_bank/final.gds
+TOP_MACRO_LEFS := $(ASAP7)/lef/fakeregfile_64x64.lef $(BANK_ABSTRACT)/dict_bank.lef
+
+$(TOP)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(TOP_MACRO_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK_GDS) flow/id_dict/stream.py
+	$(KLAYOUT) -zz -rd in_def=$< -rd tech_file=$(TOP)/klayout.lyt -rd cell_gds="$(CELL_GDS)" \
+	  -rd macro_gds="$(BANK_GDS)" -rd allow_empty=fakeregfile_64x64 -rd out_file=$@ \
+	  -r flow/id_dict/stream.py > $(TOP)/logs/final.gds.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/final.gds.log; rm -f $@; exit 1; }
+	@if grep -i "warn\|error" $(TOP)/logs/final.gds.log; then \
+	  echo "id_dict: stream-out warnings, see $(TOP)/logs/final.gds.log"; rm -f $@; exit 1; fi
+
+.PHONY: top-synth top-floorplan top-grid top-gplace top-place top-cts top-grt top-route top-eco top-final top-gds \
+  top-image top-early top-pin-order top-power-sources
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-grid: $(TOP)/grid.odb
 top-gplace: $(TOP)/gplace.odb
 top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
-top-image: $(TOP)/place.png
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
+top-final: $(TOP)/final.odb $(TOP)/final.png
+top-gds: $(TOP)/final.gds
+top-image: $(TOP)/place.png $(TOP)/final.png
 
 top-early: $(TOP)/synth.v
 	signoff run signoff/id_dict.toml --early $< --out $(BUILD)/early_top

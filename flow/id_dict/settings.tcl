@@ -45,13 +45,18 @@ set tap_distance 25
 set macro_row_halo {1.08 0.54}
 set row_min_width 14
 
-# Ports: stream pins on the south edge on M5, the rest on the west edge on M4
+# Ports: stream pins and the clock on the south edge on M5, the rest on the west edge on M4
 set south_pin_pitch 0.96
 set west_pin_pitch 1.44
 
 # Scan: two chains of the top's own flops
 set scan_enable scan_en
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+
+# The bank chains reach scan_out[9:2] through an AND with scan_en, which sign-off holds
+# low in function. With scan_en free in the flow those ports would get setup repair
+# at the core clock.
+set shift_only_outputs {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 
 # Routing
 set signal_layers {M2 M7}
@@ -60,11 +65,31 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.60
-set hold_margin 15
+set hold_margin 10
 set setup_margin 0
+
+# Routing repair. Hold is repaired to 8 ps at global route and to 6 ps in the ECO, so
+# that a few ps are left after extraction.
+set grt_hold_margin 8
+set eco_hold_target 3
+set eco_hold_margin 6
 
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Bank trunk and balance. The bank pins are driven from a trunk of their own, and
+# delay buffers at the early side's root line the banks' registers up with the top's
+# at the slow corner.
+set bank_trunk_buffer BUFx12_ASAP7_75t_L
+set bank_clock_buffer BUFx12_ASAP7_75t_L
+set pad_buffer BUFx4_ASAP7_75t_L
+set balance_corner SS
+set balance_tolerance 10.0
+
+# Bucket buffers are clocked ahead of the registers (at the slow corner), which gives
+# the macros' 50 ps input hold without chains of hold buffers.
+set buffer_clock_lead 80.0
+set buffer_clock_buffer BUFx12_ASAP7_75t_L

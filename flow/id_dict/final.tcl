@@ -1,0 +1,16 @@
+# Top final database, DEF and netlist, with the extracted timing
+source flow/common/flow.tcl
+source flow/common/route.tcl
+source flow/id_dict/clock_balance.tcl
+load_stage eco 1
+
+require_legal_placement
+require_supplies_connected
+require_routed
+save_stage final
+write_def [stage_file final def]
+write_verilog -remove_cells [physical_only_masters] [stage_file final v]
+
+extract_stage final
+report_stage final
+report_clock_balance final [bank_clock_pins] [view_clock_latency dict_bank clk $balance_corner]

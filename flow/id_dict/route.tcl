@@ -1,0 +1,31 @@
+# Top detailed route and fill
+source flow/common/flow.tcl
+source flow/common/route.tcl
+source flow/id_dict/clock_balance.tcl
+load_stage grt 1
+set_route_layers
+if {![grt::have_routes]} {
+  error "grt.odb holds no global routes"
+}
+
+# Fill before the router runs, so that it sees the decap cells' metal
+filler_placement [fill_cells]
+connect_supplies
+require_legal_placement
+
+# Detailed route
+set drc_report [file join $report_dir route.drc.rpt]
+detailed_route -output_drc $drc_report -top_routing_layer [lindex $signal_layers end] \
+  -drc_report_iter_step 10 -verbose 1
+require_routed
+set violations [count_route_violations $drc_report]
+puts "Route: $violations router violations"
+set channel [open [file join $report_dir route.violations.txt] w]
+puts $channel $violations
+close $channel
+save_stage route
+
+# Timing with extracted parasitics
+extract_stage route
+report_stage route
+report_clock_balance route [bank_clock_pins] [view_clock_latency dict_bank clk $balance_corner]

@@ -1,0 +1,158 @@
+Top level: clock tree and global route
+=======================================
+
+These runs took ``id_dict`` from synthesis through the clock tree to global
+route, from the working tree after c6a1d3e, with the banks as the bank flow's
+placed abstract (``dict_bank`` views written from the placed bank). The clock
+port now enters the middle of the south edge, between the two stream lanes,
+instead of the west edge. Synthesis gave 24,462 cells, and placement met setup
+within a fraction of a ps (-0.6 ps at SS, 6.1% SLVT), against -10.2 ps in the
+earlier trial, since the bank clamps now close on the registered isolation
+hold.
+
+Why the trial needed 5,443 hold buffers
+---------------------------------------
+
+We traced every hold buffer of the trial's clock-tree database forward to the
+pins that it feeds:
+
+==========================================  ==============  ==============
+Hold buffers feeding                        Trial           This tree
+==========================================  ==============  ==============
+Bank inputs                                 2,056 (+492)    241
+Scan inputs (SI) alone                      995             191
+Register file inputs, alone or shared       1,280           0
+Flop D pins                                 589             457
+Other                                       31              9
+Total                                       5,443           898
+==========================================  ==============  ==============
+
+The three causes were these.
+
+1. Bank clock pins late. Each bank pin had one buffer fed straight from the
+   west clock port, up to 480 um away, and the placed view gives the pin 590 fF
+   (its unbuffered clock net). The pins arrived up to 85 ps after the top's
+   launching registers at FF, while the placed view's arcs carry no internal
+   latency (``min_clock_tree_path`` is 0), so every bank input missed hold:
+
+   .. code-block:: text
+
+      0.0  309.3 ^ u_bank0/clk (dict_bank)        capture
+      276.7 ^ g_bank[0].u_bank_port.req_key[52]$_DFF_P_/CLK   launch
+
+2. Scan shift steps between clock branches. The chains were ordered by place
+   before the tree was built, so consecutive flops often sat on different
+   leaves, and a QN-to-SI step has only clock-to-output (about 30 ps at FF) to
+   cover the skew.
+
+3. Register file hold. The fakeregfile inputs need 50 ps of hold (55 ps with
+   the 10% derate), and with their clock pins on an ordinary leaf every input
+   needed about 40 ps of buffers.
+
+Fixes
+-----
+
+The tree is now built in ``flow/id_dict/cts.tcl`` in these steps:
+
+* The bank and register file clock pins come off the port net, and the tree
+  builder sees only the registers and clock gates.
+* The banks get a trunk of their own (a root buffer at the port, a branch
+  buffer between each pair of banks, a driver under each pin). Delay buffers
+  then go in front of whichever root is early until the banks' registers (pin
+  plus the latency that the view's arcs carry) and the top's registers meet
+  within 10 ps at SS. With the placed view that latency is 0, and nine
+  BUFx4 pads went in front of the register tree, because the 590 fF pin makes
+  the bank pins themselves slow (505 ps at SS).
+* Each register file gets its own BUFx12, fed from the tree path above its
+  nearest leaf, at the first buffer that reaches 80 ps ahead of the registers'
+  mean at SS. Hanging the macros directly on leaves (run 1) cost 8 leaves their
+  slew (up to 111 ps), since each macro clock pin is 25 fF.
+* After the tree, both top chains are stitched again with the same rule,
+  which now groups flops by leaf net: 2,389 and 2,390 flops in 249 and 252
+  leaf groups.
+
+From the clock-tree stage's report:
+
+.. code-block:: text
+
+   Clock cts SS: 4779 registers, insertion 528.9 ps (479.0 to 560.6), spread 81.6 ps
+   Clock cts SS: bank clock pins 503.7 ps, 25.2 ps ahead of the registers
+   Clock cts SS: register file clock pins 474.7 ps, 54.2 ps ahead of the registers
+   Clock cts FF: 4779 registers, insertion 308.7 ps (278.5 to 333.5), spread 55.1 ps
+   Clock cts FF: bank clock pins 327.0 ps, -18.4 ps ahead of the registers
+   Clock cts: register clock pin slew up to 41.7 ps
+
+The slew is the worst of SS and FF, so it bounds the typical corner's too.
+The 241 bank hold buffers come from the FF corner, where the bank pins end
+18 ps behind the registers, because the balance is made at SS and the placed
+view's 590 fF pin load scales differently from the tree.
+
+Runs
+----
+
+Setup is at SS, hold at FF, both with placement or global-route parasitics.
+
+======================  ==========  ===========  ==========  ==============  =====  =======  ================
+Stage                   WNS (ps)    TNS (ps)     Hold (ps)   Overflow        DRC    Cells    Area (um2)
+======================  ==========  ===========  ==========  ==============  =====  =======  ================
+Trial clock tree        -34.4       -2,821       n/a         n/a             n/a    33,032   86,406 (79%)
+Global place            -134.6      -77,472      n/a         n/a             n/a    n/a      n/a
+Detailed place          -0.6        -0.6         -7.3        n/a             n/a    26,859   85,864 (79%)
+Clock tree, run 1       -14.2       -14.2        n/a         n/a             n/a    30,312   86,210 (79%)
+Clock tree, run 3       -28.1       -29.7        +6.2        n/a             n/a    28,721   86,096 (79%)
+Global route, run 1     -147.7      -63,694      n/a         0 (after 40)    n/a    30,312   86,210 (79%)
+Global route, run 3     -118.6      -30,705      n/a         0 (after 37)    n/a    28,721   86,096 (79%)
+Repaired, run 3         -1,577.7    -226,790     -314.0      0               n/a    35,689   86,616 (79%)
+======================  ==========  ===========  ==========  ==============  =====  =======  ================
+
+Run 1 hung the register files on leaves; run 3 is the tree described above.
+Run 2 was stopped during its build, because its rule for the register file
+taps picked buffers up to 220 um away. Global route needed 37 to 40 extra
+iterations before its overflow cleared, about 15 minutes each time. The
+global route rows are before repair, the last row after it.
+
+Repair at global route made things far worse. After ``repair_design`` and
+the incremental route, the worst slack went from -118.6 ps to -1,196 ps, and
+repair then added 1,755 hold buffers and ended at -1,577.7 ps (-1,094.8 ps
+even at FF). The worst path shows why:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        5  114.5  398.8  116.5  838.0 ^ place8924/Y (BUFx2_ASAP7_75t_L)
+        1    0.8  113.8 1723.4 2561.4 ^ _24412_/Y (AO221x1_ASAP7_75t_R)
+
+The five pins of ``net8915`` lie within 14 um of each other (x 277 to 291 um,
+y 33 to 36 um), yet its route carries 114.5 fF, several hundred um of wire.
+Its pins sit on both sides of bank 2's key-store register file (x 281 to 289
+um), one of them in the 20 um channel (x 261 to 281 um) where the two macros
+of the pair face each other with about 290 pins on M4 and rows of cells
+between them. The macro blocks M1 to M4, and the router, clearing the
+overflow around the channel, sent the net far around it. We did not map the
+congestion before this run ended, so the channel is the likely cause, not a
+proven one.
+
+What failed or is open
+----------------------
+
+* After the tree, the only misses are ``scan_in[8]`` and ``scan_in[9]`` into
+  ``u_bank3`` (-28.1 ps): the bank chains' inputs sit on the west edge, 420 um
+  from bank 3, with the full 410 ps input budget. Ports for the bank chains
+  beside their banks would remove the path.
+* The register file channels must be relieved before detailed routing: keep
+  cells out of the channel between each pair (a placement blockage), or face
+  the pin edges outward. Detailed routing was not started on a database this
+  far from timing.
+* Before repair, the worst path at global route is the clock gate enable of
+  ``u_offset_sum.u_capture_gate`` from the bank credit registers. The gate's
+  clock pin is reached 180 to 280 ps before the launching registers (the tree
+  balances the gated flops, not the gate), and the enable crosses the strip
+  from bank 3. The scatter's high-fanout enables follow at about -110 ps.
+  Repair at global route had reached -93.3 ps in its first pass.
+* Not run yet: detailed route, ECO, final database, GDS, the layout picture
+  of the final database and sign-off (only ``signoff run --early`` on the
+  clock-tree database, which passed lock, placement, exceptions, constrained
+  and sdc).
+* All figures rest on the placed bank abstract, whose clock pin carries
+  590 fF and whose arcs carry no clock latency. They are estimates until the
+  top is rebuilt from the clock tree with the routed bank's views.
