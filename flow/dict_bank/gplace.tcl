@@ -1,12 +1,13 @@
 # Bank global placement and scan chains
 source flow/common/flow.tcl
+source flow/dict_bank/scan_stitch.tcl
 load_stage grid
 
 set_dont_use $dont_use
 buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 
-stitch_scan_chains
+stitch_bank_chains
 connect_supplies
 
 require_constrained

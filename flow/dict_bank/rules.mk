@@ -17,6 +17,11 @@ $(eval $(call stage,dict_bank,final,$(BANK)/eco.odb))
 $(eval $(call image,dict_bank,final))
 $(eval $(call gds,dict_bank,final,$(ASAP7)/lef/fakeram_256x128.lef,fakeram_256x128))
 
+# Global placement also reads the bank's chain stitching
+$(BANK)/gplace.odb: $(BANK)/gplace.extra
+$(BANK)/gplace.extra: FORCE
+	$(call hash_inputs,flow/dict_bank/scan_stitch.tcl)
+
 # The routed stages also read the shared routing procedures
 BANK_ROUTED := $(foreach stage,grt route eco final,$(BANK)/$(stage).odb)
 $(BANK_ROUTED): $(BANK)/route_library.inputs

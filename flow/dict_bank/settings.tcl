@@ -66,7 +66,10 @@ set clock_layers {M4 M5}
 set supply_pin_layer M6
 
 # Placement
-set place_density 0.60
+# Cells cover about a quarter of the free core, so the placer's target density sets
+# how tightly they crowd. At 0.60 the compare logic packed into one dense block
+# beside K1 and K2 and the router stalled there; 0.45 spreads it further.
+set place_density 0.45
 set setup_margin 0
 
 # Clock tree
@@ -79,3 +82,9 @@ set macro_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set macro_clock_lead 80
 set hold_margin 5
+
+# Detailed route
+# The router stops after its first pass. In the first routed trial that pass took
+# 33 minutes and left 7,741 markers, and the second pass was at 10% after an hour, so
+# the markers that remain are listed as misses until the compare channels are relieved.
+set route_end_iteration 1

@@ -16,7 +16,7 @@ require_legal_placement
 # Detailed route
 set drc_report [file join $report_dir route.drc.rpt]
 detailed_route -output_drc $drc_report -top_routing_layer [lindex $signal_layers end] \
-  -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
 require_routed
 set violations [count_route_violations $drc_report]
 puts "Route: $violations router violations"
