@@ -156,3 +156,40 @@ What failed or is open
 * All figures rest on the placed bank abstract, whose clock pin carries
   590 fF and whose arcs carry no clock latency. They are estimates until the
   top is rebuilt from the clock tree with the routed bank's views.
+
+Register file channel: two follow-up runs
+-----------------------------------------
+
+Both runs rebuilt the top from the floorplan through the clock tree against
+bank views written from the bank's global-route database (clock latency in
+the arcs, 168 ps at SS), with the bucket buffers clocked about 51 ps ahead of
+the registers, and stopped after global routing. Working tree after d5a1610.
+
+A soft placement blockage over each pair's channel kept cells out, but the
+pins still faced each other under the bank's request pins, and global
+routing got worse: 41 extra iterations, then setup -2,941.7 ps at SS before
+any repair, with nets of two to five pins carrying 100 fF or more. Turning
+each pair's pin edges away from each other (west macro R0, east macro MY),
+with no blockage, cleared the overflow in the same number of iterations and
+left a normal logic path as the worst:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        856602   145526      16.99%          0
+   M3       1049346   132313      12.61%          0
+   M4        812355   131972      16.25%          0
+   grt_probe SS: setup WNS -111.3 ps, TNS -60934.5 ps
+   Startpoint: g_lane[1].u_id_hash.out_bank[1]   Endpoint: u_stream_in.spare_data[27]
+
+==============================  ==========  =============  ==========
+Floorplan of each pair          Cells       WNS at SS      Clock tree
+==============================  ==========  =============  ==========
+Facing, blockage in channel     28,979      -2,941.7 ps    -18.9 ps
+Facing away, no blockage        28,716      -111.3 ps      -19.1 ps
+==============================  ==========  =============  ==========
+
+The floorplan keeps the outward pair. Repair at global route, detailed
+routing, the GDS and sign-off of the top were not run in this session. The
+clock tree reaches the register pins with at most 57.6 ps of slew (the
+worst of SS and FF).

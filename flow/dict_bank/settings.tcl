@@ -87,4 +87,4 @@ set hold_margin 5
 # The router stops after its first pass. In the first routed trial that pass took
 # 33 minutes and left 7,741 markers, and the second pass was at 10% after an hour, so
 # the markers that remain are listed as misses until the compare channels are relieved.
-set route_end_iteration 1
+set route_end_iteration 0

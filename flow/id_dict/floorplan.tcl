@@ -67,8 +67,11 @@ foreach cell [get_cells -filter "ref_name == fakeregfile_64x64"] {
   dict lappend buffers [bank_fed_by $inst] $inst
 }
 
-# Each bank's two register files: the west one mirrored, so that both pin edges face
-# the channel under the bank's request pins
+# Each bank's two register files, either side of a channel under the bank's request
+# pins, the east one mirrored, so that their pin edges face away from each other. Each
+# has 210 pins on one 28 um edge on M4. Facing each other, with the bank's request pins
+# above, they gave one crossing that global routing could not serve without detours of
+# hundreds of um. The channel then takes the bank port registers.
 foreach bank $banks {
   set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [dict get $buffers [$bank getName]]]
@@ -90,16 +93,8 @@ foreach bank $banks {
   set y [expr {round(($strip_top - $buffer_drop - $height) / $row_height) * $row_height}]
   set west_x [expr {round(($centre - $buffer_channel / 2 - $width) / $site_width) * $site_width}]
   set east_x [expr {round(($centre + $buffer_channel / 2) / $site_width) * $site_width}]
-  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
-  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
-
-  # Soft blockage over the channel between the pair. Global placement otherwise fills
-  # it with logic, and the first routed trial detoured nets around it for hundreds of
-  # um, since about 290 M4 pins face each other across it. Repair buffers may still
-  # go there.
-  set blockage [odb::dbBlockage_create $block [$block micronsToDbu [expr {$west_x + $width}]] \
-    [$block micronsToDbu $y] [$block micronsToDbu $east_x] [$block micronsToDbu [expr {$y + $height}]]]
-  $blockage setSoft
+  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation R0 -exact
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation MY -exact
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -97,4 +97,4 @@ set buffer_clock_buffer BUFx12_ASAP7_75t_L
 # Detailed route
 # The router stops after its first pass, as in the bank, where the second pass of the
 # first trial ran over an hour. The markers left are listed as misses.
-set route_end_iteration 1
+set route_end_iteration 0
