@@ -123,11 +123,56 @@ present). The view script stops when extraction writes no SPEF: on that
 unrouted copy, RCX-0107 ("Nothing is extracted out of 19321 nets") left no
 SPEF.
 
+Second run: chains by clock gate, placement density 0.45
+-------------------------------------------------------
+
+Most of the 3,700 hold buffers of the first run sat on scan steps between
+flops of different clock gates, whose branches differ by up to 95 ps, and
+the compare logic packed into one dense block beside K1 and K2 at a target
+density of 0.60. The second run stitches the bank chains serpentine by
+columns but keeps the flops of each clock gate together (77 clock groups in
+the two chains), and places at a density of 0.45. Working tree after d5a1610
+(the flow files of a486456). Detailed routing stops after the first pass
+(``-droute_end_iter 0``), and the ECO stage was not run, because its repair
+would start a second detailed route. The final stage took the routed
+database as it was.
+
+.. code-block:: text
+
+   Scan: chain scan_in[0] -> scan_out[0], 2389 flops in 4 columns, 34 clock groups
+   grt SS: setup WNS -32.4 ps, TNS -362.0 ps
+   [INFO DRT-0199]   Number of violations = 8029.
+   final SS: setup WNS -31.9 ps, TNS -459.0 ps
+   Clock final SS: 4779 registers, insertion 259.9 ps (min 221.0, max 333.3), skew 112.3 ps
+
+=====================  ==========  ==========  ==========  ========  ======  ======  ===================
+Stage                  WNS (ps)    TNS (ps)    Hold (ps)   Overflow  DRC     Cells   Area, utilization
+=====================  ==========  ==========  ==========  ========  ======  ======  ===================
+Global place           -144.7      -8,236      n/a         n/a       n/a     14,224  n/a
+Detailed place         -2.5        -6.2        n/a         n/a       n/a     n/a     n/a
+Clock tree             +1.3        0           n/a         n/a       n/a     15,559  n/a
+Global route, repaired -32.4       -362        +8.0        0         n/a     15,721  n/a
+Routed and extracted   -31.9       -459        +3.5        n/a       8,029   15,721  10,098 um2, 52%
+=====================  ==========  ==========  ==========  ========  ======  ======  ===================
+
+Grouping the chains removed about 3,200 hold buffers and cut the global
+route stage from 27 to 3 minutes. The spread placement cost setup: repair
+at global route ended at -32.4 ps instead of +0.3 ps, on the path from
+``probe_key`` through two 15-fanout buffers and the compare OR trees to
+``u_rsp_queue``. The first router pass took 24 minutes and left about as
+many markers as before (8,029 against 7,741), so the density was not the
+cause of the slow routing. The markers are mostly M2 end-of-line keep-outs,
+M2 and M3 shorts and spacing, in the compare channels under the key macros.
+The macros lead the registers by 63 to 74 ps at SS.
+
+The GDS and the views in ``build/dict_bank/final`` (LEF, Liberty at SS, TT
+and FF, each from its own session with its own extraction, SPEF per corner
+and the netlist) were written from this database. The layout picture is
+runs/dict_bank_final.png.
+
 Not run
 -------
 
-Detailed routing had not finished, so no extracted slack, router violation
-count, GDS, hand-off views, IR drop or DRC figure exists yet, and neither
-the full ``signoff run`` nor the ECO stage has run. The ECO script has not
-been tried on a real database. ``signoff run --early`` on
-``build/dict_bank/ci_placed.odb`` passed (5 checks, SIGNOFF PARTIAL).
+The ECO stage has not been tried on a real database. A detailed route that
+converges needs the compare channels relieved first (the compare logic of
+K0 and K1 does not gather in channel A), and then the router's later passes.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-The rows below were rebuilt from a clean checkout of commit ea0ecb6 (the
+The five trial rows were rebuilt from a clean checkout of commit ea0ecb6 (the
 bank rows are identical to the first run of the same inputs, since runs at
-a fixed thread count repeat exactly).
+a fixed thread count repeat exactly). Later rows name their source in their
+records.
 
 One row for each run that decided something. Slack is setup at the SS corner
 (0.63 V, 100 C) with ideal clocks unless the stage is the clock tree, hold is
@@ -19,9 +20,20 @@ bank_place_trial       dict_bank  detailed place   -0.9        -0.9         -11.
 bank_place_trial       dict_bank  clock tree       +1.7        0            +1.0       n/a       n/a    17,892       52.9% util.
 top_place_trial        id_dict    global place     -167.8      -17,715      n/a        n/a       n/a    n/a          n/a
 top_place_trial        id_dict    detailed place   -12.3       -228         -6.8       n/a       n/a    26,580       85,830 (79%)
+dict_bank_route (1)    dict_bank  global route     +0.3        0            +6.1       0         n/a    18,965       10,331 (53%)
+dict_bank_route (1)    dict_bank  detailed route   n/a         n/a          n/a        n/a       7,741  18,965       stopped
+dict_bank_route (2)    dict_bank  global route     -32.4       -362         +8.0       0         n/a    15,721       n/a
+dict_bank_route (2)    dict_bank  routed, final    -31.9       -459         +3.5       n/a       8,029  15,721       10,098 (52%)
+id_dict_route (1)      id_dict    clock tree       -28.1       -29.7        +6.2       n/a       n/a    28,721       86,100 (79%)
+id_dict_route (1)      id_dict    global route     -1,577.7    -226,790     -314.0     0         n/a    35,689       86,600 (79%)
+id_dict_route (2)      id_dict    global route     -2,941.7    -456,516     n/a        0         n/a    28,979       n/a
+id_dict_route (3)      id_dict    global route     -111.3      -60,935      n/a        0         n/a    28,716       n/a
 =====================  =========  ===============  ==========  ===========  =========  ========  =====  ===========  ===========
 
 Hold before the clock tree is read with ideal clocks and is repaired at the
-clock tree stage. The records of these runs are in this folder:
-bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst and
-bench_and_mutants.rst.
+clock tree stage. Global-route rows of the top marked n/a for hold stopped
+before repair. The records of these runs are in this folder:
+bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
+bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst
+(runs 1 and 2) and id_dict_route.rst (run 1, and runs 2 and 3 under the
+register file channel).
