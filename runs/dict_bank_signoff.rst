@@ -1,0 +1,51 @@
+Bank sign-off on the routed database
+====================================
+
+The routed bank of the second route run (runs/dict_bank_route.rst, working
+tree after d5a1610 with the flow files of a486456) went through ``signoff run
+signoff/dict_bank.toml`` in three parts, each with its own output folder:
+``--only timing,logic``, ``--only layout,decks`` and ``--only
+gatesim,size,goals``. Lock, design, bench, coverage and mutants ran in CI on
+d5a1610. No whole run was made, so nothing was recorded in runs/signoff.csv,
+and the top's levels check has no whole bank run to read.
+
+==============  ========  ==================================================================
+Check           Verdict   Figure
+==============  ========  ==================================================================
+size            pass      13,954 synthesized cells
+equiv, rtl      pass      final netlist equal to the synthesized one and to the RTL
+structure       pass
+crossings       pass
+gatesim         pass      22 of 22 runs on the synthesized and final netlists
+corners         pass
+parasitics      pass
+constrained     pass
+sdc             pass
+exceptions      pass
+slack           fail      setup -31.9 ps at SS (39 endpoints, -459 ps in all); hold +1.0 ps
+clocks          fail      port skew 72.6 ps at SS (limit 45.5), one register; clock slew 55.5 ps
+electrical      fail      42 pins over the 320 ps slew limit at SS; three scan ports unbuffered
+placement       pass      utilization 52.1%
+macros          pass
+grid            pass
+routing         fail      5,341 markers after the router's first pass
+lvs             fail      369 shorts
+drc             fail      96 markers of six rules, around channel A
+power           pass      42.5 mW at TT on the workload run (35.7 mW of it the macros' 4 mW each)
+ir              fail      0.74% on VDD_DICT and 0.71% on VSS (limit 0.6%)
+antenna         n/a       the kit has no antenna rules
+==============  ========  ==================================================================
+
+.. code-block:: text
+
+   slack | setup/func/SS | -0.031945 ns (at least 0), probe_key[18]$_DFFE_PN_/QN to u_rsp_queue.stored[1][11]$_DFFE_PP_/D; 39 of 10292 endpoints miss
+   clocks | port_skew/func/SS/clk | 0.072574 ns (at most 0.04545), saved_key_words[144]$_DFF_P_/CLK at 0.3325, mean 0.2599
+   ir | drop/VDD_DICT | 0.73629 % (at most 0.6), 5.15 mV at clkbuf_leaf_6_clk (72.63, 119.61)
+
+Most misses follow from the unfinished routing: the shorts, the markers and
+the DRC rules sit in the compare channels, where the router's later passes
+never ran. The IR drop peaks in the channel between K1 and K2, where the
+M5 straps cross the densest cells. The slack miss is the first-match path
+of the spread placement; the ECO stage was not run. The port-skew register
+is the last flop of chain 0, placed far from the mean of its clock branch.
+Each miss stands in signoff/pending with its figure.
