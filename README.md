@@ -47,8 +47,11 @@ on the typical-only macro views are estimates.
 | Bank utilization | 53% | 52% (routed) | bank `final` stage |
 | Channels between banks | at most 10 um | 10 um | top floorplan |
 | Bank clock | macros about 80 ps ahead of the registers | 63 to 74 ps ahead, register insertion 260 ps, spread 112 ps at SS | bank `final` stage |
-| Static IR drop at 1.25x peak | at most 3% (0.6% bank, 1.8% top) | see the bank sign-off record | bank sign-off run |
-| Sign-off at both levels | SIGNOFF PASS | not reached; signoff/pending lists each miss | see Open items |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.74% on VDD_DICT, 0.71% on VSS; top not run | bank sign-off (runs/dict_bank_signoff.rst) |
+| Bank power on the workload, TT | none (for IR) | 42.5 mW, of which 35.7 mW the five macros | bank sign-off |
+| Bank DRC, LVS | clean | 96 DRC markers, 369 shorts | bank sign-off |
+| Clock insertion across levels (own check) | at most 30 ps | 70.7 ps | `make check-targets` on the routed bank and the top's clock tree |
+| Sign-off at both levels | SIGNOFF PASS | bank: slack, clocks, electrical, routing, lvs, drc and ir fail, the rest pass; top: not run beyond CI | signoff/pending, runs/dict_bank_signoff.rst |
 
 ## Building and testing
 
