@@ -328,11 +328,19 @@ Both stream ports are on the south edge in the DMA neighbour's pin order,
 west to east:
 
 1. Lane 0, bits 0 to 63, as pairs (``s_axis_tdata[i]``, ``m_axis_tdata[i]``).
-2. Lane 1, bits 64 to 127, as pairs in the same way.
-3. The stream control pins.
+2. ``clk``, between the lanes in the middle of the edge, which keeps the
+   clock tree short to both ends of the strip and to the bank clock pins.
+3. Lane 1, bits 64 to 127, as pairs in the same way.
+4. The stream control pins.
 
-That is 280 pins in 484 um. ``clk``, ``rst_n``, ``pwr_*`` and ``scan_*`` (26
-pins) are on the west edge beside the strip.
+That is 281 pins in 484 um. ``rst_n``, ``pwr_*`` and ``scan_*`` (25 pins) are
+on the west edge beside the strip.
+
+Each bank's two bucket buffer macros stand either side of a 20 um channel
+under the bank's request pins, with their pin edges (210 pins on one 28 um
+edge, on M4) facing away from each other. Facing each other, with the bank's
+request pins above, they made one crossing that global routing served only
+with detours of hundreds of um (the top route record in runs/).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
