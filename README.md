@@ -64,7 +64,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `.ci/run` | The test command: `make ci` |
 | `make ci` | Function checks (lock, design, bench, coverage, mutants) at both levels, the bank flow to global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order) |
+| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order); the top's routed stages have not yet run through |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut (runs/own_checks.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
