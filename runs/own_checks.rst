@@ -266,3 +266,28 @@ extracted parasitics. The power cut and the scan shift are zero-delay runs
 without SDF. The checks have not yet run on routed databases or on
 ``signoff``'s exported netlists, and the power cut and the top's scan shift
 have not passed on the current top database.
+
+Reruns on the routed bank
+-------------------------
+
+Later in the same working tree (after d5a1610), three checks ran again on
+the routed bank (``build/dict_bank/final.odb``) and on the top's clock-tree
+database of the outward register-file floorplan, with the bank views taken
+from the bank's global-route database.
+
+==============================  ========  ===============================================================
+Check                           Result    Figure
+==============================  ========  ===============================================================
+Scan, bank (routed)             PASS      2 of 2 chains, 4,779 flops
+Scan, top (clock tree)          PASS      10 of 10 chains, 23,895 flops, with the routed bank netlist
+Targets                         FAIL      clock insertion across levels 70.7 ps (at most 30 ps); bank
+                                          utilization 52.1%, channels 10.00 um, SLVT 5.7% bank, 6.4% top,
+                                          5.9% whole design all pass
+==============================  ========  ===============================================================
+
+The top scan check now traces every chain port to one driver: the flow
+renames a net that keeps a chain port's name after the port has moved off
+it. The clock insertion miss comes from the top's tree, which was balanced
+to the global-route bank views (168 ps of clock latency at SS) while the
+routed bank's registers sit 243 ps behind its clock pin. Flat timing and the
+power cut were not run again, because the top is not routed.
