@@ -6,8 +6,16 @@ tree after d5a1610 with the flow files of a486456) went through ``signoff run
 signoff/dict_bank.toml`` in three parts, each with its own output folder:
 ``--only timing,logic``, ``--only layout,decks`` and ``--only
 gatesim,size,goals``. Lock, design, bench, coverage and mutants ran in CI on
-d5a1610. No whole run was made, so nothing was recorded in runs/signoff.csv,
-and the top's levels check has no whole bank run to read.
+d5a1610.
+
+A whole run, ``signoff run signoff/dict_bank.toml --record -j 4``, followed on
+the same database, GDS and netlist (ef09dfb with the flow files unchanged).
+It took 18.5 minutes and gave the same verdicts and figures as the three
+parts below: 20 checks passed (mutants among them), slack, clocks,
+electrical, routing, lvs, drc and ir stayed open under their pending rows,
+and frozen, rebuilt, antenna, levels, goals and faults were not applicable.
+Its 19 figures are in runs/signoff.csv. Its report folder,
+build/signoff/dict_bank, is the one the top's levels check reads.
 
 ==============  ========  ==================================================================
 Check           Verdict   Figure

@@ -39,9 +39,9 @@ step "bank: floorplan and scan targets" make bank-check-floorplan
 step "bank: signoff --early" signoff_step build/ci/bank_early.log \
   run signoff/dict_bank.toml --early build/dict_bank/ci_placed.odb --out build/ci/dict_bank_early
 
-# Top synthesis, which also builds the bank abstract from placement. The top
-# configuration names the routed views by default, so CI points it at this one.
-step "top: synthesis" make top-synth THREADS="${THREADS:-4}"
+# Top synthesis, which also builds the bank abstract from placement. The top's flow
+# and configuration name the routed views by default, so CI points both at this one.
+step "top: synthesis" make top-synth THREADS="${THREADS:-4}" BANK_ABSTRACT=build/dict_bank/abstract
 step "top: signoff --early" signoff_step build/ci/top_early.log \
   run signoff/id_dict.toml --early build/id_dict/synth.v --out build/ci/id_dict_early -D BANK_VIEWS=build/dict_bank/abstract
 

@@ -19,7 +19,6 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP_SIGNOFF)/layout/final.v)
 CHECK_BANK_SPEF ?= $(CHECK_BANK_SIGNOFF)/parasitics/%.spef
 CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/%.spef
 CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
-BANK_ABSTRACT ?= $(BUILD)/dict_bank/abstract
 
 .PHONY: own-checks check-scan check-scan-bank check-scan-top check-xprop check-flat-timing check-targets check-power-cut
 

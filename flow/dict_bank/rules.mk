@@ -59,12 +59,13 @@ $(1)/dict_bank_%.lib: $(BANK)/$(2).odb flow/dict_bank/abstract.tcl flow/common/r
 $(1)/dict_bank.lef: $(1)/dict_bank_TT.lib
 endef
 
-# Abstract for the top, from placement unless BANK_ABSTRACT_SOURCE names a later stage
-# (final for the routed views)
+# Early views for the top, from placement unless BANK_ABSTRACT_SOURCE names a later
+# stage. CI builds and checks the top's netlist against these; the top's layout reads
+# the routed bank's views (BANK_FINAL below).
 BANK_ABSTRACT_SOURCE ?= place
-BANK_ABSTRACT := $(BANK)/abstract
-bank-abstract: $(BANK_ABSTRACT)/dict_bank.lef $(BANK_ABSTRACT)/dict_bank_SS.lib $(BANK_ABSTRACT)/dict_bank_FF.lib
-$(eval $(call bank_views,$(BANK_ABSTRACT),$(BANK_ABSTRACT_SOURCE)))
+BANK_EARLY := $(BANK)/abstract
+bank-abstract: $(BANK_EARLY)/dict_bank.lef $(BANK_EARLY)/dict_bank_SS.lib $(BANK_EARLY)/dict_bank_FF.lib
+$(eval $(call bank_views,$(BANK_EARLY),$(BANK_ABSTRACT_SOURCE)))
 
 # Hand-off views of the routed bank
 BANK_FINAL := $(BANK)/final

@@ -3,8 +3,10 @@
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/common/regfile_64x64.sv rtl/common/clock_gate.sv
 TOP := $(BUILD)/id_dict
 
-# The bank views: LEF and one Liberty file a corner
-BANK_ABSTRACT ?= $(BUILD)/dict_bank/abstract
+# The bank views: LEF and one Liberty file a corner. The routed bank's hand-off views by
+# default, since the top's tree is balanced to the bank's clock latency in them; CI
+# sets BANK_ABSTRACT to the early views from the bank's placement.
+BANK_ABSTRACT ?= $(BANK_FINAL)
 export BANK_ABSTRACT
 BANK_VIEWS := $(addprefix $(BANK_ABSTRACT)/,dict_bank.lef dict_bank_SS.lib dict_bank_TT.lib dict_bank_FF.lib)
 
