@@ -27,8 +27,8 @@ Bank, each of four      21,000            5 ``fakeram_256x128``
 Whole design            99,000            28
 ======================  ================  ===========================
 
-The tracker depth moves the bank size most. We plan 16 entries
-(``TRACKER_DEPTH``) and accept anything from 8 to 24 after trial synthesis.
+The tracker depth moves the bank size most. The plan takes 16 entries
+(``TRACKER_DEPTH``) and accepts anything from 8 to 24 after trial synthesis.
 The sustained rate follows the depth, and a smaller tracker must still pass
 the rate figures of the ``workload`` run.
 
@@ -259,7 +259,7 @@ holds the valid and ID macro on the east edge with its pins facing west, then
 the first-match merge, ``insert_write``, the tracker, the dense counter and the
 queues. All ports are on the south edge on M5.
 
-We size the outline from the area at the specification's 53% utilization,
+The outline is sized from the area at the specification's 53% utilization,
 counted as cells and macros over the core area:
 
 ==============================  ===============================================  ===============
@@ -357,7 +357,7 @@ strip feed VDD and VSS. Top signals use M1 to M7.
 The specification allows 3% of static drop at 1.25 times peak power. Static
 drop scales with current, and at the peak workload (the build pass at full
 rate) the drop may therefore be 3% / 1.25 = 2.4%. The drops of the two levels
-add along the path from a bump to a cell, and we share the 2.4% out:
+add along the path from a bump to a cell, and the 2.4% is shared out so:
 
 ==================================  ==========  ===========================
 Level                               Drop limit  At 0.7 V (typical corner)
@@ -384,7 +384,7 @@ is SS, 0.63 V and 100 C. Uncertainty is 27 ps for setup and 8 ps for hold,
 with 5% OCV. The macros have only a typical view and get a 10% derate. All
 registers are in this one domain, and the design has no clock crossings.
 
-We clock the macros about 80 ps ahead of the bank registers, from their own
+The macros are clocked about 80 ps ahead of the bank registers, from their own
 branch of the tree. This helps the worst path by design, the macro read into
 the compare, and gives the data at the macro inputs the 50 ps of hold that the
 macros need. It costs the paths into the macros the same 80 ps.
@@ -419,7 +419,7 @@ same share of the 10 ns period (45.1%, 49.5% and 55%).
 
 Every bank port is registered on both sides. A bank port path thus holds one
 register at each end, the wire between the bank's south edge and the strip,
-and on outputs the clamp. We give the bank 450 ps of input delay and 450 ps of
+and on outputs the clamp. The bank gets 450 ps of input delay and 450 ps of
 output delay against the mean clock arrival, minimum 0. The parts outside the
 bank add up to about half that:
 
@@ -463,7 +463,7 @@ bank outputs are active high and low after reset. A clamped bank reads as not
 busy, with no results and no credits.
 
 ``iso_hold`` is set at the first edge at which ``pwr_iso_en`` is high, so the
-clamps close one cycle after the port rises. We first drove the clamps from
+clamps close one cycle after the port rises. The first floorplan drove the clamps from
 the port itself, but ``pwr_iso_en`` arrives 500 ps into the cycle on the west
 edge and fans out to about 300 clamps under four banks up to 470 um away. The
 trial placement missed setup on those paths by 12 ps (the top placement trial
@@ -594,7 +594,7 @@ Beyond the testbench, a gate-level simulation of the final netlists cuts
 VDD_DICT in mid-window, with all bank outputs forced unknown, and checks that
 no top register or output goes unknown. After power-up, reset and clear, the
 same simulation runs a sustained workload of under 40,000 cycles and matches
-the reference model. Our own scripts also cover a scan shift simulation
+the reference model. The project's own scripts also cover a scan shift simulation
 through all ten chains and a short four-state simulation in Icarus, in which
 no control output is unknown after reset. They run in ``make signoff``
 (runs/own_checks.rst).

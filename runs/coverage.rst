@@ -45,7 +45,7 @@ A bucket buffer that stops storing
 
 The earlier mutant runs left ``bucket_buffer.sv:42`` alive (``count != 64``
 inverted in the write enable). The buffer then never writes and passes every
-request by its bypass, which is correct but slower. We planted the same fault
+request by its bypass, which is correct but slower. The same fault was planted
 in a scratch copy of the RTL under ``build/cover/scratch``, with ``write``
 tied low in every buffer and, in four more builds, in one buffer at a time.
 None of the old case files failed, because at the hash's even spread the bank

@@ -29,7 +29,7 @@ root of the ungated branch, which the tree builder added to balance it
 against the branches behind the clock gates (44 gate sinks on the
 root net).
 
-The lead stays below the planned 80 ps, and we kept it. The paths on both
+The lead stays below the planned 80 ps, and it was kept. The paths on both
 sides of the macros are equally tight at SS:
 
 .. code-block:: text

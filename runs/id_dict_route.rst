@@ -13,7 +13,7 @@ hold.
 Why the trial needed 5,443 hold buffers
 ---------------------------------------
 
-We traced every hold buffer of the trial's clock-tree database forward to the
+Every hold buffer of the trial's clock-tree database was traced forward to the
 pins that it feeds:
 
 ==========================================  ==============  ==============
@@ -128,8 +128,8 @@ Its pins sit on both sides of bank 2's key-store register file (x 281 to 289
 um), one of them in the 20 um channel (x 261 to 281 um) where the two macros
 of the pair face each other with about 290 pins on M4 and rows of cells
 between them. The macro blocks M1 to M4, and the router, clearing the
-overflow around the channel, sent the net far around it. We did not map the
-congestion before this run ended, so the channel is the likely cause, not a
+overflow around the channel, sent the net far around it. The
+congestion was not mapped before this run ended, so the channel is the likely cause, not a
 proven one.
 
 What failed or is open

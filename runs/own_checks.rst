@@ -90,7 +90,7 @@ The 30 ps limit on clock insertion comes from the bank port budgets in the
 design plan. Both ends of a boundary path are constrained from their own
 level's mean clock arrival with a minimum delay of 0, and the shortest real
 boundary path is about 45 ps (clock to output at FF). Less the 8 ps hold
-uncertainty that leaves 37 ps, of which we allow 30 ps for the offset between
+uncertainty that leaves 37 ps, of which 30 ps is allowed for the offset between
 the two levels' mean arrivals and keep 7 ps as margin. The same 30 ps is the
 plan's allowance for a port register's clock away from the mean. Insertion is
 read with the functional SDC at both corners. The bank is timed as its

@@ -2,7 +2,7 @@ Tracker depth from the first synthesis
 ======================================
 
 The specification plans 21,000 cells a bank with 16 tracker entries and
-accepts a depth of 8 to 24 after trial synthesis. We synthesized the bank at
+accepts a depth of 8 to 24 after trial synthesis. The bank was synthesized at
 the three depths with Yosys and ABC mapped for a 909 ps delay target (SS
 corner, RVT, five macros counted as cells).
 
@@ -14,7 +14,7 @@ Depth  Cells   Flops  Clock gates
 24     14,843  4,779  44
 =====  ======  =====  ===========
 
-Every depth lies well below the estimate, so we set ``TRACKER_DEPTH`` to 24,
+Every depth lies well below the estimate, so ``TRACKER_DEPTH`` is set to 24,
 the nearest to 21,000 in the accepted range. The flow's own synthesis
 (``make bank-synth``, LVT, RVT and SLVT) gives 13,959 cells at depth 24
 (12,477 at depth 16 in its first run). No logic was added to reach the
