@@ -102,8 +102,8 @@ Stage                  WNS (ps)    TNS (ps)    Hold (ps)   Overflow  DRC     Cel
 =====================  ==========  ==========  ==========  ========  ======  ======  ===================
 Clock tree             +1.7        0           +1.0        n/a       n/a     17,892  10,241 um2, 53%
 Global route, before   -108.1      -4,506      -41.4       0         n/a     17,892  10,241 um2, 53%
-Global route, repaired +0.3        0           +6.1        0         n/a     18,965  10,331 um2, 53%
-Detailed route, pass 0 n/a         n/a         n/a         n/a       7,741   18,965  10,331 um2, 53%
+Global route, repair   +0.3        0           +6.1        0         n/a     18,965  10,331 um2, 53%
+Detailed route pass 0  n/a         n/a         n/a         n/a       7,741   18,965  10,331 um2, 53%
 =====================  ==========  ==========  ==========  ========  ======  ======  ===================
 
 Slack is setup at SS and hold at FF, both read by the flow with its own
@@ -124,7 +124,7 @@ unrouted copy, RCX-0107 ("Nothing is extracted out of 19321 nets") left no
 SPEF.
 
 Second run: chains by clock gate, placement density 0.45
--------------------------------------------------------
+--------------------------------------------------------
 
 Most of the 3,700 hold buffers of the first run sat on scan steps between
 flops of different clock gates, whose branches differ by up to 95 ps, and
@@ -151,7 +151,7 @@ Stage                  WNS (ps)    TNS (ps)    Hold (ps)   Overflow  DRC     Cel
 Global place           -144.7      -8,236      n/a         n/a       n/a     14,224  n/a
 Detailed place         -2.5        -6.2        n/a         n/a       n/a     n/a     n/a
 Clock tree             +1.3        0           n/a         n/a       n/a     15,559  n/a
-Global route, repaired -32.4       -362        +8.0        0         n/a     15,721  n/a
+Global route, repair   -32.4       -362        +8.0        0         n/a     15,721  n/a
 Routed and extracted   -31.9       -459        +3.5        n/a       8,029   15,721  10,098 um2, 52%
 =====================  ==========  ==========  ==========  ========  ======  ======  ===================
 
@@ -170,9 +170,57 @@ and FF, each from its own session with its own extraction, SPEF per corner
 and the netlist) were written from this database. The layout picture is
 runs/dict_bank_final.png.
 
-Not run
--------
+Third run: the router without fill in its way
+---------------------------------------------
 
-The ECO stage has not been tried on a real database. A detailed route that
-converges needs the compare channels relieved first (the compare logic of
-K0 and K1 does not gather in channel A), and then the router's later passes.
+Until this run, the route stage placed the fill cells (decap cells of every
+Vt and fillers) before the router ran, so that 65,610 instances stood in the
+router's way instead of 15,721 cells and taps, and the decap cells' M1 shapes
+sat beside every pin. Two probes started from the second run's clock-tree and
+global-route databases, four threads each:
+
+* Global-route adjustments of 0.55 on M2 and 0.45 on M3 (0.25 above), to
+  push wires off the lower layers: the global router still had overflow
+  after 60 extra iterations, so the channels need that M2 and M3 capacity.
+  The probe was stopped.
+* The same global route, with fill placed only after the router, and the
+  router allowed four passes (``-droute_end_iter 3``):
+
+=====  ===========  ==========
+Pass   Markers      Minutes
+=====  ===========  ==========
+0      8,019        30
+1      1,088        41
+2      817          26
+3      37           20
+=====  ===========  ==========
+
+  A third probe added placement padding of one site on each side before the
+  global route: 7,756 markers after the first pass, against 8,019, at the
+  cost of setup (-53.0 ps at global route against -32.4 ps). It was stopped
+  in its second pass.
+
+The flow now fills after the router (``flow/dict_bank/route.tcl``), and the
+route stage stops after four passes. The second probe's database, from a route
+script that does what the committed one does, became the bank's route stage: setup
+-30.1 ps at SS, TNS -371.5 ps, 15,721 cells, SLVT 5.7%, and the clock tree of
+the second run unchanged (register insertion 259.5 ps at SS, spread
+112.0 ps, macros 62 to 73 ps ahead).
+
+ECO on the third run, stopped
+-----------------------------
+
+The ECO stage now also buffers ports that meet logic directly (the chain
+stitch joined ``scan_in[0]``, ``scan_out[0]`` and ``scan_out[1]`` to their
+flops after buffer_ports had run), repairs slew and capacitance with
+repair_design, and fills after its router. On the third run's database its
+repair reached setup +0.04 ps at SS and hold +6.3 ps, with three port
+buffers, four slew buffers in seven nets, 29 resized cells, 14 hold buffers
+and 124 nets to reroute. Its router was still in its first pass after 47
+minutes and was stopped, to leave time for sign-off. The final stage, the
+GDS and the hand-off views in ``build/dict_bank/final`` were then made from
+a copy of the routed database as it was (37 router markers, setup
+-30.1 ps), and the layout picture runs/dict_bank_final.png is of that
+database. An ECO route on this bank has not yet finished; a
+metal-only round that keeps the other wires would suit it better than a
+full router pass.

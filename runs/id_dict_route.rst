@@ -193,3 +193,55 @@ The floorplan keeps the outward pair. Repair at global route, detailed
 routing, the GDS and sign-off of the top were not run in this session. The
 clock tree reaches the register pins with at most 57.6 ps of slew (the
 worst of SS and FF).
+
+Run 4: rebuilt against the routed bank, routed to GDS
+-----------------------------------------------------
+
+The top was rebuilt from synthesis against the hand-off views of the routed
+bank (bank run 2, build/dict_bank/final), working tree after ef09dfb plus
+the route-stage fixes below, four threads. Synthesis to placement repeated
+the earlier figures. Stage times: clock tree 395 s, global route with repair
+2,920 s, detailed route 3,031 s, final 137 s.
+
+.. code-block:: text
+
+   Clock cts SS: 4779 registers, insertion 337.7 ps (282.0 to 374.8), spread 92.7 ps
+   Clock cts SS: bank clock pins 225.7 ps, 112.0 ps ahead of the registers
+   Clock cts: bank view latency 88.7 ps at SS
+   cts SS: setup WNS 0.3 ps, TNS 0.0 ps
+   grt_initial SS: setup WNS -1876.7 ps, TNS -532685.0 ps
+   grt SS: setup WNS -78.1 ps, TNS -16843.1 ps
+   Route: 13413 router violations
+   final SS: setup WNS -106.6 ps, TNS -47857.6 ps
+   Clock final SS: 4779 registers, insertion 349.5 ps (281.9 to 435.6), spread 153.7 ps
+   Clock final SS: bank clock pins 255.6 ps, 93.9 ps ahead of the registers
+
+Before repair, the worst path at global route started at a bank port's
+``result_tag[9]`` register whose output net carried 117 fF and a 1,108 ps
+slew; repair_design buffered it. Repair left hold at -22.5 ps (RSZ-0064),
+and the final database misses hold by 20.1 ps at FF, into ``m_axis_tdata``
+and one bank input. The clock spread at the registers grew from 92.7 ps after
+the tree to 153.7 ps on the routed wires.
+
+The first three detailed-route attempts stopped at once:
+
+* DRT-0510: ``-top_routing_layer`` is no longer accepted; the layers come
+  from ``set_routing_layers`` alone.
+* DRT-0073, no access point for the four bank clock pins. The bank's pins
+  lie on its own M5 tracks, and the floorplan puts the banks 0.024 to
+  0.030 um off the top's M5 tracks (bank x positions are not multiples of
+  0.048 um).
+* DRT-0255, no path to the register files' pins and clock: their M4 pins
+  lie 0.018 um off the top's M4 tracks.
+
+The route stage now moves each bank east and each register file down by less
+than one pitch onto the tracks before the router runs (``snap_macros`` in
+flow/id_dict/route.tcl). The floorplan should place them on the tracks in the
+first place; that change was not made here, since it would restart the top
+from its floorplan.
+
+The router's first pass (``-droute_end_iter 0``, the top's setting) left
+13,413 markers. The ECO stage was not run: the final stage took a copy of
+the routed database as its input, as for the bank's second run. The GDS
+merges the bank's GDS of bank run 3 (runs/dict_bank_route.rst). The layout
+picture is runs/id_dict_final.png.

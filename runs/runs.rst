@@ -12,28 +12,34 @@ at the FF corner. Routing, overflow and DRC columns stay empty until the
 levels are routed. Area is the placer's design area (cells and macros, the banks at the top)
 with its utilization.
 
-=====================  =========  ===============  ==========  ===========  =========  ========  =====  ===========  ===========
-Run                    Level      Stage reached    WNS (ps)    TNS (ps)     Hold (ps)  Overflow  DRC    Cells        Area (um2)
-=====================  =========  ===============  ==========  ===========  =========  ========  =====  ===========  ===========
-bank_place_trial       dict_bank  global place     -164.2      -7,358       n/a        n/a       n/a    14,186       n/a
-bank_place_trial       dict_bank  detailed place   -0.9        -0.9         -11.5      n/a       n/a    14,185       9,842 (51%)
-bank_place_trial       dict_bank  clock tree       +1.7        0            +1.0       n/a       n/a    17,892       52.9% util.
-top_place_trial        id_dict    global place     -167.8      -17,715      n/a        n/a       n/a    n/a          n/a
-top_place_trial        id_dict    detailed place   -12.3       -228         -6.8       n/a       n/a    26,580       85,830 (79%)
-dict_bank_route (1)    dict_bank  global route     +0.3        0            +6.1       0         n/a    18,965       10,331 (53%)
-dict_bank_route (1)    dict_bank  detailed route   n/a         n/a          n/a        n/a       7,741  18,965       stopped
-dict_bank_route (2)    dict_bank  global route     -32.4       -362         +8.0       0         n/a    15,721       n/a
-dict_bank_route (2)    dict_bank  routed, final    -31.9       -459         +3.5       n/a       8,029  15,721       10,098 (52%)
-id_dict_route (1)      id_dict    clock tree       -28.1       -29.7        +6.2       n/a       n/a    28,721       86,100 (79%)
-id_dict_route (1)      id_dict    global route     -1,577.7    -226,790     -314.0     0         n/a    35,689       86,600 (79%)
-id_dict_route (2)      id_dict    global route     -2,941.7    -456,516     n/a        0         n/a    28,979       n/a
-id_dict_route (3)      id_dict    global route     -111.3      -60,935      n/a        0         n/a    28,716       n/a
-=====================  =========  ===============  ==========  ===========  =========  ========  =====  ===========  ===========
+=====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
+Run                    Level      Stage reached    WNS (ps)    TNS (ps)     Hold (ps)  Overflow  DRC     Cells        Area (um2)
+=====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
+bank_place_trial       dict_bank  global place     -164.2      -7,358       n/a        n/a       n/a     14,186       n/a
+bank_place_trial       dict_bank  detailed place   -0.9        -0.9         -11.5      n/a       n/a     14,185       9,842 (51%)
+bank_place_trial       dict_bank  clock tree       +1.7        0            +1.0       n/a       n/a     17,892       52.9% util.
+top_place_trial        id_dict    global place     -167.8      -17,715      n/a        n/a       n/a     n/a          n/a
+top_place_trial        id_dict    detailed place   -12.3       -228         -6.8       n/a       n/a     26,580       85,830 (79%)
+dict_bank_route (1)    dict_bank  global route     +0.3        0            +6.1       0         n/a     18,965       10,331 (53%)
+dict_bank_route (1)    dict_bank  detailed route   n/a         n/a          n/a        n/a       7,741   18,965       stopped
+dict_bank_route (2)    dict_bank  global route     -32.4       -362         +8.0       0         n/a     15,721       n/a
+dict_bank_route (2)    dict_bank  routed, final    -31.9       -459         +3.5       n/a       8,029   15,721       10,098 (52%)
+id_dict_route (1)      id_dict    clock tree       -28.1       -29.7        +6.2       n/a       n/a     28,721       86,100 (79%)
+id_dict_route (1)      id_dict    global route     -1,577.7    -226,790     -314.0     0         n/a     35,689       86,600 (79%)
+id_dict_route (2)      id_dict    global route     -2,941.7    -456,516     n/a        0         n/a     28,979       n/a
+id_dict_route (3)      id_dict    global route     -111.3      -60,935      n/a        0         n/a     28,716       n/a
+dict_bank_route (3)    dict_bank  routed, final    -30.1       -372         +3.5       n/a       37      15,721       10,098 (52%)
+id_dict_route (4)      id_dict    clock tree       +0.3        0            +7.3       n/a       n/a     28,572       n/a
+id_dict_route (4)      id_dict    global route     -78.1       -16,843      -22.5      0         n/a     n/a          n/a
+id_dict_route (4)      id_dict    routed, final    -106.6      -47,858      -20.1      n/a       13,413  29,867       86,198 (79%)
+=====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 Hold before the clock tree is read with ideal clocks and is repaired at the
 clock tree stage. Global-route rows of the top marked n/a for hold stopped
 before repair. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
 bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst
-(runs 1 and 2) and id_dict_route.rst (run 1, and runs 2 and 3 under the
-register file channel).
+(runs 1 to 3) and id_dict_route.rst (run 1, runs 2 and 3 under the
+register file channel, and run 4). The sign-off runs are in
+dict_bank_signoff.rst and id_dict_signoff.rst, and their figures in
+signoff.csv.

@@ -10,6 +10,7 @@ set_route_layers
 # margin that timing across the levels needs (4 to 6 ps).
 set eco_hold_target 4
 set eco_hold_margin 6
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set misses {}
 foreach corner $corners {
   set setup [worst_slack $corner max]
@@ -58,11 +59,56 @@ proc changed_nets {snapshot} {
   return $changed
 }
 
+# A port whose net meets logic with no buffer between: the scan ports that the chain
+# stitch joined to their first and last flops after buffer_ports had run.
+proc bare_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      lappend ports $bterm
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+set bare [bare_ports]
+if {[llength $bare]} {
+  lappend misses ports
+}
+
+# Slew and capacitance misses on the routed wires
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  lappend misses slew
+}
+
 if {[llength $misses]} {
-  puts "ECO: repair at [join $misses {, }]"
+  puts "ECO: repair for [join $misses {, }]"
   set before [placement_snapshot]
   remove_fillers
   global_route -start_incremental
+  foreach bterm $bare {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set buffer port_buffer_[regsub -all {[][]} $name _]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $buffer
+    } else {
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins [get_ports $name] \
+        -buffer_name $buffer
+    }
+    puts "ECO: buffer at port $name"
+  }
+  repair_design
   repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
 
   # Only new and resized cells move in legalization
@@ -89,12 +135,13 @@ if {[llength $misses]} {
   puts "ECO: [llength $nets] nets rerouted"
   global_route -end_incremental -congestion_report_file [file join $report_dir eco.congestion.rpt]
 
+  require_legal_placement
+  set drc_report [file join $report_dir eco.drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1
+  require_routed
   filler_placement [fill_cells]
   connect_supplies
   require_legal_placement
-  set drc_report [file join $report_dir eco.drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-  require_routed
   puts "ECO: [count_route_violations $drc_report] router violations"
   require_supplies_connected
   save_stage eco

@@ -7,9 +7,6 @@ if {![grt::have_routes]} {
   error "grt.odb holds no global routes"
 }
 
-# Fill before the router runs, so that it sees the decap cells' metal
-filler_placement [fill_cells]
-connect_supplies
 require_legal_placement
 
 # Detailed route
@@ -17,6 +14,11 @@ set drc_report [file join $report_dir route.drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 -verbose 1
 require_routed
+
+# Fill after the router, in the gaps that the wires leave as they are
+filler_placement [fill_cells]
+connect_supplies
+require_legal_placement
 set violations [count_route_violations $drc_report]
 puts "Route: $violations router violations"
 set channel [open [file join $report_dir route.violations.txt] w]

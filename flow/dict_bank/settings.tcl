@@ -84,7 +84,11 @@ set macro_clock_lead 80
 set hold_margin 5
 
 # Detailed route
-# The router stops after its first pass. In the first routed trial that pass took
-# 33 minutes and left 7,741 markers, and the second pass was at 10% after an hour, so
-# the markers that remain are listed as misses until the compare channels are relieved.
-set route_end_iteration 0
+# Fill goes in after the router, as in the stock flow. With the fill placed first, the
+# first pass took 33 minutes and left 7,741 markers, and the second pass was at 10%
+# after an hour. From the same global route without the fill, the first pass left
+# 8,019 markers in 30 minutes, the second 1,088 in 41 and the third 817 in 25 (route
+# run 3 in the run records). The route stage stops after four passes, and the ECO
+# stage's router runs three more on the same wires.
+set route_end_iteration 3
+set eco_route_end_iteration 2

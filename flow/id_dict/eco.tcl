@@ -89,7 +89,7 @@ if {[llength $misses]} {
   connect_supplies
   require_legal_placement
   set drc_report [file join $report_dir eco.drc.rpt]
-  detailed_route -output_drc $drc_report -top_routing_layer [lindex $signal_layers end] \
+  detailed_route -output_drc $drc_report \
     -droute_end_iter $route_end_iteration -verbose 1
   require_routed
   set violations [count_route_violations $drc_report]
