@@ -606,3 +606,25 @@ The RTL is frozen at commit 4f83c8d, in which the clamps close on
 ``iso_hold`` and the bank scan outputs are gated by ``scan_en``. Coverage
 runs in CI from then on. A later RTL change needs a reason from a report, a
 review or a failing test, and is listed in the Design review.
+
+Changes that the first full pass asks for
+-----------------------------------------
+
+The first pass to GDS at both levels (runs/dict_bank_route.rst run 3,
+runs/id_dict_route.rst run 4, and the sign-off records) leaves these plan
+changes for the next rebuild. None of them is made yet.
+
+* Top floorplan: step the banks by 120.816 um (2,517 M5 pitches), which
+  leaves 9.954 um channels, and place the register files on whole 0.048 um
+  steps in y, so that the macro pins lie on the top's tracks without the
+  route stage moving them.
+* Top clock tree: balance the bank ``clk`` pins to the bank's own register
+  insertion (232 ps at SS on the routed bank), not to the
+  ``min_clock_tree_path`` of its views (88.7 ps).
+* Top route: fill after the router, as the bank now does, and let the router
+  run its later passes.
+* Scan: bring ``scan_in[9:8]`` to ports near bank 3.
+* Bank assertions: wait for a first reset before they check, so that the top's
+  gate-level runs, in which the bank's reset comes from a top register, do
+  not stop at time 0. This touches only simulation code, but the RTL is
+  frozen, so it needs its entry in the Design review first.

@@ -1,6 +1,40 @@
 Bank sign-off on the routed database
 ====================================
 
+Whole run on bank route run 3
+-----------------------------
+
+The bank of route run 3 (runs/dict_bank_route.rst: fill after the router,
+four router passes, final stage from the routed database) had a whole run,
+``signoff run signoff/dict_bank.toml --record -j 4``, on the working tree of
+ec01fb5, in about 20 minutes. Its figures replaced the earlier ones in
+runs/signoff.csv.
+
+==============  ========  ==================================================================
+Check           Verdict   Figure
+==============  ========  ==================================================================
+drc             pass      on the deck's 46 sampled windows of 228; the run still failed the
+                          check on the pending row for the old 96 markers, which is now removed
+routing         open      30 markers in sign-off's check (5,341 before)
+lvs             open      2 shorts on M2 (369 before)
+slack           open      setup -30.1 ps at SS (32 endpoints, -372 ps in all); hold -0.8 ps
+                          at SS from ``scan_in[0]``, which has no port buffer
+clocks          open      port skew 73.1 ps at SS (limit 45.5 ps), one register
+electrical      open      42 pins over the 320 ps slew limit at SS; three scan ports unbuffered
+ir              open      0.73% on VDD_DICT and 0.70% on VSS (limit 0.6%)
+power           pass      42.5 mW at TT on the workload run
+==============  ========  ==================================================================
+
+The other 19 checks passed, gatesim 22 of 22 among them, and frozen,
+rebuilt, antenna, levels, goals, faults and record were not applicable. The
+verdict was SIGNOFF FAIL, for the pending row under which nothing failed
+any more. After the row was removed, the whole run was repeated with ``-j 8``
+(about 18 minutes): the same figures, drc passed, and the verdict was
+SIGNOFF OPEN with 21 checks passed; its figures are the ones in
+runs/signoff.csv.
+
+The sections below are the earlier runs on bank route run 2.
+
 The routed bank of the second route run (runs/dict_bank_route.rst, working
 tree after d5a1610 with the flow files of a486456) went through ``signoff run
 signoff/dict_bank.toml`` in three parts, each with its own output folder:
@@ -14,8 +48,8 @@ It took 18.5 minutes and gave the same verdicts and figures as the three
 parts below: 20 checks passed (mutants among them), slack, clocks,
 electrical, routing, lvs, drc and ir stayed open under their pending rows,
 and frozen, rebuilt, antenna, levels, goals and faults were not applicable.
-Its 19 figures are in runs/signoff.csv. Its report folder,
-build/signoff/dict_bank, is the one the top's levels check reads.
+Its 19 figures were in runs/signoff.csv until the run on route run 3
+replaced them.
 
 ==============  ========  ==================================================================
 Check           Verdict   Figure

@@ -291,3 +291,39 @@ it. The clock insertion miss comes from the top's tree, which was balanced
 to the global-route bank views (168 ps of clock latency at SS) while the
 routed bank's registers sit 243 ps behind its clock pin. Flat timing and the
 power cut were not run again, because the top is not routed.
+
+Routed netlists of both levels
+------------------------------
+
+All five checks ran on the netlists and SPEF that the whole sign-off runs
+exported (``build/signoff/dict_bank`` for bank route run 3,
+``build/signoff/id_dict`` for top run 4), with ``make own-checks``.
+
+==============================  ========  ===============================================================
+Check                           Result    Figure
+==============================  ========  ===============================================================
+Scan, bank                      PASS      2 of 2 chains, 4,779 flops
+Scan, top                       PASS      10 of 10 chains, 23,895 flops
+Four-state RTL                  PASS      1,061 cycles checked
+Flat timing                     FAIL      worst setup -219.8 ps at SS, worst hold -67.6 ps at FF
+Targets                         FAIL      clock insertion across levels 149.7 ps; channels between banks
+                                          10.002 um; utilization 52.1%, SLVT 5.7% bank, 9.4% top, 6.9%
+                                          whole design pass
+Power cut                       PASS      400 cycles without VDD_DICT, 16,814 cycles checked; 12,288
+                                          results matched the model in 16,823 cycles
+==============================  ========  ===============================================================
+
+The worst setup path in flat timing runs from ``scan_in[8]``, 420 um from
+bank 3, to the first flop of the bank's chain; the worst hold path from a
+top ``bank_port`` register (``req_key[42]``) to the bank's ``req_queue``,
+whose registers the clock reaches about 150 ps after the top's. The top's
+tree brings the bank ``clk`` pins in at 244 to 267 ps at SS, and the bank
+adds 232 ps to its registers, against 349 ps at the top's registers. The tree
+was balanced to the latency in the bank's views, ``min_clock_tree_path``
+(88.7 ps at SS), which is far below the bank's own register insertion; the
+balance should use the latter.
+
+The channels are 10.002 um because the top's route stage moves each bank
+east by 0.024 to 0.030 um onto the M5 tracks (runs/id_dict_route.rst, run 4).
+Stepping the banks by 120.816 um, a whole number of M5 pitches, in the
+floorplan would keep them on the tracks with 9.954 um channels.

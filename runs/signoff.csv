@@ -11,10 +11,29 @@ dict_bank,core_area_um2,19370.7
 dict_bank,die_area_um2,19995.1
 dict_bank,excepted_endpoints,0
 dict_bank,exceptions,2
-dict_bank,hold_slack_ns,0.001015
+dict_bank,hold_slack_ns,-0.000836
 dict_bank,period_ns,0.909
-dict_bank,power_mw,42.4808
-dict_bank,setup_slack_ns,-0.031945
+dict_bank,power_mw,42.4786
+dict_bank,setup_slack_ns,-0.03011
 dict_bank,synth_cells,13954
 dict_bank,timed_endpoints,20718
-dict_bank,wire_length_um,192164
+dict_bank,wire_length_um,191713
+id_dict,bench_build_end_ns,6426.88
+id_dict,bench_build_ids_per_cycle,1.8153
+id_dict,bench_build_start_ns,267.995
+id_dict,bench_build_tail_ids_per_cycle,1.8998
+id_dict,bench_cycles,13713
+id_dict,bench_rewrite_ids_per_cycle,1.87
+id_dict,bench_rewrite_latency_cycles,15
+id_dict,cell_area_um2,4252.14
+id_dict,core_area_um2,109045
+id_dict,die_area_um2,110570
+id_dict,excepted_endpoints,0
+id_dict,exceptions,2
+id_dict,hold_slack_ns,-0.033725
+id_dict,period_ns,0.909
+id_dict,power_mw,75.0295
+id_dict,setup_slack_ns,-0.106626
+id_dict,synth_cells,24450
+id_dict,timed_endpoints,21298
+id_dict,wire_length_um,312178

@@ -20,6 +20,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
+# Outputs that the interface fixes (Interface specification, The output stream): bits
+# 63:57 of lane 0 are zero in result and status beats, and lane 0's byte enables are
+# always set. Synthesis ties them.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]",
+         "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+         "m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]",
+         "m_axis_tkeep[4]", "m_axis_tkeep[5]", "m_axis_tkeep[6]", "m_axis_tkeep[7]"]
+reason = "fixed by the interface: bits 63:57 of each result and status lane are zero, and lane 0 is always valid"
+
 # IR drop at the build pass; the bump feed points come from the grid stage.
 [power]
 macro_mw.fakeregfile_64x64 = 1.5

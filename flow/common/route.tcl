@@ -121,3 +121,43 @@ proc physical_only_masters {} {
   }
   return $names
 }
+
+# ECO rounds: a snapshot of every instance (master, place, orientation) and every
+# net's pins
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set snapshot net [$net getName] [lsort $pins]
+  }
+  return $snapshot
+}
+
+# Nets whose pins changed, moved or are new. Their old wires go, and the incremental
+# global route and the router rebuild them.
+proc changed_nets {snapshot} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+      set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $snapshot inst [$inst getName]] || [dict get $snapshot inst [$inst getName]] ne $place} {
+        set moved 1
+      }
+    }
+    if {$moved || ![dict exists $snapshot net $name] || [dict get $snapshot net $name] ne [lsort $pins]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}

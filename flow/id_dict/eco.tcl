@@ -17,43 +17,6 @@ foreach corner $corners {
   }
 }
 
-proc placement_snapshot {} {
-  set snapshot {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-    dict set snapshot net [$net getName] [lsort $pins]
-  }
-  return $snapshot
-}
-
-# Nets whose pins changed, moved or are new
-proc changed_nets {snapshot} {
-  set changed {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
-      set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      if {![dict exists $snapshot inst [$inst getName]] || [dict get $snapshot inst [$inst getName]] ne $place} {
-        set moved 1
-      }
-    }
-    if {$moved || ![dict exists $snapshot net $name] || [dict get $snapshot net $name] ne [lsort $pins]} {
-      lappend changed $net
-    }
-  }
-  return $changed
-}
-
 if {[llength $misses]} {
   puts "ECO: repair at [join $misses {, }]"
   set before [placement_snapshot]

@@ -1,0 +1,102 @@
+Top sign-off on the routed database
+===================================
+
+The routed top of top run 4 (runs/id_dict_route.rst), with the GDS of bank
+route run 3 merged into it, went through one whole run, ``signoff run
+signoff/id_dict.toml --record -j 8``, on the working tree of ec01fb5. It took
+33 minutes, the DRC deck 33 of them. The bank's own whole run (runs/dict_bank_signoff.rst)
+ran beside it and ended first, so the top's levels check read that run.
+
+==============  ========  ==================================================================
+Check           Verdict   Figure
+==============  ========  ==================================================================
+size            pass
+design          pass
+placement       pass
+equiv           pass      final netlist equal to the synthesized one (scan_en = 0)
+rtl             pass
+crossings       pass
+bench           pass
+coverage        pass
+mutants         pass      one survivor in each draw, both listed in runs/coverage.rst
+corners         pass
+parasitics      pass
+constrained     pass
+sdc             pass
+exceptions      pass
+grid            pass
+power           pass
+structure       fail      15 outputs that the interface fixes (see below)
+slack           fail      setup -106.6 ps at SS (1,339 of 10,508 endpoints, -47.0 ns in all);
+                          hold -24.0 ps at SS, -31.9 ps at TT, -33.7 ps at FF (354 endpoints)
+clocks          fail      port skew 85.7 ps at SS (limit 45.5 ps, 228 of 454 port
+                          registers); clock slew 87.4 ps at TT on 7 register pins (limit 60)
+electrical      fail      46 pins over the 320 ps slew limit at SS (worst 464 ps);
+                          ``scan_out[0]`` has no port buffer
+macros          fail      the bank LEF differs from the one the layout was made with
+gatesim         fail      0 of 22: every run stops at time 0 on a bank assertion
+lvs             fail      753 shorts
+routing         fail      8,881 markers in sign-off's check after the router's first pass
+ir              fail      3.90% on VSS and 3.74% on VDD (limit 1.8%); VDD_DICT passes
+drc             fail      728 markers of 17 rules on the deck's 231 sampled windows of
+                          1,152, most of them M4 bends and spacing and V4 spacing under bank 2
+levels          fail      "no run of its own has judged this GDS" (see below)
+goals           pass      4 of 4
+antenna         n/a       the kit has no antenna rules
+==============  ========  ==================================================================
+
+.. code-block:: text
+
+   slack | setup/func/SS | -0.10663 ns, g_lane[0].u_id_hash.out_bank[0]$_DFFE_PP_/QN to beat_number[22]$_SDFFE_PP0P_/D; 1339 of 10508 endpoints miss
+   slack | hold/func/FF | -0.033725 ns, s_axis_tdata[83] to u_stream_in.spare_data[83]$_DFFE_PP_/D; 354 of 10508 endpoints miss
+   clocks | port_skew/func/SS/clk | 0.085675 ns (at most 0.04545), m_axis_tdata[71]$_DFFE_PP_/CLK at 0.4352, mean 0.3495
+   ir | drop/VSS | 3.8991 % (at most 1.8), 27.3 mV at g_bank[0].u_bucket_buffer.u_info_store.u_macro (15.142, 28.752)
+   gatesim | synth/test=workload | req_queue.sv:146: Assertion failed in id_dict_tb.dut.u_u_bank0.u_req_queue.a_store_behind_head
+
+What the misses come from
+-------------------------
+
+* Structure: synthesis ties ``m_axis_tdata[63:57]`` low and
+  ``m_axis_tkeep[7:0]`` high, as the interface specification fixes them (The
+  output stream). They are now listed under ``[[allow]]`` in
+  signoff/id_dict.toml; the whole run was made before that entry, and a run
+  of the structure check alone afterwards, ``--only structure``, passes
+  (``--out build/signoff_top/structure``: 7 of 7 items, 15 constant outputs
+  listed).
+* Slack and clocks: the router ran one pass and no ECO followed. The routed
+  tree spreads 153.7 ps at SS against 92.7 ps after the tree. Of the 354
+  hold misses at FF, 134 start at input ports (the worst, ``s_axis_tdata``),
+  whose delays count from the mean clock arrival, and 220 at registers; hold
+  repair at global route had left -22.5 ps (RSZ-0064).
+* Gate-level simulation: the bank's reset comes from a top register. In the
+  gate-level runs that register starts at a random value (or one), so the
+  bank's ``rst_n`` can be high at the first edge, before any reset, and the
+  bank's simulation assertions, which check whenever ``rst_n`` is high, fail
+  on the random state at time 0. The bank's own gate-level runs, which drive
+  ``rst_n`` from a port, pass 22 of 22, and the RTL runs pass. The assertions
+  were not changed, since the RTL is frozen; this stays a listed miss until
+  they wait for a first reset.
+* Macros: the top was placed and routed with the LEF of bank route run 2. The
+  bank of run 3 fills after its router, and its LEF now has other
+  obstructions on the implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and
+  others). The pins and the outline are unchanged.
+* LVS and routing: the shorts and markers are the router's first pass.
+* IR drop: the worst drop is at the register files under the banks, on VDD
+  and VSS, which the top's grid reaches only through its M4 and M5 straps in
+  the strip.
+
+* Levels: the bank's whole run on the same GDS had ended SIGNOFF FAIL, on a
+  pending row under which nothing failed any more, and the top's check did
+  not count it. The bank ran whole again once the row was gone (SIGNOFF
+  OPEN, 21 checks passed), and a run of the levels check alone
+  (``--out build/signoff_top/levels``) then read it: OPEN, since the bank's
+  run is open and not passed.
+
+The verdict of the whole run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL id_dict (not signed off): 18 passed; failed: gatesim, structure, macros, routing,
+   ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on these netlists are in runs/own_checks.rst.

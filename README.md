@@ -12,22 +12,25 @@ VDD_DICT) each hold a 2,048-slot linear-probing table in five 256x128 SRAM
 macros, with a tracker that serializes probes of one row and an eight-entry
 stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed bank partition (first router pass)](runs/dict_bank_final.png)
+![Routed bank partition](runs/dict_bank_final.png)
 
-The design is **not signed off**. The bank is routed to GDS with hand-off
-views, but its detailed routing stops after the router's first pass and
-leaves 8,029 markers, and it misses setup by 31.9 ps at SS. The top is built
-through the clock tree and global routing only. The RTL is frozen at commit
-4f83c8d (doc/plan.rst, RTL freeze).
+![Routed top level](runs/id_dict_final.png)
+
+The design is **not signed off**. Both levels are routed to GDS and have had
+a whole `signoff run` each (runs/dict_bank_signoff.rst,
+runs/id_dict_signoff.rst); every miss stands in signoff/pending with its
+figure. The bank's router now runs four passes and leaves 37 markers, and the
+bank misses setup by 30.1 ps at SS. The top's router ran its first pass only
+(13,413 markers), and the top misses setup by 106.6 ps at SS. The RTL is
+frozen at commit 4f83c8d (doc/plan.rst, RTL freeze).
 
 ## Targets and measured figures
 
 Bench and CI figures come from a clean checkout of d5a1610 (`.ci/run`, all
-seven steps passing in about 17 minutes). Bank layout figures come from the
-routed run of the working tree after d5a1610, whose flow files are those of
-a486456 (runs/dict_bank_route.rst). Top figures come from the global-route
-runs of runs/id_dict_route.rst. Figures that rest on the bank's abstract or
-on the typical-only macro views are estimates.
+seven steps passing in about 17 minutes). Bank layout figures come from bank
+route run 3 (runs/dict_bank_route.rst) and its sign-off run; top layout
+figures from top run 4 (runs/id_dict_route.rst) and its sign-off run. Figures
+that rest on the typical-only macro views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,21 +40,24 @@ on the typical-only macro views are estimates.
 | Rewrite latency | at most 15 cycles | 15 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | CI, `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 19, bank 30 and 19 | CI, `mutants` |
-| Bank setup at SS, routed and extracted | 0 ps or better | -31.9 ps (TNS -459 ps) | bank `final` stage |
-| Bank hold, routed and extracted | 0 ps or better | +3.5 ps | bank `final` stage |
-| Bank router markers | none | 8,029 (first pass only) | bank `route` stage |
-| Top setup at SS | 0 ps or better | -19.1 ps after the clock tree, -111.3 ps at global route before repair | top runs, not routed |
-| Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 13,959 synthesized, 15,721 routed | bank synthesis and `final` |
-| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,284 synthesized, 28,716 after the clock tree | top runs |
-| SLVT share | at most 32% | bank 5.7%, top 6.4% | Vt reports |
+| Bank setup at SS, routed and extracted | 0 ps or better | -30.1 ps (TNS -372 ps) | bank sign-off |
+| Bank hold, routed and extracted | 0 ps or better | -0.8 ps at `scan_in[0]` (no port buffer) | bank sign-off |
+| Bank router markers | none | 37 after four passes; 30 in sign-off's check, 2 shorts | bank `route` stage, sign-off |
+| Top setup at SS | 0 ps or better | -106.6 ps (TNS -47.0 ns) | top sign-off |
+| Top hold | 0 ps or better | -33.7 ps at FF, 354 endpoints (134 from input ports, the worst among them; 220 from registers) | top sign-off |
+| Top router markers | none | 13,413 after the first pass; 753 shorts in LVS | top `route` stage, sign-off |
+| Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 13,954 synthesized, 15,721 routed | bank synthesis and `final` |
+| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,450 synthesized, 29,867 routed | top sign-off, `final` stage |
+| SLVT share | at most 32% | bank 5.7%, top 9.4% | Vt reports |
 | Bank utilization | 53% | 52% (routed) | bank `final` stage |
 | Channels between banks | at most 10 um | 10 um | top floorplan |
-| Bank clock | macros about 80 ps ahead of the registers | 63 to 74 ps ahead, register insertion 260 ps, spread 112 ps at SS | bank `final` stage |
-| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.74% on VDD_DICT, 0.71% on VSS; top not run | bank sign-off (runs/dict_bank_signoff.rst) |
+| Bank clock | macros about 80 ps ahead of the registers | 62 to 73 ps ahead, register insertion 260 ps, spread 112 ps at SS | bank `route` stage |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.73% on VDD_DICT, 0.70% on VSS; top 3.90% on VSS, 3.74% on VDD | sign-off at both levels |
 | Bank power on the workload, TT | none (for IR) | 42.5 mW, of which 35.7 mW the five macros | bank sign-off |
-| Bank DRC, LVS | clean | 96 DRC markers, 369 shorts | bank sign-off |
-| Clock insertion across levels (own check) | at most 30 ps | 70.7 ps | `make check-targets` on the routed bank and the top's clock tree |
-| Sign-off at both levels | SIGNOFF PASS | bank: slack, clocks, electrical, routing, lvs, drc and ir fail, the rest pass; top: not run beyond CI | signoff/pending, runs/dict_bank_signoff.rst |
+| Bank DRC, LVS | clean | DRC clean on the deck's 46 sampled windows of 228; 2 shorts | bank sign-off |
+| Top DRC, LVS | clean | 728 DRC markers on 231 sampled windows of 1,152; 753 shorts | top sign-off |
+| Clock insertion across levels (own check) | at most 30 ps | 149.7 ps (bank registers late) | `make check-targets` on both routed levels |
+| Sign-off at both levels | SIGNOFF PASS | bank: routing, lvs, slack, clocks, electrical and ir open, 20 checks pass; top: 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
 
 ## Building and testing
 
@@ -64,7 +70,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `.ci/run` | The test command: `make ci` |
 | `make ci` | Function checks (lock, design, bench, coverage, mutants) at both levels, the bank flow to global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order); the top's routed stages have not yet run through |
+| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order). The ECO stages have not yet finished at either level (see Open items) |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut (runs/own_checks.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
@@ -93,25 +99,48 @@ flow rebuilds the top.
 
 ## Open items
 
-- The bank's detailed routing stops after the first pass with 8,029 markers
-  (mostly M2 end-of-line and spacing), because the second pass ran for over
-  an hour at 10% in the first trial. The ECO stage was not run on this
-  database, since its repair would start a second detailed route. Setup
-  misses by 31.9 ps at SS on the first-match path from `probe_key` through
-  the compare OR trees.
-- The top is not routed. Its register-file pairs now face away from each
-  other, which cleared the global-route detours; repair at global route,
-  detailed routing, GDS and the top's sign-off run are the next work. The
-  bank chain inputs `scan_in[9:8]` sit 420 um from bank 3 and missed setup by
-  28 ps after the trial clock tree.
-- The top's bank views for the clock tree come from the bank's global-route
-  database, not from the routed bank.
+- ECO at both levels. The bank's ECO stage (port buffers, slew repair, setup
+  and hold) repaired timing to +0.04 ps setup and +6.3 ps hold, but its router
+  was still in its first pass after 47 minutes and was stopped; the final
+  databases of both levels are copies of their routed databases. A
+  metal-only round that keeps the other wires is the next step.
+- Top routing: the router ran its first pass only (13,413 markers, 753 shorts
+  in LVS). The bank showed that later passes converge once the fill goes in
+  after the router (8,019, 1,088, 817, 37 markers); the top still places its
+  fill first and stops after one pass.
+- Top floorplan: the banks and register files sit up to 0.030 um off the
+  top's M5 and M4 tracks, so the route stage moves them onto the tracks
+  before routing (runs/id_dict_route.rst, run 4). The floorplan should place
+  them there.
+- Top timing: setup -106.6 ps at SS, hold -33.7 ps at FF (354 endpoints), port
+  skew 85.7 ps (the routed tree spreads 153.7 ps), clock slew 87.4 ps at TT on
+  7 register pins, 46 data pins over the 320 ps slew limit.
+- Top IR drop 3.9% against 1.8%, worst at the register files under the
+  banks.
+- Top gate-level simulation stops at time 0 on the bank assertion
+  `a_store_behind_head`: the bank's reset comes from a top register, which
+  starts random in the gate-level runs, and the bank's assertions check
+  whenever `rst_n` is high. The RTL runs and the bank's own gate-level runs
+  pass. Not yet changed, since the RTL is frozen.
+- The top was placed with the LEF of bank route run 2; the hand-off LEF of
+  run 3 differs in its implant-layer obstructions (sign-off `macros`).
+- The top's structure check failed in the whole run on 15 outputs that the
+  interface fixes (`m_axis_tdata[63:57]`, `m_axis_tkeep[7:0]`); they are now
+  listed under `[[allow]]` in signoff/id_dict.toml, and a run of that check
+  alone passes.
+- Bank: setup -30.1 ps, 30 routing markers, 2 shorts, IR 0.73% against
+  0.6%, port skew 73.1 ps at the last flop of chain 0; DRC is clean on the
+  deck's sampled windows.
+- The bank chain inputs `scan_in[9:8]` sit 420 um from bank 3.
 - The UPF (upf/) is written for the top-level owner's tools. No tool on this
   machine reads it in full (OpenROAD's `read_upf` takes a subset without
   supply nets), so it has not been checked by a tool.
-- The own checks ran on clock-tree databases only (runs/own_checks.rst): bank
-  scan, four-state RTL and all targets but clock insertion across levels
-  passed; flat timing, the top scan shift and the power cut need the routed
-  top.
+- Own checks on the routed netlists of both levels (runs/own_checks.rst):
+  scan at both levels, four-state RTL and the power cut pass; flat timing
+  (setup -219.8 ps from `scan_in[8]`, hold -67.6 ps into the banks) and the
+  targets (clock insertion across levels 149.7 ps, channels 10.002 um after
+  the route stage's move onto the tracks) fail. The top's tree was balanced
+  to the latency in the bank's views (88.7 ps at SS) instead of the bank's
+  register insertion (232 ps).
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
