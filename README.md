@@ -26,8 +26,8 @@ frozen at commit 4f83c8d (doc/plan.rst, RTL freeze).
 
 ## Targets and measured figures
 
-Bench and CI figures come from a clean checkout of d5a1610 (`.ci/run`, all
-seven steps passing in about 17 minutes). Bank layout figures come from bank
+Bench and CI figures come from a clean checkout of c5cf577 (`.ci/run` with
+an empty HOME, all seven steps passing in about 18 minutes). Bank layout figures come from bank
 route run 3 (runs/dict_bank_route.rst) and its sign-off run; top layout
 figures from top run 4 (runs/id_dict_route.rst) and its sign-off run. Figures
 that rest on the typical-only macro views are estimates.
@@ -50,14 +50,14 @@ that rest on the typical-only macro views are estimates.
 | Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,450 synthesized, 29,867 routed | top sign-off, `final` stage |
 | SLVT share | at most 32% | bank 5.7%, top 9.4% | Vt reports |
 | Bank utilization | 53% | 52% (routed) | bank `final` stage |
-| Channels between banks | at most 10 um | 10 um | top floorplan |
+| Channels between banks | at most 10 um | 10.002 um after the route stage moved the banks onto the M5 tracks (10 um in the floorplan) | `make check-targets` |
 | Bank clock | macros about 80 ps ahead of the registers | 62 to 73 ps ahead, register insertion 260 ps, spread 112 ps at SS | bank `route` stage |
 | Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.73% on VDD_DICT, 0.70% on VSS; top 3.90% on VSS, 3.74% on VDD | sign-off at both levels |
 | Bank power on the workload, TT | none (for IR) | 42.5 mW, of which 35.7 mW the five macros | bank sign-off |
 | Bank DRC, LVS | clean | DRC clean on the deck's 46 sampled windows of 228; 2 shorts | bank sign-off |
 | Top DRC, LVS | clean | 728 DRC markers on 231 sampled windows of 1,152; 753 shorts | top sign-off |
 | Clock insertion across levels (own check) | at most 30 ps | 149.7 ps (bank registers late) | `make check-targets` on both routed levels |
-| Sign-off at both levels | SIGNOFF PASS | bank: routing, lvs, slack, clocks, electrical and ir open, 20 checks pass; top: 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Sign-off at both levels | SIGNOFF PASS | bank: SIGNOFF OPEN, routing, lvs, slack, clocks, electrical and ir open, 21 checks pass; top: 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
 
 ## Building and testing
 
@@ -70,7 +70,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `.ci/run` | The test command: `make ci` |
 | `make ci` | Function checks (lock, design, bench, coverage, mutants) at both levels, the bank flow to global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order). The ECO stages have not yet finished at either level (see Open items) |
+| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order). It has not run from end to end in one go: the bank's ECO stage was stopped in its router and the top's was not run, and the recorded databases took their routed stage as the ECO stage's output (see Open items) |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut (runs/own_checks.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
