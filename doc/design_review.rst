@@ -202,3 +202,49 @@ have not yet had a review of their own.
        read low and carry no timing path, and in shift they pass. Scan runs
        with ``VDD_DICT`` on.
      - Scan shift simulation through every chain
+
+Findings of the first full pass
+-------------------------------
+
+These come from the whole sign-off runs of both routed levels
+(runs/id_dict_signoff.rst, runs/own_checks.rst). They are proposed, not made:
+none of them has changed a file yet, and none has had a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - F1
+     - The bank's simulation assertions check whenever ``rst_n`` is high. At
+       the top the bank's ``rst_n`` comes from a top register, which starts
+       at a random value in the gate-level runs, so every top gate-level run
+       stops at time 0 on ``a_store_behind_head`` before any reset has acted.
+       The logic is not at fault: the bank's own gate-level runs pass.
+     - minor
+     - Each bank module's checks wait for a first reset (a simulation-only
+       flag set while ``rst_n`` is low). Only simulation code changes; the
+       RTL freeze asks for this entry first.
+     - ``gatesim`` at the top
+   * - F2
+     - The top's tree gives the bank ``clk`` pins the latency of the bank
+       views' ``min_clock_tree_path`` (88.7 ps at SS), while the routed bank
+       clocks its registers 232 ps after its pin. The bank registers end up
+       149.7 ps after the top's, and flat timing misses hold by 67.6 ps into
+       the banks.
+     - major
+     - Balance the bank pins to the bank's measured register insertion from
+       its own clock report, and rebuild the top from its clock tree.
+     - ``check-targets``, ``check-flat-timing``
+   * - F3
+     - The banks and register files lie off the top's M5 and M4 tracks; the
+       route stage moves them onto the tracks, which widens the channels to
+       10.002 um against the 10 um limit.
+     - minor
+     - Step the banks by 120.816 um (9.954 um channels) and place the
+       register files on 0.048 um steps in the floorplan.
+     - ``check-targets``, the router
