@@ -207,8 +207,9 @@ Findings of the first full pass
 -------------------------------
 
 These come from the whole sign-off runs of both routed levels
-(runs/id_dict_signoff.rst, runs/own_checks.rst). They are proposed, not made:
-none of them has changed a file yet, and none has had a review.
+(runs/id_dict_signoff.rst, runs/own_checks.rst) and from the rebuild of the
+top that followed (runs/id_dict_route.rst, run 5). F1 to F5 are made. None of
+them has had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -217,34 +218,61 @@ none of them has changed a file yet, and none has had a review.
    * - Item
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - F1
-     - The bank's simulation assertions check whenever ``rst_n`` is high. At
-       the top the bank's ``rst_n`` comes from a top register, which starts
-       at a random value in the gate-level runs, so every top gate-level run
-       stops at time 0 on ``a_store_behind_head`` before any reset has acted.
-       The logic is not at fault: the bank's own gate-level runs pass.
+     - The bank's simulation assertions checked whenever ``rst_n`` was high.
+       At the top the bank's ``rst_n`` comes from a top register, which
+       starts at a random value in the gate-level runs, so every top
+       gate-level run stopped at time 0 on ``a_store_behind_head`` before any
+       reset had acted. The logic was not at fault: the bank's own gate-level
+       runs passed.
      - minor
-     - Each bank module's checks wait for a first reset (a simulation-only
-       flag set while ``rst_n`` is low). Only simulation code changes; the
-       RTL freeze asks for this entry first.
-     - ``gatesim`` at the top
+     - Each bank module's checks are armed by the first cycle with ``rst_n``
+       low (a register with an initial value that only the assertions read,
+       which synthesis removes). ``row_compare`` gets ``rst_n`` for this.
+       Only simulation code changes.
+     - ``gatesim`` at the top: 22 of 22 runs on the run-4 netlists
    * - F2
-     - The top's tree gives the bank ``clk`` pins the latency of the bank
-       views' ``min_clock_tree_path`` (88.7 ps at SS), while the routed bank
-       clocks its registers 232 ps after its pin. The bank registers end up
-       149.7 ps after the top's, and flat timing misses hold by 67.6 ps into
-       the banks.
+     - The top's tree gave the bank ``clk`` pins the latency of the bank
+       views' ``min_clock_tree_path`` (88.7 ps at SS), which is the SRAM clock
+       pins' latency, while the routed bank clocks its registers 232 ps after
+       its pin. The bank registers ended up 149.7 ps after the top's, and flat
+       timing missed hold by 67.6 ps into the banks.
      - major
-     - Balance the bank pins to the bank's measured register insertion from
-       its own clock report, and rebuild the top from its clock tree.
+     - The bank flow writes its register clock latency beside each Liberty
+       view (``dict_bank_CORNER.latency``, measured with the pin driven as the
+       top drives it), and the top balances its bank trunk to that figure. A
+       centre buffer splits the trunk's 300 um wire-dominated stage.
      - ``check-targets``, ``check-flat-timing``
    * - F3
-     - The banks and register files lie off the top's M5 and M4 tracks; the
-       route stage moves them onto the tracks, which widens the channels to
+     - The banks and register files lay off the top's M5 and M4 tracks. The
+       route stage moved them onto the tracks, which widened the channels to
        10.002 um against the 10 um limit.
      - minor
-     - Step the banks by 120.816 um (9.954 um channels) and place the
-       register files on 0.048 um steps in the floorplan.
+     - The floorplan steps the banks by 120.816 um (whole M5 pitches, 9.954 um
+       channels) and puts the register files on whole 0.048 um steps. The
+       route stage now only checks this.
      - ``check-targets``, the router
+   * - F4
+     - The bank's hand-off Liberty views were timed without wire parasitics:
+       the view script extracted them and wrote the SPEF but never read it
+       back, and the extraction reaches the timing only through the file. The
+       ``clk`` pin read 4.5 fF for 11.6 fF, and ``min_clock_tree_path`` 88.7 ps
+       for 157.4 ps at SS. Every top run before run 5 was timed and repaired
+       against these views.
+     - major
+     - The view script reads the SPEF back before it writes the views.
+     - top run 5, built on the corrected views
+   * - F5
+     - The top's strip grid dropped 3.74% on VDD and 3.90% on VSS at peak
+       (limit 1.8%). The strip has one row of bumps, with VDD and VSS 80 um
+       apart, and its M8 straps (1.6 um on a 10 um pitch) and M7 straps (each
+       net every 32.4 um) carry the current sideways from them.
+     - major
+     - M8 in the strip at the layer's widest (2 um) on a 6 um pitch, and M7
+       with each net every 16.2 um. A comparison with openroad's own static
+       analysis on the run-4 layout (default activity, not sign-off's
+       figures) gave 20% less drop on VDD and 30% less on VSS. That alone
+       does not reach 1.8%.
+     - ``ir`` at the top

@@ -27,6 +27,10 @@ if {$routed} {
   if {![file exists $spef]} {
     error "extraction wrote no parasitics for $source_stage"
   }
+
+  # The extraction reaches the timing only through the file. Without reading it back,
+  # the view was timed without wire parasitics (clk pin 4.5 fF for 11.6).
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -40,3 +44,14 @@ if {$corner eq "TT"} {
     write_verilog -remove_cells [physical_only_masters] [file join $abstract_dir $design.v]
   }
 }
+
+# Register clock latency behind the clock pin, with the pin driven as the top drives
+# it. The Liberty view states only the shortest tree path (the SRAM clock pins), and
+# the top balances its tree to the registers. This comes after the view is written,
+# which must not count the driver.
+set top_clock_driver BUFx12_ASAP7_75t_L
+set_driving_cell -lib_cell $top_clock_driver [get_ports clk]
+set latency [expr {$::clock_tree_built ? [mean_clock_arrival clk] : 0.0}]
+set channel [open [file join $abstract_dir ${design}_$corner.latency] w]
+puts $channel [format "register_clock_latency_ps %.1f" $latency]
+close $channel

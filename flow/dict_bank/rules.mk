@@ -56,6 +56,7 @@ $(1)/dict_bank_%.lib: $(BANK)/$(2).odb flow/dict_bank/abstract.tcl flow/common/r
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BANK)/logs/views_$(2)_$$*.log \
 	  flow/dict_bank/abstract.tcl > /dev/null || { tail -n 20 $(BANK)/logs/views_$(2)_$$*.log; exit 1; }
 
+$(1)/dict_bank_%.latency: $(1)/dict_bank_%.lib ;
 $(1)/dict_bank.lef: $(1)/dict_bank_TT.lib
 endef
 
@@ -64,7 +65,7 @@ endef
 # the routed bank's views (BANK_FINAL below).
 BANK_ABSTRACT_SOURCE ?= place
 BANK_EARLY := $(BANK)/abstract
-bank-abstract: $(BANK_EARLY)/dict_bank.lef $(BANK_EARLY)/dict_bank_SS.lib $(BANK_EARLY)/dict_bank_FF.lib
+bank-abstract: $(BANK_EARLY)/dict_bank.lef $(foreach corner,SS TT FF,$(BANK_EARLY)/dict_bank_$(corner).lib $(BANK_EARLY)/dict_bank_$(corner).latency)
 $(eval $(call bank_views,$(BANK_EARLY),$(BANK_ABSTRACT_SOURCE)))
 
 # Hand-off views of the routed bank
@@ -73,7 +74,8 @@ $(eval $(call bank_views,$(BANK_FINAL),final))
 $(BANK_FINAL)/dict_bank.v: $(BANK_FINAL)/dict_bank_TT.lib
 $(BANK_FINAL)/dict_bank_%.spef: $(BANK_FINAL)/dict_bank_%.lib ;
 bank-views: $(BANK)/final.gds $(BANK_FINAL)/dict_bank.lef $(BANK_FINAL)/dict_bank.v \
-  $(foreach corner,SS TT FF,$(BANK_FINAL)/dict_bank_$(corner).lib $(BANK_FINAL)/dict_bank_$(corner).spef)
+  $(foreach corner,SS TT FF,$(BANK_FINAL)/dict_bank_$(corner).lib $(BANK_FINAL)/dict_bank_$(corner).spef \
+  $(BANK_FINAL)/dict_bank_$(corner).latency)
 
 # CI stops at global placement
 bank-ci-flow: $(BANK)/ci_placed.odb

@@ -18,33 +18,18 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The latency that a view's arcs carry after its clock pin, in ps. A view written with
-# propagated clocks states it as min_clock_tree_path; one written before the tree
-# states 0 there, since its arcs start at ideal clocks.
-proc view_clock_latency {macro pin corner} {
-  set file [macro_view $macro lib $corner]
+# Bank register clock latency behind its clock pin at one corner, in ps, as the bank
+# flow writes it beside its Liberty view. The view's own min_clock_tree_path is the
+# SRAM clock pins' latency, well short of the registers'.
+proc bank_register_latency {corner} {
+  set file [file join $::bank_abstract dict_bank_$corner.latency]
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    set start [string first "pin($pin)" $text]
+  if {![regexp {register_clock_latency_ps\s+([-0-9.]+)} $text -> value]} {
+    error "$file states no register_clock_latency_ps"
   }
-  if {$start < 0} {
-    error "$file has no pin $pin"
-  }
-  set block [string range $text $start [expr {$start + 2000}]]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\)\s*.\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $block -> value]} {
-      error "$file: no $type on pin $pin"
-    }
-    lappend values $value
-  }
-  lassign $values early late
-  puts [format "Clock: %s view at %s, clock tree path %.1f ps early, %.1f ps late" $macro $corner $early $late]
-  return $early
+  return $value
 }
 
 # Mean clock arrival over pins at one corner, in ps
@@ -211,7 +196,7 @@ proc driver_net_iterm {net} {
 }
 
 # Insertion, spread and slew at the top's registers, and the banks' registers against them
-proc report_clock_balance {stage bank_pins latency} {
+proc report_clock_balance {stage bank_pins} {
   set lines {}
   lassign [::clock_arrival::measure clk] name sinks means
   foreach corner $::corners {
@@ -221,16 +206,18 @@ proc report_clock_balance {stage bank_pins latency} {
     }
     set mean [expr {1e12 * [dict get $means $corner]}]
     set banks [mean_pin_arrival $bank_pins $corner]
+    set latency [bank_register_latency $corner]
     lappend lines [format "%s %s: %d registers, insertion %.1f ps (%.1f to %.1f), spread %.1f ps" \
       $stage $corner [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
       [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     lappend lines [format "%s %s: bank clock pins %.1f ps, %.1f ps ahead of the registers" \
       $stage $corner $banks [expr {$mean - $banks}]]
+    lappend lines [format "%s %s: bank registers %.1f ps (%.1f ps behind the pin), %.1f ps after the registers" \
+      $stage $corner [expr {$banks + $latency}] $latency [expr {$banks + $latency - $mean}]]
     set buffers [mean_pin_arrival [register_file_clock_pins] $corner]
     lappend lines [format "%s %s: register file clock pins %.1f ps, %.1f ps ahead of the registers" \
       $stage $corner $buffers [expr {$mean - $buffers}]]
   }
-  lappend lines [format "%s: bank view latency %.1f ps at %s" $stage $latency $::balance_corner]
 
   # Worst over the loaded corners, which the slow one sets
   set slew 0.0

@@ -36,18 +36,27 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 set register_roots [$port_net getITerms]
 
-# Bank trunk: a root buffer at the port, one branch buffer between each pair of banks,
-# and a driver under each bank clock pin
+# Bank trunk: a root buffer at the port, a centre buffer under the middle of the bank
+# row, one branch buffer between each pair of banks, and a driver under each bank
+# clock pin. The centre buffer splits the 300 um from the port to the branches, which
+# would otherwise be one wire-dominated stage, whose delay tracks the corners less
+# than the buffers of the register tree do.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + [$block micronsToDbu 2.0]}]
 set trunk_root [clock_buffer clkbuf_bank_root $bank_trunk_buffer $port_x $port_y]
 [$trunk_root findITerm A] connect $port_net
-set trunk_net [clock_net clk_bank_trunk]
-[$trunk_root findITerm Y] connect $trunk_net
+set root_net [clock_net clk_bank_root]
+[$trunk_root findITerm Y] connect $root_net
 
 set bank_pins [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $bank_pins]
 set row_drop [$block micronsToDbu 1.5]
+set centre_x [expr {([[[lindex $bank_pins 0] getBBox] xMin] + [[[lindex $bank_pins end] getBBox] xMax]) / 2}]
+set centre_y [expr {[[[lindex $bank_pins 0] getBBox] yMin] - 2 * $row_drop}]
+set centre [clock_buffer clkbuf_bank_centre $bank_trunk_buffer $centre_x $centre_y]
+[$centre findITerm A] connect $root_net
+set trunk_net [clock_net clk_bank_trunk]
+[$centre findITerm Y] connect $trunk_net
 set index 0
 foreach {west east} $bank_pins {
   set west_box [$west getBBox]
@@ -76,7 +85,7 @@ estimate_parasitics -placement
 # Balance. A bank's own registers see the clock its view's latency after the pin, so
 # the bank pins must lead the top's registers by that much. Whichever side is early
 # gets delay buffers at its root, next to the port.
-set bank_latency [view_clock_latency dict_bank clk $balance_corner]
+set bank_latency [bank_register_latency $balance_corner]
 balance_bank_trunk $port_net $register_roots [bank_clock_pins] \
   $trunk_root $bank_latency $balance_corner $pad_buffer $balance_tolerance
 
@@ -89,7 +98,7 @@ restitch_top_chains
 
 detailed_placement
 estimate_parasitics -placement
-report_clock_balance cts_tree [bank_clock_pins] $bank_latency
+report_clock_balance cts_tree [bank_clock_pins]
 
 # Port budgets count from the built tree, so the SDC is read again
 set ::clock_tree_built 1
@@ -104,6 +113,6 @@ require_legal_placement
 require_supplies_connected
 estimate_parasitics -placement
 report_clock_skew -digits 1
-report_clock_balance cts [bank_clock_pins] $bank_latency
+report_clock_balance cts [bank_clock_pins]
 report_stage cts
 save_stage cts

@@ -13,4 +13,4 @@ write_verilog -remove_cells [physical_only_masters] [stage_file final v]
 
 extract_stage final
 report_stage final
-report_clock_balance final [bank_clock_pins] [view_clock_latency dict_bank clk $balance_corner]
+report_clock_balance final [bank_clock_pins]

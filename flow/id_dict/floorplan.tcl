@@ -20,18 +20,27 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set strip_top [expr {$core_margin + $strip_height}]
 
-# Banks west to east along the north edge, flush with the core, ports facing south
+# Banks west to east along the north edge, flush with the core, ports facing south.
+# The bank pins sit on the bank's own M5 tracks, so each bank starts on a whole M5
+# pitch of the top. The step is rounded down to whole pitches, which keeps the
+# channels under their limit.
 set banks [lmap cell [get_cells -filter "ref_name == dict_bank"] { sta::sta_to_db_inst $cell }]
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 if {[llength $banks] != 4} {
   error "found [llength $banks] dict_bank instances, not four"
 }
-set x $core_margin
-set bank_y [expr {$core_margin + $core_height - $bank_height}]
+set track_pitch [expr {round($track_grid * [$block getDbUnitsPerMicron])}]
+set bank_step [expr {int(floor([$block micronsToDbu [expr {$bank_width + $channel_width}]] / double($track_pitch))) * $track_pitch}]
+set x [expr {int(ceil([$block micronsToDbu $core_margin] / double($track_pitch))) * $track_pitch}]
+set bank_y [$block micronsToDbu [expr {$core_margin + $core_height - $bank_height}]]
 foreach bank $banks {
-  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
-  set x [expr {$x + $bank_width + $channel_width}]
+  $bank setLocation $x $bank_y
+  $bank setOrient R0
+  $bank setPlacementStatus FIRM
+  set x [expr {$x + $bank_step}]
 }
+puts [format "Floorplan: banks every %.3f um, channels %.3f um" [ord::dbu_to_microns $bank_step] \
+  [expr {[ord::dbu_to_microns $bank_step] - $bank_width}]]
 
 # A register file belongs to the bank that its read data reaches through a few cells
 proc bank_fed_by {inst} {
@@ -93,8 +102,14 @@ foreach bank $banks {
   set y [expr {round(($strip_top - $buffer_drop - $height) / $row_height) * $row_height}]
   set west_x [expr {round(($centre - $buffer_channel / 2 - $width) / $site_width) * $site_width}]
   set east_x [expr {round(($centre + $buffer_channel / 2) / $site_width) * $site_width}]
-  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation R0 -exact
-  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation MY -exact
+
+  # Their M4 pins lie on whole M4 pitches from the origin, so the origin goes down
+  # onto the top's track grid, within the gap to the next row.
+  set y_dbu [expr {([$block micronsToDbu $y] / $track_pitch) * $track_pitch}]
+  foreach {macro x orient} [list $west $west_x R0 $east $east_x MY] {
+    $macro setOrient $orient
+    $macro setLocation [$block micronsToDbu $x] $y_dbu
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

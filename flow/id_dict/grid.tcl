@@ -34,16 +34,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
   -number_of_straps [expr {int(($strip_top - $core_y - 1.2) / 5.4) + 1}] -nets {VDD VSS}
 
 # M7 carries all three nets over the whole block. Over a bank only its VDD_DICT and VSS
-# straps find pins below, and over the strip only VDD and VSS.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 \
+# straps find pins below, and over the strip only VDD and VSS. Each net gets a strap
+# every 16.2 um, since the strip's current spreads from M7 along the thin M6 straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0 \
   -nets {VDD_DICT VSS VDD}
 
-# M8 in two bands, VDD_DICT over the banks and VDD over the strip
+# M8 in two bands, VDD_DICT over the banks and VDD over the strip. The strip has one
+# row of bumps, VDD and VSS 80 um apart, so its M8 straps are the widest that the
+# layer takes (2 um), on a 6 um pitch.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 \
   -offset [expr {$bank_bottom - $core_y + 2.0}] \
   -number_of_straps [expr {int(($bank_top - $bank_bottom - 4.0) / 10.0) + 1}] -nets {VDD_DICT VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 \
-  -number_of_straps [expr {int(($strip_top - $core_y - 4.0) / 10.0) + 1}] -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 \
+  -number_of_straps [expr {int(($strip_top - $core_y - 5.0) / 6.0) + 1}] -nets {VDD VSS}
 
 # M9 under the bump columns, six straps across each 16 um pad, so that every pad lands
 # on two straps of its own net. All six are in one call, because pdngen silently drops

@@ -30,5 +30,5 @@ require_legal_placement
 require_supplies_connected
 estimate_parasitics -global_routing
 report_stage grt
-report_clock_balance grt [bank_clock_pins] [view_clock_latency dict_bank clk $balance_corner]
+report_clock_balance grt [bank_clock_pins]
 save_stage grt

@@ -9,6 +9,7 @@ TOP := $(BUILD)/id_dict
 BANK_ABSTRACT ?= $(BANK_FINAL)
 export BANK_ABSTRACT
 BANK_VIEWS := $(addprefix $(BANK_ABSTRACT)/,dict_bank.lef dict_bank_SS.lib dict_bank_TT.lib dict_bank_FF.lib)
+BANK_LATENCY := $(addprefix $(BANK_ABSTRACT)/,dict_bank_SS.latency dict_bank_TT.latency dict_bank_FF.latency)
 
 $(eval $(call synthesis,id_dict,$(TOP_RTL)))
 $(eval $(call stage,id_dict,floorplan,$(TOP)/synth.v))
@@ -43,7 +44,7 @@ $(TOP)/gplace.extra: FORCE
 TOP_ROUTED := $(foreach stage,grt route eco final,$(TOP)/$(stage).odb)
 $(TOP)/cts.odb $(TOP_ROUTED): $(TOP)/clock.extra
 $(TOP)/clock.extra: FORCE
-	$(call hash_inputs,flow/id_dict/scan_stitch.tcl flow/id_dict/clock_balance.tcl $(BANK_VIEWS))
+	$(call hash_inputs,flow/id_dict/scan_stitch.tcl flow/id_dict/clock_balance.tcl $(BANK_VIEWS) $(BANK_LATENCY))
 $(TOP_ROUTED): $(TOP)/route_library.extra
 $(TOP)/route_library.extra: FORCE
 	$(call hash_inputs,flow/common/route.tcl)

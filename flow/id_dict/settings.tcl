@@ -28,6 +28,7 @@ set clock_period_ps 909
 # logic under them. The die follows the bank abstract's size.
 set core_margin 1.08
 set channel_width 10.0
+set track_grid 0.048
 set strip_height 49.95
 set macro_orientations {R0 MY}
 
@@ -73,6 +74,7 @@ set setup_margin 0
 set grt_hold_margin 8
 set eco_hold_target 3
 set eco_hold_margin 6
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um.
@@ -95,6 +97,7 @@ set buffer_clock_lead 80.0
 set buffer_clock_buffer BUFx12_ASAP7_75t_L
 
 # Detailed route
-# The router stops after its first pass, as in the bank, where the second pass of the
-# first trial ran over an hour. The markers left are listed as misses.
-set route_end_iteration 0
+# Four passes, with the fill placed after the router, as in the bank. The ECO's router
+# mends the changed nets in three.
+set route_end_iteration 3
+set eco_route_end_iteration 2

@@ -272,6 +272,7 @@ module dict_bank #(
 
   row_compare u_row_compare (
     .clk             (clk),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .key_words       (key_read_data),
     .id_word         (id_read_data),

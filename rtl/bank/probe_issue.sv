@@ -172,9 +172,15 @@ module probe_issue #(
     end
   end
 
-  // Checks
+  // Checks, armed by the first reset. At the top the bank reset comes from a register
+  // that starts at random in gate-level runs, so the checks wait until it has acted.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       a_one_operation: assert (!(write_now && (read_issue || clear_step))
                                && !(clear_step && read_issue));
       a_passes_apart: assert (!lookup_continue || (tracker_empty && !write_now && !chain_continue));

@@ -138,9 +138,15 @@ module req_queue (
     end
   end
 
-  // Checks
+  // Checks, armed by the first reset. At the top the bank reset comes from a register
+  // that starts at random in gate-level runs, so the checks wait until it has acted.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       a_no_overflow: assert (!(fill == 3'(DEPTH) && store_push && !store_pop));
       a_take_valid: assert (!head_take || head_valid);
       a_store_behind_head: assert (waiting || store_empty);

@@ -5,6 +5,7 @@
 // in the next cycle and the macro output is not held.
 module row_compare (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              scan_en,
 
   input  logic [3:0][127:0] key_words,
@@ -90,9 +91,15 @@ module row_compare (
     saved_id_word <= id_word;
   end
 
-  // Checks
+  // Checks, armed by the first reset. At the top the bank reset comes from a register
+  // that starts at random in gate-level runs, so the checks wait until it has acted.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (probe_build) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (probe_build && checks_armed) begin
       a_single_match: assert (({stash_hit, slot_match} & ({stash_hit, slot_match} - 9'd1)) == 9'd0);
     end
   end

@@ -199,9 +199,15 @@ module tracker #(
     end
   end
 
-  // Checks
+  // Checks, armed by the first reset. At the top the bank reset comes from a register
+  // that starts at random in gate-level runs, so the checks wait until it has acted.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       a_single_tail: assert (!(issue && park)
                              || (tail_match != '0 && (tail_match & (tail_match - 1'b1)) == '0));
       a_allocate_free: assert (!allocate || (has_free && !chain_continue));
