@@ -88,7 +88,8 @@ set hold_margin 5
 # first pass took 33 minutes and left 7,741 markers, and the second pass was at 10%
 # after an hour. From the same global route without the fill, the first pass left
 # 8,019 markers in 30 minutes, the second 1,088 in 41 and the third 817 in 25 (route
-# run 3 in the run records). The route stage stops after four passes, and the ECO
-# stage's router runs three more on the same wires.
+# run 3 in the run records). The route stage stops after four passes. The ECO's router
+# takes four as well: after three, an ECO trial left 245 markers where the route
+# stage had left 37, since its first pass reroutes the whole bank.
 set route_end_iteration 3
-set eco_route_end_iteration 2
+set eco_route_end_iteration 3

@@ -97,7 +97,6 @@ set buffer_clock_lead 80.0
 set buffer_clock_buffer BUFx12_ASAP7_75t_L
 
 # Detailed route
-# Four passes, with the fill placed after the router, as in the bank. The ECO's router
-# mends the changed nets in three.
+# Four passes, with the fill placed after the router, as in the bank, and four in the ECO
 set route_end_iteration 3
-set eco_route_end_iteration 2
+set eco_route_end_iteration 3
