@@ -607,24 +607,33 @@ The RTL is frozen at commit 4f83c8d, in which the clamps close on
 runs in CI from then on. A later RTL change needs a reason from a report, a
 review or a failing test, and is listed in the Design review.
 
-Changes that the first full pass asks for
------------------------------------------
+Changes after the first full pass
+---------------------------------
 
 The first pass to GDS at both levels (runs/dict_bank_route.rst run 3,
-runs/id_dict_route.rst run 4, and the sign-off records) leaves these plan
-changes for the next rebuild. None of them is made yet.
+runs/id_dict_route.rst run 4, and the sign-off records) led to these changes,
+which the top's run 5 is built with (Design review, F1 to F5).
 
-* Top floorplan: step the banks by 120.816 um (2,517 M5 pitches), which
-  leaves 9.954 um channels, and place the register files on whole 0.048 um
-  steps in y, so that the macro pins lie on the top's tracks without the
-  route stage moving them.
-* Top clock tree: balance the bank ``clk`` pins to the bank's own register
-  insertion (232 ps at SS on the routed bank), not to the
-  ``min_clock_tree_path`` of its views (88.7 ps).
-* Top route: fill after the router, as the bank now does, and let the router
-  run its later passes.
-* Scan: bring ``scan_in[9:8]`` to ports near bank 3.
-* Bank assertions: wait for a first reset before they check, so that the top's
-  gate-level runs, in which the bank's reset comes from a top register, do
-  not stop at time 0. This touches only simulation code, but the RTL is
-  frozen, so it needs its entry in the Design review first.
+* Top floorplan: the banks are stepped by 120.816 um (2,517 M5 pitches),
+  which leaves 9.954 um channels, and the register files sit on whole
+  0.048 um steps in y, so that the macro pins lie on the top's tracks. The
+  route stage only checks this.
+* Bank views: the view script reads its extracted SPEF back before it writes
+  the Liberty views. Before, the views were timed without wire parasitics.
+  Beside each view the bank flow writes its register clock latency at that
+  corner, measured with the ``clk`` pin driven by the top's BUFx12 (240.7 ps
+  at SS, 145.4 ps at FF).
+* Top clock tree: the bank trunk (root at the port, a centre buffer, a branch
+  buffer between each pair of banks and a driver under each bank pin) is
+  balanced so that the bank registers (pin arrival plus that latency) meet the
+  top's registers. Delay buffers go at the root of whichever side is early.
+* Top grid: in the strip, M8 straps are 2 um wide on a 6 um pitch, and M7
+  gives each net a strap every 16.2 um.
+* Top route: the fill goes in after the router, as in the bank, and the router
+  runs four passes. Both ECO stages share one round (port buffers, slew,
+  setup and hold repair, then the changed nets rerouted in four passes).
+* Bank assertions wait for a first reset, so that the top's gate-level runs,
+  in which the bank's reset comes from a top register, do not stop at time 0.
+
+Still open from that pass: ``scan_in[9:8]`` lie 420 um from bank 3, and the
+bank's IR drop and port skew need a rebuild of the bank.

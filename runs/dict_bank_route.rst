@@ -224,3 +224,63 @@ a copy of the routed database as it was (37 router markers, setup
 database. An ECO route on this bank has not yet finished; a
 metal-only round that keeps the other wires would suit it better than a
 full router pass.
+
+ECO on the third run, to the end
+--------------------------------
+
+The ECO stage of commit 6d84141 (three router passes) ran to the end on a
+copy of the third run's routed database in a scratch folder, four threads.
+Its repair matched the stopped run. The router's first pass rerouted the
+whole bank, not only the 124 changed nets:
+
+=====  ===========  ==========
+Pass   Markers      Minutes
+=====  ===========  ==========
+0      1,126        25
+1      286          25
+2      245          10
+=====  ===========  ==========
+
+.. code-block:: text
+
+   ECO: 245 router violations
+   eco SS: setup WNS -2.3 ps, TNS -3.7 ps
+   eco FF: setup WNS 184.1 ps, TNS 0.0 ps
+
+Hold came to +6.3 ps. Setup after extraction is 2.3 ps short of the
++0.04 ps that the repair reached on the routed wires' parasitics. Since the
+route stage needed its fourth pass to come from 817 markers to 37, the ECO's
+router now runs four passes as well (commit f0d6c9a). This database was not
+taken as the bank's final: the top's run 5 was already built on the third
+run's views, and 245 markers are worse than the 37 it replaces.
+
+Run 4: M5 straps every 2.7 um (scratch)
+---------------------------------------
+
+Sign-off found 0.73% of drop on VDD_DICT and 0.70% on VSS (limit 0.6%), worst
+at a clock leaf buffer in the compare logic. In the bank grid, a cell's
+current leaves its M2 rail through a stack of three single cuts (V2 to V4,
+46 ohm as sign-off counts them) at each M5 strap, and runs up to 2.7 um along
+the 0.018 um rail to reach one. A comparison with openroad's own static
+analysis on the third run's layout (default switching activity, the SRAMs at
+4 mW, the M6 pins as the feed; not sign-off's figures) gave:
+
+=========================  ===========  ===========
+M5 strap pitch             VDD_DICT     VSS
+=========================  ===========  ===========
+5.4 um (run 3)             0.60%        0.54%
+2.7 um                     0.26%        0.24%
+=========================  ===========  ===========
+
+The bank was rebuilt from its floorplan with the M5 straps every 2.7 um, in a
+scratch folder, four threads (grid 50 s, global placement 201 s, placement
+59 s, clock tree 406 s, global route 233 s):
+
+.. code-block:: text
+
+   cts SS: worst setup +4.75 ps, hold +3.82 ps (run 3's tree: +1.25 ps, +4.45 ps)
+   grt SS: setup WNS 0.4 ps, TNS 0.0 ps
+   grt FF: setup WNS 183.1 ps, TNS 0.0 ps
+   grt: hold +8.11 ps, 16 extra global-route iterations
+
+The first detailed-route pass left 9,235 markers (run 3: 8,019).

@@ -245,3 +245,44 @@ The router's first pass (``-droute_end_iter 0``, the top's setting) left
 the routed database as its input, as for the bank's second run. The GDS
 merges the bank's GDS of bank run 3 (runs/dict_bank_route.rst). The layout
 picture is runs/id_dict_final.png.
+
+Run 5: corrected bank views, tracks in the floorplan, balance to the bank registers
+-----------------------------------------------------------------------------------
+
+The top was rebuilt from its floorplan (synthesis of run 4 kept) at commit
+e702a5a, eight threads, against the hand-off views of bank route run 3,
+written again by the corrected view script (Design review, F4). Stage times:
+floorplan 22 s, grid 30 s, global placement 180 s, placement 179 s, clock
+tree 432 s.
+
+The floorplan now places the banks every 120.816 um and the register files
+on the 0.048 um grid:
+
+.. code-block:: text
+
+   Floorplan: banks every 120.816 um, channels 9.954 um
+
+The bank trunk was balanced to the bank's register latency from its views
+(240.7 ps at SS). Six delay buffers went in front of the register tree:
+
+.. code-block:: text
+
+   Clock balance 0: registers 310.1 ps, bank registers 486.0 ps
+   Clock balance 6: registers 447.6 ps, bank registers 445.2 ps
+   Clock cts SS: 4779 registers, insertion 463.1 ps (405.3 to 497.8), spread 92.4 ps
+   Clock cts SS: bank clock pins 203.7 ps, 259.4 ps ahead of the registers
+   Clock cts SS: bank registers 444.4 ps (240.7 ps behind the pin), -18.7 ps after the registers
+   Clock cts FF: bank registers 274.1 ps (145.4 ps behind the pin), 3.5 ps after the registers
+   cts SS: setup WNS -70.3 ps, TNS -143.9 ps
+   cts FF: setup WNS 73.8 ps, TNS 0.0 ps
+
+Hold after the tree is +9.2 ps. In run 4 the bank registers were 149.7 ps
+late against the top's (flat, with sign-off's parasitics); here the views
+put them within 19 ps at SS and 4 ps at FF.
+
+The two setup misses after the tree run from ``scan_in[8]`` and
+``scan_in[9]`` on the west edge, through five buffers over about 420 um, to
+bank 3's ``scan_in`` pins, where the corrected view asks for 130.5 ps of setup
+(the bank's ``scan_in[0]`` has no port buffer, and its first chain flop lies
+far from the pin). In function mode sign-off holds ``scan_en`` low, but the
+bank's view has the arc whatever the mode, so the top is timed on it.

@@ -32,6 +32,10 @@ dict_bank_route (3)    dict_bank  routed, final    -30.1       -372         +3.5
 id_dict_route (4)      id_dict    clock tree       +0.3        0            +7.3       n/a       n/a     28,572       n/a
 id_dict_route (4)      id_dict    global route     -78.1       -16,843      -22.5      0         n/a     n/a          n/a
 id_dict_route (4)      id_dict    routed, final    -106.6      -47,858      -20.1      n/a       13,413  29,867       86,198 (79%)
+dict_bank_route (3)    dict_bank  ECO trial        -2.3        -4           +6.3       n/a       245     n/a          n/a
+id_dict_route (5)      id_dict    clock tree       -70.3       -144         +9.2       n/a       n/a     28,440       86,075 (79%)
+dict_bank_route (4)    dict_bank  clock tree       +4.8        0            +3.8       n/a       n/a     15,580       10,075 (52%)
+dict_bank_route (4)    dict_bank  global route     +0.4        0            +8.1       0         n/a     15,899       10,114 (52%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 Hold before the clock tree is read with ideal clocks and is repaired at the

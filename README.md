@@ -19,10 +19,16 @@ stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 The design is **not signed off**. Both levels are routed to GDS and have had
 a whole `signoff run` each (runs/dict_bank_signoff.rst,
 runs/id_dict_signoff.rst); every miss stands in signoff/pending with its
-figure. The bank's router now runs four passes and leaves 37 markers, and the
-bank misses setup by 30.1 ps at SS. The top's router ran its first pass only
-(13,413 markers), and the top misses setup by 106.6 ps at SS. The RTL is
-frozen at commit 4f83c8d (doc/plan.rst, RTL freeze).
+figure. The bank's router runs four passes and leaves 37 markers, and the
+bank misses setup by 30.1 ps at SS. The top of that sign-off run (run 4) ran
+its router's first pass only (13,413 markers) and misses setup by 106.6 ps
+at SS. That pass also showed that the bank's Liberty views had been written
+without wire parasitics and that the top's tree was balanced to the wrong
+bank latency (doc/design_review.rst, F1 to F5). The top is being rebuilt
+with those fixes (runs/id_dict_route.rst, run 5), and the figures below are
+those of run 4 unless a row names run 5. The RTL is frozen at commit 4f83c8d
+(doc/plan.rst, RTL freeze); the one change since, to simulation-only
+assertions, is entry F1 of the Design review.
 
 ## Targets and measured figures
 
@@ -50,14 +56,15 @@ that rest on the typical-only macro views are estimates.
 | Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,450 synthesized, 29,867 routed | top sign-off, `final` stage |
 | SLVT share | at most 32% | bank 5.7%, top 9.4% | Vt reports |
 | Bank utilization | 53% | 52% (routed) | bank `final` stage |
-| Channels between banks | at most 10 um | 10.002 um after the route stage moved the banks onto the M5 tracks (10 um in the floorplan) | `make check-targets` |
+| Channels between banks | at most 10 um | 9.954 um in run 5's floorplan (banks on whole M5 pitches); run 4 had 10.002 um after its route stage moved the banks onto the tracks | run 5 `floorplan` stage, `make check-targets` on run 4 |
 | Bank clock | macros about 80 ps ahead of the registers | 62 to 73 ps ahead, register insertion 260 ps, spread 112 ps at SS | bank `route` stage |
 | Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.73% on VDD_DICT, 0.70% on VSS; top 3.90% on VSS, 3.74% on VDD | sign-off at both levels |
 | Bank power on the workload, TT | none (for IR) | 42.5 mW, of which 35.7 mW the five macros | bank sign-off |
 | Bank DRC, LVS | clean | DRC clean on the deck's 46 sampled windows of 228; 2 shorts | bank sign-off |
 | Top DRC, LVS | clean | 728 DRC markers on 231 sampled windows of 1,152; 753 shorts | top sign-off |
-| Clock insertion across levels (own check) | at most 30 ps | 149.7 ps (bank registers late) | `make check-targets` on both routed levels |
-| Sign-off at both levels | SIGNOFF PASS | bank: SIGNOFF OPEN, routing, lvs, slack, clocks, electrical and ir open, 21 checks pass; top: 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Clock insertion across levels (own check) | at most 30 ps | run 4: 149.7 ps (bank registers late); run 5 after the tree, from the views: bank registers 18.7 ps early at SS, 3.5 ps late at FF | `make check-targets` on run 4, run 5 `cts` stage |
+| Sign-off at both levels | SIGNOFF PASS | bank: SIGNOFF OPEN, routing, lvs, slack, clocks, electrical and ir open, 21 checks pass; top (run 4): 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Top gate-level runs | every run passes | 22 of 22 on the run-4 netlists with the bank assertions armed by the first reset (F1); 0 of 22 before | `signoff run --only gatesim` at the top |
 
 ## Building and testing
 
@@ -99,48 +106,49 @@ flow rebuilds the top.
 
 ## Open items
 
-- ECO at both levels. The bank's ECO stage (port buffers, slew repair, setup
-  and hold) repaired timing to +0.04 ps setup and +6.3 ps hold, but its router
-  was still in its first pass after 47 minutes and was stopped; the final
-  databases of both levels are copies of their routed databases. A
-  metal-only round that keeps the other wires is the next step.
-- Top routing: the router ran its first pass only (13,413 markers, 753 shorts
-  in LVS). The bank showed that later passes converge once the fill goes in
-  after the router (8,019, 1,088, 817, 37 markers); the top still places its
-  fill first and stops after one pass.
-- Top floorplan: the banks and register files sit up to 0.030 um off the
-  top's M5 and M4 tracks, so the route stage moves them onto the tracks
-  before routing (runs/id_dict_route.rst, run 4). The floorplan should place
-  them there.
-- Top timing: setup -106.6 ps at SS, hold -33.7 ps at FF (354 endpoints), port
-  skew 85.7 ps (the routed tree spreads 153.7 ps), clock slew 87.4 ps at TT on
-  7 register pins, 46 data pins over the 320 ps slew limit.
-- Top IR drop 3.9% against 1.8%, worst at the register files under the
-  banks.
-- Top gate-level simulation stops at time 0 on the bank assertion
-  `a_store_behind_head`: the bank's reset comes from a top register, which
-  starts random in the gate-level runs, and the bank's assertions check
-  whenever `rst_n` is high. The RTL runs and the bank's own gate-level runs
-  pass. Not yet changed, since the RTL is frozen.
-- The top was placed with the LEF of bank route run 2; the hand-off LEF of
-  run 3 differs in its implant-layer obstructions (sign-off `macros`).
-- The top's structure check failed in the whole run on 15 outputs that the
-  interface fixes (`m_axis_tdata[63:57]`, `m_axis_tkeep[7:0]`); they are now
-  listed under `[[allow]]` in signoff/id_dict.toml, and a run of that check
-  alone passes.
-- Bank: setup -30.1 ps, 30 routing markers, 2 shorts, IR 0.73% against
-  0.6%, port skew 73.1 ps at the last flop of chain 0; DRC is clean on the
-  deck's sampled windows.
-- The bank chain inputs `scan_in[9:8]` sit 420 um from bank 3.
+- Top run 5 (runs/id_dict_route.rst) is built with the corrected bank views,
+  the banks and register files on the tracks, the tree balanced to the bank
+  registers and the stronger strip grid. It has reached the clock tree
+  (setup -70.3 ps at SS on the two `scan_in[9:8]` paths, hold +9.2 ps);
+  global route, four router passes, the ECO, GDS and sign-off are still to
+  run.
+- ECO at both levels. A bank ECO trial ran to the end: setup from -30.1 to
+  -2.3 ps and hold from 3.5 to 6.3 ps, but its router rerouted the whole bank
+  and left 245 markers after three passes, against the route stage's 37.
+  The ECO's router now runs four passes. The recorded final databases of both
+  levels are still copies of their routed databases, so `make` has not run
+  end to end in one go.
+- Bank IR drop 0.73% against 0.6%. The bank grid in flow/dict_bank/grid.tcl
+  now has M5 straps every 2.7 um (openroad's own static analysis on run 3:
+  0.60% to 0.26%). A scratch rebuild with it met setup and hold at global
+  route and is routing (runs/dict_bank_route.rst, run 4); the recorded bank
+  (run 3) has the 5.4 um straps.
+- Top IR drop 3.9% against 1.8% (run 4). Run 5's strip grid (M8 2 um on a
+  6 um pitch, M7 each net every 16.2 um) cut the drop by 20 to 30% in
+  openroad's own analysis of the run-4 layout, which is not enough; the
+  strip has one row of bumps, VDD and VSS 80 um apart.
+- Top timing of run 4: setup -106.6 ps at SS, hold -33.7 ps at FF (354
+  endpoints), port skew 85.7 ps (the routed tree spreads 153.7 ps, the
+  stream output registers late), clock slew 87.4 ps at TT on 7 register pins,
+  46 data pins over the 320 ps slew limit.
+- The bank's `scan_in[0]` has no port buffer, and its first chain flop lies
+  far from the pin, so its view asks 130.5 ps of setup there. With
+  `scan_in[9:8]` 420 um away on the west edge, the top misses setup on those
+  two paths by 70.3 ps (run 5, clock tree). Sign-off holds `scan_en` low in
+  function, but the view has the arc in every mode.
+- The top of run 4 was placed with the LEF of bank route run 2; the hand-off
+  LEF of run 3 differs in its implant-layer obstructions (sign-off `macros`).
+  Run 5 uses run 3's LEF.
+- Bank: setup -30.1 ps, 30 routing markers, 2 shorts, port skew 73.1 ps at
+  the last flop of chain 0; DRC is clean on the deck's sampled windows.
 - The UPF (upf/) is written for the top-level owner's tools. No tool on this
   machine reads it in full (OpenROAD's `read_upf` takes a subset without
   supply nets), so it has not been checked by a tool.
-- Own checks on the routed netlists of both levels (runs/own_checks.rst):
-  scan at both levels, four-state RTL and the power cut pass; flat timing
-  (setup -219.8 ps from `scan_in[8]`, hold -67.6 ps into the banks) and the
-  targets (clock insertion across levels 149.7 ps, channels 10.002 um after
-  the route stage's move onto the tracks) fail. The top's tree was balanced
-  to the latency in the bank's views (88.7 ps at SS) instead of the bank's
-  register insertion (232 ps).
+- Own checks on the routed netlists of run 4 (runs/own_checks.rst): scan at
+  both levels, four-state RTL and the power cut pass; flat timing (setup
+  -219.8 ps from `scan_in[8]`, hold -67.6 ps into the banks) and the targets
+  (clock insertion across levels 149.7 ps, channels 10.002 um) fail.
+- The Design review entries T1, T2 and F1 to F5 have not had a review of
+  their own.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
