@@ -254,6 +254,28 @@ router now runs four passes as well (commit f0d6c9a). This database was not
 taken as the bank's final: the top's run 5 was already built on the third
 run's views, and 245 markers are worse than the 37 it replaces.
 
+ECO on the third run, four router passes
+----------------------------------------
+
+The ECO stage of commit f0d6c9a (the shared round, four router passes) ran
+on another copy of the third run's routed database, four threads. The repair
+and the first three passes repeated the run above exactly; the fourth pass
+brought the markers from 245 to 30 in 11 minutes (78 minutes of routing in
+all):
+
+.. code-block:: text
+
+   ECO: 30 router violations
+   eco SS: setup WNS -3.3 ps, TNS -6.9 ps
+   eco FF: setup WNS 185.5 ps, TNS 0.0 ps
+   Clock eco SS: 4779 registers, insertion 259.4 ps (min 221.2, max 332.5), skew 111.3 ps
+
+Hold is +6.4 ps. This database became the bank's ECO stage, and the final
+stage, GDS and hand-off views were made from it. Its LEF is identical to
+that of the routed database, and the register clock latency of its views is
+240.6 ps at SS (240.7 ps before). The bank grid of this database is the one
+of run 3 (M5 straps every 5.4 um).
+
 Run 4: M5 straps every 2.7 um (scratch)
 ---------------------------------------
 

@@ -1,6 +1,45 @@
 Bank sign-off on the routed database
 ====================================
 
+Whole run on the ECO of bank route run 3
+----------------------------------------
+
+The bank's ECO stage (runs/dict_bank_route.rst, ECO on the third run, four
+router passes) and the final stage made from it had a whole run,
+``signoff run signoff/dict_bank.toml --record -j 8``, on the working tree
+after 88b6cd2, in about 16 minutes. A first whole run on the same database
+ended SIGNOFF FAIL on the record check alone (setup had moved from the
+recorded -30.1 ps), and the pending rows were brought to its figures. The
+recorded run then ended SIGNOFF OPEN, with 21 checks passing, and its
+figures replaced the bank's in runs/signoff.csv.
+
+==============  ========  ==================================================================
+Check           Verdict   Figure
+==============  ========  ==================================================================
+slack           open      setup -3.3 ps at SS (3 endpoints, -6.9 ps in all); hold +3.5 ps at FF
+                          (run 3: -30.1 ps and -0.8 ps)
+electrical      open      20 pins over the 320 ps slew limit at SS (run 3: 42); every port
+                          now has a buffer
+routing         open      23 markers in sign-off's check (run 3: 30)
+lvs             open      1 short on M3 (run 3: 2 on M2)
+clocks          open      port skew 72.9 ps at SS (limit 45.5 ps), the same one register
+ir              open      0.73% on VDD_DICT and 0.71% on VSS (limit 0.6%), grid unchanged
+drc             pass      on the deck's 46 sampled windows of 228
+gatesim         pass      22 of 22
+==============  ========  ==================================================================
+
+.. code-block:: text
+
+   slack | setup/func/SS | -0.003321 ns (at least 0), probe_key[11]$_DFFE_PN_/QN to rsp_local_id[5]$_SDFFE_PN0P_/D; 3 of 10292 endpoints miss
+   electrical | slew/func/SS | 20 pins over; worst _14010_/A2 0.3936 ns (at most 0.32)
+   lvs | shorts | 1 shorts: _06715_ to net2563
+   SIGNOFF OPEN dict_bank (not signed off): 21 passed; open: routing, ir, lvs, slack, clocks, electrical
+
+The ECO's repair_design ran before its router, and 20 pins went over the
+slew limit again on the wires that the router then laid. The grid of this
+database is still the 5.4 um one, so the IR drop is unchanged; the 2.7 um
+grid is in the scratch rebuild (runs/dict_bank_route.rst, run 4).
+
 Whole run on bank route run 3
 -----------------------------
 

@@ -19,8 +19,8 @@ stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 The design is **not signed off**. Both levels are routed to GDS and have had
 a whole `signoff run` each (runs/dict_bank_signoff.rst,
 runs/id_dict_signoff.rst); every miss stands in signoff/pending with its
-figure. The bank's router runs four passes and leaves 37 markers, and the
-bank misses setup by 30.1 ps at SS. The top of that sign-off run (run 4) ran
+figure. The bank's ECO round now runs to the end (four router passes, 30
+markers), and the bank misses setup by 3.3 ps at SS. The top of that sign-off run (run 4) ran
 its router's first pass only (13,413 markers) and misses setup by 106.6 ps
 at SS. That pass also showed that the bank's Liberty views had been written
 without wire parasitics and that the top's tree was balanced to the wrong
@@ -33,8 +33,8 @@ assertions, is entry F1 of the Design review.
 ## Targets and measured figures
 
 Bench and CI figures come from a clean checkout of c5cf577 (`.ci/run` with
-an empty HOME, all seven steps passing in about 18 minutes). Bank layout figures come from bank
-route run 3 (runs/dict_bank_route.rst) and its sign-off run; top layout
+an empty HOME, all seven steps passing in about 18 minutes). Bank layout figures come from the ECO
+of bank route run 3 (runs/dict_bank_route.rst) and its sign-off run; top layout
 figures from top run 4 (runs/id_dict_route.rst) and its sign-off run. Figures
 that rest on the typical-only macro views are estimates.
 
@@ -46,9 +46,9 @@ that rest on the typical-only macro views are estimates.
 | Rewrite latency | at most 15 cycles | 15 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | CI, `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 and 19, bank 30 and 19 | CI, `mutants` |
-| Bank setup at SS, routed and extracted | 0 ps or better | -30.1 ps (TNS -372 ps) | bank sign-off |
-| Bank hold, routed and extracted | 0 ps or better | -0.8 ps at `scan_in[0]` (no port buffer) | bank sign-off |
-| Bank router markers | none | 37 after four passes; 30 in sign-off's check, 2 shorts | bank `route` stage, sign-off |
+| Bank setup at SS, routed and extracted | 0 ps or better | -3.3 ps (TNS -6.9 ps) after the ECO round (-30.1 ps before it) | bank sign-off |
+| Bank hold, routed and extracted | 0 ps or better | +3.5 ps at FF | bank sign-off |
+| Bank router markers | none | 30 after the ECO's four router passes; 23 in sign-off's check, 1 short | bank `eco` stage, sign-off |
 | Top setup at SS | 0 ps or better | -106.6 ps (TNS -47.0 ns) | top sign-off |
 | Top hold | 0 ps or better | -33.7 ps at FF, 354 endpoints (134 from input ports, the worst among them; 220 from registers) | top sign-off |
 | Top router markers | none | 13,413 after the first pass; 753 shorts in LVS | top `route` stage, sign-off |
@@ -60,10 +60,10 @@ that rest on the typical-only macro views are estimates.
 | Bank clock | macros about 80 ps ahead of the registers | 62 to 73 ps ahead, register insertion 260 ps, spread 112 ps at SS | bank `route` stage |
 | Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.73% on VDD_DICT, 0.70% on VSS; top 3.90% on VSS, 3.74% on VDD | sign-off at both levels |
 | Bank power on the workload, TT | none (for IR) | 42.5 mW, of which 35.7 mW the five macros | bank sign-off |
-| Bank DRC, LVS | clean | DRC clean on the deck's 46 sampled windows of 228; 2 shorts | bank sign-off |
+| Bank DRC, LVS | clean | DRC clean on the deck's 46 sampled windows of 228; 1 short | bank sign-off |
 | Top DRC, LVS | clean | 728 DRC markers on 231 sampled windows of 1,152; 753 shorts | top sign-off |
 | Clock insertion across levels (own check) | at most 30 ps | run 4: 149.7 ps (bank registers late); run 5 after the tree, from the views: bank registers 18.7 ps early at SS, 3.5 ps late at FF | `make check-targets` on run 4, run 5 `cts` stage |
-| Sign-off at both levels | SIGNOFF PASS | bank: SIGNOFF OPEN, routing, lvs, slack, clocks, electrical and ir open, 21 checks pass; top (run 4): 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Sign-off at both levels | SIGNOFF PASS | bank (ECO of route run 3): SIGNOFF OPEN, routing, lvs, slack, clocks, electrical and ir open, 21 checks pass; top (run 4): 18 checks pass, 11 fail (gatesim, structure before its `[[allow]]` entry, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels) | signoff/pending, runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
 | Top gate-level runs | every run passes | 22 of 22 on the run-4 netlists with the bank assertions armed by the first reset (F1); 0 of 22 before | `signoff run --only gatesim` at the top |
 
 ## Building and testing
@@ -77,7 +77,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `.ci/run` | The test command: `make ci` |
 | `make ci` | Function checks (lock, design, bench, coverage, mutants) at both levels, the bank flow to global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order). It has not run from end to end in one go: the bank's ECO stage was stopped in its router and the top's was not run, and the recorded databases took their routed stage as the ECO stage's output (see Open items) |
+| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order). It has not run from end to end in one go: the top's ECO stage has not run, and the recorded top took its routed stage as the ECO stage's output (see Open items) |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut (runs/own_checks.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
@@ -112,11 +112,11 @@ flow rebuilds the top.
   (setup -70.3 ps at SS on the two `scan_in[9:8]` paths, hold +9.2 ps);
   global route, four router passes, the ECO, GDS and sign-off are still to
   run.
-- ECO at both levels. A bank ECO trial ran to the end: setup from -30.1 to
-  -2.3 ps and hold from 3.5 to 6.3 ps, but its router rerouted the whole bank
-  and left 245 markers after three passes, against the route stage's 37.
-  The ECO's router now runs four passes. The recorded final databases of both
-  levels are still copies of their routed databases, so `make` has not run
+- ECO. The bank's ECO round ran to the end on route run 3 (setup -30.1 to
+  -3.3 ps, hold +3.5 ps, 30 markers after four router passes; with three
+  passes it had left 245) and is the bank's recorded final. Its router
+  reroutes the whole bank (78 minutes at four threads). The top's recorded
+  final (run 4) is still a copy of its routed database, so `make` has not run
   end to end in one go.
 - Bank IR drop 0.73% against 0.6%. The bank grid in flow/dict_bank/grid.tcl
   now has M5 straps every 2.7 um (openroad's own static analysis on run 3:
@@ -139,8 +139,9 @@ flow rebuilds the top.
 - The top of run 4 was placed with the LEF of bank route run 2; the hand-off
   LEF of run 3 differs in its implant-layer obstructions (sign-off `macros`).
   Run 5 uses run 3's LEF.
-- Bank: setup -30.1 ps, 30 routing markers, 2 shorts, port skew 73.1 ps at
-  the last flop of chain 0; DRC is clean on the deck's sampled windows.
+- Bank (ECO of route run 3): setup -3.3 ps, 20 pins over the slew limit, 23
+  routing markers, 1 short, port skew 72.9 ps at the last flop of chain 0;
+  DRC is clean on the deck's sampled windows.
 - The UPF (upf/) is written for the top-level owner's tools. No tool on this
   machine reads it in full (OpenROAD's `read_upf` takes a subset without
   supply nets), so it has not been checked by a tool.
