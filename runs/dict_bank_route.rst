@@ -305,4 +305,24 @@ scratch folder, four threads (grid 50 s, global placement 201 s, placement
    grt FF: setup WNS 183.1 ps, TNS 0.0 ps
    grt: hold +8.11 ps, 16 extra global-route iterations
 
-The first detailed-route pass left 9,235 markers (run 3: 8,019).
+The route stage took 7,686 s, four passes:
+
+=====  ===========  ===========
+Pass   Markers      Run 3
+=====  ===========  ===========
+0      9,235        8,019
+1      1,823        1,088
+2      1,417        817
+3      119          37
+=====  ===========  ===========
+
+.. code-block:: text
+
+   route SS: setup WNS -14.1 ps, TNS -141.2 ps
+   route FF: setup WNS 198.1 ps, TNS 0.0 ps
+   Clock route SS: 4779 registers, insertion 259.6 ps (min 236.4, max 299.0), skew 62.7 ps
+
+Hold after extraction is -9.3 ps. The tree of this run spreads 62.7 ps at SS,
+against 112.0 ps in run 3. The denser M5 straps cost the router: 119 markers
+after four passes against 37. The ECO stage was started on this database in
+the same scratch folder.

@@ -28,14 +28,16 @@ id_dict_route (1)      id_dict    clock tree       -28.1       -29.7        +6.2
 id_dict_route (1)      id_dict    global route     -1,577.7    -226,790     -314.0     0         n/a     35,689       86,600 (79%)
 id_dict_route (2)      id_dict    global route     -2,941.7    -456,516     n/a        0         n/a     28,979       n/a
 id_dict_route (3)      id_dict    global route     -111.3      -60,935      n/a        0         n/a     28,716       n/a
-dict_bank_route (3)    dict_bank  routed, final    -30.1       -372         +3.5       n/a       37      15,721       10,098 (52%)
+dict_bank_route (3)    dict_bank  detailed route   -30.1       -372         +3.5       n/a       37      15,721       10,098 (52%)
 id_dict_route (4)      id_dict    clock tree       +0.3        0            +7.3       n/a       n/a     28,572       n/a
 id_dict_route (4)      id_dict    global route     -78.1       -16,843      -22.5      0         n/a     n/a          n/a
 id_dict_route (4)      id_dict    routed, final    -106.6      -47,858      -20.1      n/a       13,413  29,867       86,198 (79%)
 dict_bank_route (3)    dict_bank  ECO trial        -2.3        -4           +6.3       n/a       245     n/a          n/a
+dict_bank_route (3)    dict_bank  ECO, final       -3.3        -7           +3.5       n/a       30      n/a          n/a
 id_dict_route (5)      id_dict    clock tree       -70.3       -144         +9.2       n/a       n/a     28,440       86,075 (79%)
 dict_bank_route (4)    dict_bank  clock tree       +4.8        0            +3.8       n/a       n/a     15,580       10,075 (52%)
 dict_bank_route (4)    dict_bank  global route     +0.4        0            +8.1       0         n/a     15,899       10,114 (52%)
+dict_bank_route (4)    dict_bank  detailed route   -14.1       -141         -9.3       n/a       119     n/a          n/a
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 Hold before the clock tree is read with ideal clocks and is repaired at the

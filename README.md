@@ -32,8 +32,8 @@ assertions, is entry F1 of the Design review.
 
 ## Targets and measured figures
 
-Bench and CI figures come from a clean checkout of c5cf577 (`.ci/run` with
-an empty HOME, all seven steps passing in about 18 minutes). Bank layout figures come from the ECO
+Bench and CI figures come from a clean checkout of 537a9f3 (`.ci/run` with
+an empty HOME, all seven steps passing in about 15 minutes). Bank layout figures come from the ECO
 of bank route run 3 (runs/dict_bank_route.rst) and its sign-off run; top layout
 figures from top run 4 (runs/id_dict_route.rst) and its sign-off run. Figures
 that rest on the typical-only macro views are estimates.
