@@ -286,3 +286,26 @@ bank 3's ``scan_in`` pins, where the corrected view asks for 130.5 ps of setup
 (the bank's ``scan_in[0]`` has no port buffer, and its first chain flop lies
 far from the pin). In function mode sign-off holds ``scan_en`` low, but the
 bank's view has the arc whatever the mode, so the top is timed on it.
+
+Global route of run 5 stopped on congestion after its repair. It ran 3 h
+48 min, most of it in repair_timing's last-gasp phase (a backtrace of the
+running process showed ``repairSetup_LastGasp``):
+
+.. code-block:: text
+
+   grt_initial SS: setup WNS -1731.8 ps, TNS -355297.6 ps
+   repair_timing setup, start:  -1730.4 ps at m_axis_tdata[78], 1,860 endpoints
+   repair_timing setup, final:  -211.6 ps at u_result_merge...entry_low_id[12]/SI, 74 endpoints
+   repair_timing hold, start:   -259.9 ps at u_bank3/req_key[34], 384 endpoints
+   repair_timing hold, final:   -114.1 ps at u_bank2/req_valid, 101 hold buffers
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+No global-route database was saved, so the route stage did not start. Run 4,
+against the uncorrected views, started its setup repair at -578.7 ps and
+ended at -74.0 ps. After the tree, run 5 had held hold at +9.2 ps; the hold
+misses of -260 ps into the bank request pins appeared only with the global
+routes' parasitics, which points at the bank trunk (one 300 um stage from
+the port to the centre buffer, and 240 um from there to the branches) or at
+the bank views' request-pin hold arcs. Neither was examined further in this
+session. Global-route repair should also skip the last gasp
+(``-skip_last_gasp``).

@@ -35,6 +35,7 @@ id_dict_route (4)      id_dict    routed, final    -106.6      -47,858      -20.
 dict_bank_route (3)    dict_bank  ECO trial        -2.3        -4           +6.3       n/a       245     n/a          n/a
 dict_bank_route (3)    dict_bank  ECO, final       -3.3        -7           +3.5       n/a       30      n/a          n/a
 id_dict_route (5)      id_dict    clock tree       -70.3       -144         +9.2       n/a       n/a     28,440       86,075 (79%)
+id_dict_route (5)      id_dict    global route     -211.6      -1,857       -114.1     stopped   n/a     31,843       n/a
 dict_bank_route (4)    dict_bank  clock tree       +4.8        0            +3.8       n/a       n/a     15,580       10,075 (52%)
 dict_bank_route (4)    dict_bank  global route     +0.4        0            +8.1       0         n/a     15,899       10,114 (52%)
 dict_bank_route (4)    dict_bank  detailed route   -14.1       -141         -9.3       n/a       119     n/a          n/a

@@ -108,10 +108,11 @@ flow rebuilds the top.
 
 - Top run 5 (runs/id_dict_route.rst) is built with the corrected bank views,
   the banks and register files on the tracks, the tree balanced to the bank
-  registers and the stronger strip grid. It has reached the clock tree
-  (setup -70.3 ps at SS on the two `scan_in[9:8]` paths, hold +9.2 ps);
-  global route, four router passes, the ECO, GDS and sign-off are still to
-  run.
+  registers and the stronger strip grid. It reached the clock tree (setup
+  -70.3 ps at SS on the two `scan_in[9:8]` paths, hold +9.2 ps), but its
+  global route stopped on congestion after 3 h 48 min of repair, with setup
+  at -211.6 ps and hold at -114.1 ps into the bank request pins; route, ECO,
+  GDS and sign-off did not run. The cause is not yet found.
 - ECO. The bank's ECO round ran to the end on route run 3 (setup -30.1 to
   -3.3 ps, hold +3.5 ps, 30 markers after four router passes; with three
   passes it had left 245) and is the bank's recorded final. Its router
