@@ -32,6 +32,11 @@ proc bump_rows {block strip_top} {
 # Every bump as {x y net}. Supply and ground alternate between neighbouring sites in
 # both directions. A pad over a bank carries VDD_DICT, one over the strip VDD, and a
 # site whose pad is not wholly over one bank or over the strip has no bump.
+# The first site, at the west end of the strip, is ground. In top run 8 it was VDD, and
+# the worst drops of both rails lay at register files and their clock buffers 25 to
+# 45 um from the nearest strip bump of their rail (VSS 1.88% at bank 0's west register
+# file, 45 um from one); with the phase turned, each of those points has a bump of its
+# rail within 24 um.
 proc bump_sites {block strip_top} {
   set banks {}
   foreach inst [$block getInsts] {
@@ -59,7 +64,7 @@ proc bump_sites {block strip_top} {
         }
       }
       if {$supply ne ""} {
-        set net [expr {($column + $row) % 2 ? "VSS" : $supply}]
+        set net [expr {($column + $row) % 2 ? $supply : "VSS"}]
         lappend sites [list $x $y $net]
       }
       incr row

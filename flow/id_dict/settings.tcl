@@ -98,6 +98,12 @@ set buffer_clock_lead 80.0
 set buffer_clock_buffer BUFx12_ASAP7_75t_L
 
 # Detailed route
-# Four passes, with the fill placed after the router, as in the bank, and four in the ECO
-set route_end_iteration 3
-set eco_route_end_iteration 3
+# The fill goes in after the router, as in the bank. Top run 8 stopped after four
+# passes at both stages, with 1,271 markers left by the route stage and 2,444 by the
+# ECO's router, and sign-off found 1,128 routing markers, 69 shorts and 128 DRC
+# markers where they lay. The count still fell at each pass (15,771, 4,237, 3,864,
+# 1,271), and each pass took less time as the count fell (7.7 minutes for the
+# fourth), so both stages now run up to sixteen passes; the router stops early when
+# none is left.
+set route_end_iteration 15
+set eco_route_end_iteration 15
