@@ -209,8 +209,9 @@ Findings of the first full pass
 These come from the whole sign-off runs of both routed levels
 (runs/id_dict_signoff.rst, runs/own_checks.rst) and from the rebuild of the
 top that followed (runs/id_dict_route.rst, runs 5 to 8, and
-runs/dict_bank_route.rst, run 5). F1 to F10 are made.
-None of them has had a review of its own.
+runs/dict_bank_route.rst, run 5, and runs/id_dict_route.rst, run 9). F1 to
+F13 are made at the top; F11 is not yet made in the bank. None of them has had
+a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +338,35 @@ None of them has had a review of its own.
      - In an ECO, a net whose pin the router reports without an access point
        loses its wires and the router runs again, at most three more times.
      - the ECO stage's log at each level
+   * - F11
+     - The route and ECO stages of both levels stopped the detailed router
+       after four passes. Top run 8 was left with 1,271 markers after its
+       route stage and 2,444 after its ECO, and sign-off found 1,128 routing
+       markers, 69 shorts (one of VDD to VSS) and 128 DRC markers there; the
+       bank's route run 5 kept 44 and its ECO 307.
+     - major
+     - The top's route and ECO stages run up to sixteen passes (the router
+       stops at none left). In the bank, a trial from run 5's global route
+       with sixteen passes left 4 markers; the bank's flow keeps four passes
+       until the bank is rebuilt (open).
+     - ``routing``, ``drc`` and ``lvs`` at the top
+   * - F12
+     - Top run 8 dropped 1.88% on VSS (limit 1.8%) at bank 0's west register
+       file, 45 um from the nearest VSS bump of the strip's single row; the
+       worst VDD points lay 25 to 38 um from a VDD bump.
+     - moderate
+     - The strip's first bump is ground, which puts a bump of each rail
+       within 24 um of each of those points, with as many bumps a rail.
+     - ``ir`` at the top
+   * - F13
+     - At a placement density of 0.60 the top's logic was packed at up to
+       0.71 between x 170 and 310 um around bank 2's register files, with
+       most of the strip empty. Run 8's routing markers lay there (1,111 of
+       1,128 in x 250 to 275 um), and in run 9's first attempt global route
+       needed 69 extra rounds and routed two clock nets 180 and 276 um out of
+       their way, with setup at -1,566 ps before repair.
+     - major
+     - Routability-driven global placement at a density of 0.50. The peak
+       bin fell to 0.51, and global route needed 5 extra rounds, with no
+       clock net out of its way.
+     - the grt stage's report, ``routing`` at the top

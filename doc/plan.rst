@@ -688,3 +688,26 @@ run 8 were made with them.
   that pin's net loses its wires and the router runs again, at most three
   more times. Each retry routes from the start, which costs another full
   router run at that level.
+
+Changes for top run 9
+---------------------
+
+Top run 9 is built by ``make`` against the routed bank's hand-off views
+(bank route run 5). These changes to the top's flow came with it (Design
+review, F11 to F13).
+
+* Top grid: the bump pattern's phase is turned, so that the strip's first
+  bump, at its west end, is ground. Run 8's worst drops on both rails lay at
+  register files and their clock buffers 25 to 45 um from the nearest strip
+  bump of their rail (VSS 1.88% at bank 0's west register file); with the
+  phase turned, each of those points has a bump of its rail within 24 um. The
+  number of bumps on each rail is unchanged.
+* Top placement: routability-driven, as in the bank, at a target density of
+  0.50 for 0.60. At 0.60 the logic lay at up to 0.71 of each 10 um bin between
+  x 170 and 310 um, and global route there needed 69 extra rounds against
+  overflow and sent two clock nets 180 and 276 um out of their way (run 9's
+  first attempt, stopped in its global route stage). The peak is now 0.51.
+* Top route: the route and ECO stages run up to sixteen router passes, for
+  four. The router stops early when no marker is left. The bank keeps four
+  passes until it is rebuilt (its route stage left 44 markers; a trial from
+  the same global route with sixteen left 4, runs/dict_bank_route.rst).

@@ -5,7 +5,7 @@ load_stage grid
 
 set_dont_use $dont_use
 buffer_ports
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 stitch_top_chains
 connect_supplies

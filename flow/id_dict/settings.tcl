@@ -66,7 +66,14 @@ set clock_layers {M4 M7}
 set supply_pin_layer M9
 
 # Placement
-set place_density 0.60
+# At a density of 0.60 the placer packed the top logic into x 170 to 310 um at 0.55 to
+# 0.71 of each 10 um bin (the clock tree database of run 9's first attempt), around
+# bank 2's register files, and left the strip west of 130 um and east of 330 um
+# empty. Global route there needed 69 extra rounds against overflow, routed two
+# clock nets 180 and 276 um out of their way, and in run 8 1,111 of sign-off's
+# 1,128 routing markers lay in x 250 to 275 um. The target is now 0.50, and the placer
+# is routability-driven, as in the bank.
+set place_density 0.50
 set hold_margin 10
 set setup_margin 0
 
