@@ -346,9 +346,12 @@ a review of its own.
        bank's route run 5 kept 44 and its ECO 307.
      - major
      - The top's route and ECO stages run up to sixteen passes (the router
-       stops at none left). In the bank, a trial from run 5's global route
-       with sixteen passes left 4 markers; the bank's flow keeps four passes
-       until the bank is rebuilt (open).
+       stops at none left); top run 9 was left with 3 markers after its route
+       stage and 2 after its ECO. In the bank, a trial from run 5's global
+       route with sixteen passes left 4 markers after the route stage, but its
+       ECO still left 235 (307 with four), since the ECO's retry reroutes the
+       whole bank. The bank's flow keeps four passes until the bank is rebuilt,
+       and its ECO router is open.
      - ``routing``, ``drc`` and ``lvs`` at the top
    * - F12
      - Top run 8 dropped 1.88% on VSS (limit 1.8%) at bank 0's west register
@@ -357,7 +360,11 @@ a review of its own.
      - moderate
      - The strip's first bump is ground, which puts a bump of each rail
        within 24 um of each of those points, with as many bumps a rail.
-     - ``ir`` at the top
+       This did not hold: each register file draws on both rails, and in
+       top run 9 VSS fell to 1.36% but VDD rose to 2.43% at the same
+       register file, now 40 um from a VDD bump. A fix that brings a bump of
+       both rails near each register file is open.
+     - ``ir`` at the top (fails on VDD)
    * - F13
      - At a placement density of 0.60 the top's logic was packed at up to
        0.71 between x 170 and 310 um around bank 2's register files, with

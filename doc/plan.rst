@@ -701,7 +701,10 @@ review, F11 to F13).
   register files and their clock buffers 25 to 45 um from the nearest strip
   bump of their rail (VSS 1.88% at bank 0's west register file); with the
   phase turned, each of those points has a bump of its rail within 24 um. The
-  number of bumps on each rail is unchanged.
+  number of bumps on each rail is unchanged. In run 9 VSS passed (1.36%),
+  but VDD rose to 2.43% at bank 0's west register file, now 40 um from a
+  VDD bump: a register file draws on both rails, and needs a bump of each
+  near it (open).
 * Top placement: routability-driven, as in the bank, at a target density of
   0.50 for 0.60. At 0.60 the logic lay at up to 0.71 of each 10 um bin between
   x 170 and 310 um, and global route there needed 69 extra rounds against
@@ -710,4 +713,5 @@ review, F11 to F13).
 * Top route: the route and ECO stages run up to sixteen router passes, for
   four. The router stops early when no marker is left. The bank keeps four
   passes until it is rebuilt (its route stage left 44 markers; a trial from
-  the same global route with sixteen left 4, runs/dict_bank_route.rst).
+  the same global route with sixteen left 4, but its ECO still left 235,
+  runs/dict_bank_route.rst).

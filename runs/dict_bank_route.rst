@@ -442,3 +442,28 @@ Setup at SS            -23.1 ps     -9.0 ps
 Hold (worst corner)    +2.9 ps      +5.1 ps
 Router markers         38           307
 =====================  ===========  ===========
+
+Trial: sixteen router passes from run 5's global route
+------------------------------------------------------
+
+To see whether more router passes would clean the bank (Design review,
+F11), run 5's global-route database was routed again in a scratch build
+folder, with the route and ECO stages of the committed scripts and the
+bank's settings changed only in the two pass limits (sixteen for four),
+four threads, beside top run 9. This is a trial: the bank's flow keeps four
+passes, and neither the database nor its views were used.
+
+.. code-block:: text
+
+   route: passes 8,729, 1,530, 1,196, 44 (as run 5), then 9, 8, 8, 4 and 4 for the other eight
+   route SS: setup WNS -23.7 ps, TNS -435.7 ps
+   ECO: first try stopped with DRT-1231 at u_tracker.g_entry[7].waiting SI, as in run 5
+   ECO retry: 1,418, 487, 454, 238, then 235 for the other twelve passes
+   eco SS: setup WNS -9.0 ps, TNS -54.0 ps
+   stage times: route 5,591 s, ECO 5,111 s
+
+The route stage's first four passes repeated run 5's counts, and the later
+passes took it from 44 to 4 markers in about 30 minutes. The ECO gained
+little: its retry reroutes the whole bank, and the router settled at 235
+markers (307 with four passes). The ECO router, not the pass limit, is what
+leaves the bank's markers; that is open.

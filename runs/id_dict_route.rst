@@ -447,3 +447,53 @@ stopped in its first pass with DRT-1231 at the scan enable pin of
 destroyed that net's wires and routed again from the start, and its four
 passes left 5,511, 3,172, 3,108 and 2,444 markers, more than the route stage
 had left.
+
+Run 9: built by ``make`` against the routed bank
+------------------------------------------------
+
+Run 9 is what ``make top-gds top-image`` builds from a clean top build folder
+against the routed bank's hand-off views (bank route run 5; register clock
+latency 243.2 ps at SS behind the pin). Inputs: 584968e (the bump phase,
+routability-driven placement at a density of 0.50, and up to sixteen router
+passes; Design review F11 to F13), eight threads. Synthesis gave 24,774 cells,
+as in runs 7 and 8.
+
+A first attempt at c9ad6f4, still at a density of 0.60, was stopped in its
+global route stage: global route took 29 minutes with 69 extra rounds
+against overflow, two clock nets (``clknet_0_u_offset_sum.low_clk`` and
+``clk_bank_trunk``) stayed 276 and 182 um out of their way after the
+stage's second try, and setup before repair was -1,566 ps at SS on a signal
+net of 97.6 fF. Its clock tree database had the logic at up to 0.71 of each
+10 um bin between x 170 and 310 um, with the strip west of 130 um and east of
+330 um empty (F13).
+
+Stage times: floorplan 16 s, grid 25 s, global placement 197 s, placement
+167 s, clock tree 326 s, global route with repair 418 s (39 s of global
+route, 5 extra rounds), detailed route 3,378 s, ECO 2,457 s, final 71 s.
+The peak bin of the placed strip is 0.51.
+
+.. code-block:: text
+
+   place SS: setup WNS 2.0 ps; hold -6.2 ps (before the tree)
+   cts SS: setup WNS 1.1 ps, TNS 0.0 ps; hold +8.2 ps; 29,184 cells, SLVT 5.9%
+   Clock cts SS: 4779 registers, insertion 457.4 ps (410.2 to 486.1), spread 75.9 ps
+   Clock cts SS: bank registers 446.9 ps (243.2 ps behind the pin), -10.5 ps after the registers
+   grt_initial SS: setup WNS -108.6 ps, TNS -61106.3 ps
+   grt SS: setup WNS -2.5 ps, TNS -2.6 ps; hold +8.0 ps; 29,316 cells, SLVT 7.7%
+   route SS: setup WNS -38.6 ps, TNS -313.4 ps; hold +2.6 ps (FF)
+   Clock route SS: insertion 450.1 ps (405.4 to 509.3), spread 103.9 ps; bank registers 9.5 ps after the registers
+   Clock route: register clock pin slew up to 184.1 ps
+   ECO: 19 clock pins over 80.0 ps of slew
+   ECO: 17 port buffers, 162 nets rerouted
+   eco SS: setup WNS -10.1 ps, TNS -90.2 ps; hold +6.0 ps; 29,376 cells, SLVT 7.8%
+   Clock eco SS: insertion 450.3 ps (406.3 to 509.6), spread 103.3 ps; register clock pin slew up to 68.4 ps
+   final: setup WNS -7.4 ps, TNS -57.6 ps; hold +6.0 ps
+
+The route stage's passes left 12,965, 2,244, 1,740, 183, 56, 21, 21 and then
+3 markers for the other eight (run 8: 1,271 after four). In the ECO the
+router first stopped with DRT-1231 at the scan enable pin of
+``u_repeat_queue.run_tag[1][3]``, a net that the round had not touched; the
+retry left 2,032, 393, 356, 4, 4 and then 2 markers. Seventeen of the 19
+slow clock pins are ``bank_base`` registers on two leaf nets of
+``u_offset_sum.high_clk`` (101 to 184 ps before the ECO); the tree was not
+examined for why those leaves were so slow.

@@ -1,6 +1,63 @@
 Top sign-off on the routed database
 ===================================
 
+Whole run on top run 9
+----------------------
+
+The routed top of run 9 (runs/id_dict_route.rst), built by ``make`` against
+the hand-off views of bank route run 5 and with its GDS merged in, went
+through two whole runs, ``signoff run signoff/id_dict.toml --record``, from
+the working tree after 584968e, after the bank's recorded whole run
+(runs/dict_bank_signoff.rst), whose report its levels check read. The first
+(``-j 11``, about 17 minutes) ended SIGNOFF FAIL only because the pending
+rows ``id_dict:macros``, ``id_dict:lvs`` and ``id_dict:drc`` had nothing left
+to fail under; those rows were removed and the others brought to run 9's
+figures. The second (``-j 8``, ``--out build/signoff/id_dict_run9``, about
+22 minutes, beside the own checks) gave the verdict below and the same
+figures, which replaced the top's in runs/signoff.csv. The own checks read
+the first run's exported netlist and SPEF.
+
+==============  ========  ==================================================================
+Check           Verdict   Figure
+==============  ========  ==================================================================
+slack           open      setup -7.4 ps at SS (3 of 10,500 endpoints, -18.2 ps in all); hold
+                          passes at every corner (+4.5 ps at FF, +20.6 ps at SS)
+clocks          open      port skew 47.8 ps at SS (1 of 456 port registers); clock slew
+                          65.0 ps at TT (10 of 4,779 pins)
+electrical      open      9 pins over the 320 ps slew limit at SS (worst 401 ps), 6 at TT and FF
+routing         open      2 markers (M4 end-of-line keep-out), no shorts, no opens
+ir              open      2.43% on VDD (limit 1.8%) at bank 0's west register file; VSS
+                          1.36%, VDD_DICT 1.20%
+levels          open      the bank's whole run is OPEN
+macros          pass      the routed bank's LEF and Liberty views
+lvs             pass      no shorts or opens (metal and vias traced to the cells' pins)
+drc             pass      no marker on the deck's 231 sampled windows of 1,152
+gatesim         pass      22 of 22
+power           pass      247.5 mW at TT on the workload run
+==============  ========  ==================================================================
+
+The other checks passed as well (lock, placement, size, structure, design,
+equiv, crossings, parasitics, corners, grid, exceptions, constrained, sdc,
+bench, coverage, mutants with 29 of 30 and 19 of 20, goals).
+
+.. code-block:: text
+
+   SIGNOFF OPEN id_dict (not signed off): 23 passed; open: routing, ir, slack, clocks, electrical, levels
+   slack | setup/func/SS | -0.007405 ns, u_result_merge.queue_read[1][1]$_SDFFCE_PN0P_/QN to m_axis_tdata[46]$_SDFFE_PP0P_/D; 3 of 10500 endpoints miss
+   clocks | port_skew/func/SS/clk | 0.04776 ns (at most 0.04545), m_axis_tdata[42]$_DFFE_PP_/CLK at 0.4981, mean 0.4503
+   clocks | slew/func/TT | 65.021 ps (at most 60), u_offset_sum.prefix_sum[0][39]$_DFF_P_/CLK; 10 of 4779 pins over
+   ir | drop/VDD | 2.4314 % (at most 1.8), 17 mV at g_bank[0].u_bucket_buffer.u_info_store.u_macro (15.142, 28.752)
+   routing | rules/Lef58EolKeepOut/M4 | 2, g_bank[1].u_bucket_buffer.info_out[40] and [41] with net7726 at (131.761, 18.80) um
+
+Against run 8's whole run, setup improved from -34.6 to -7.4 ps, hold from
+-17.2 ps to a pass, port skew from 65.9 to 47.8 ps, routing markers from
+1,128 to 2, LVS from 69 shorts to none and DRC from 128 markers to none; the
+``macros`` check passes with the routed bank's views. IR drop got worse:
+the turned bump phase mended VSS (1.88% to 1.36%) but left bank 0's west
+register file 40 um from a VDD bump, and VDD rose from 1.62% to 2.43%
+(Design review, F12). The 10 slow clock pins at TT were not traced to their
+leaves; 19 pins had been over 80 ps before the ECO's clock buffers.
+
 Whole run on top run 8
 ----------------------
 

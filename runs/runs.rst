@@ -54,8 +54,16 @@ id_dict_route (8)      id_dict    clock tree       -3.3        -12          +4.7
 id_dict_route (8)      id_dict    global route     -43.7       -1,200       +8.1       0         n/a     29,071       n/a
 id_dict_route (8)      id_dict    detailed route   -51.2       -11,250      -1.7       n/a       1,271   n/a          n/a
 id_dict_route (8)      id_dict    ECO, final       -47.9       -5,071       +1.8       n/a       2,444   29,140       86,158 (79%)
+id_dict_route (9)      id_dict    clock tree       +1.1        0            +8.2       n/a       n/a     29,184       86,154 (79%)
+id_dict_route (9)      id_dict    global route     -2.5        -3           +8.0       0         n/a     29,316       86,177 (79%)
+id_dict_route (9)      id_dict    detailed route   -38.6       -313         +2.6       n/a       3       29,316       86,177 (79%)
+id_dict_route (9)      id_dict    ECO, final       -7.4        -58          +6.0       n/a       2       29,376       86,184 (79%)
+dict_bank_route (5t)   dict_bank  detailed route   -23.7       -436         n/a        n/a       4       n/a          n/a
+dict_bank_route (5t)   dict_bank  ECO trial        -9.0        -54          n/a        n/a       235     n/a          10,226 (53%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
+The rows marked (5t) are the trial of runs/dict_bank_route.rst: bank run 5's
+global route routed again with sixteen router passes, in a scratch build.
 Hold before the clock tree is read with ideal clocks and is repaired at the
 clock tree stage. Global-route rows of the top marked n/a for hold stopped
 before repair. The records of these runs are in this folder:

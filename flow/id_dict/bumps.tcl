@@ -36,7 +36,8 @@ proc bump_rows {block strip_top} {
 # the worst drops of both rails lay at register files and their clock buffers 25 to
 # 45 um from the nearest strip bump of their rail (VSS 1.88% at bank 0's west register
 # file, 45 um from one); with the phase turned, each of those points has a bump of its
-# rail within 24 um.
+# rail within 24 um. In run 9 that mended VSS but left the same register file 40 um
+# from a VDD bump (2.43% on VDD): each register file needs a bump of both rails.
 proc bump_sites {block strip_top} {
   set banks {}
   foreach inst [$block getInsts] {
