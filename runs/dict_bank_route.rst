@@ -467,3 +467,14 @@ passes took it from 44 to 4 markers in about 30 minutes. The ECO gained
 little: its retry reroutes the whole bank, and the router settled at 235
 markers (307 with four passes). The ECO router, not the pass limit, is what
 leaves the bank's markers; that is open.
+
+The ECO's 235 markers (its router report) were counted by kind: 205 are M1
+to M3 spacing, 179 of them on M2, and 195 involve a clock net, 124 of those
+against a VDD_DICT or VSS rail. Most are the gated clocks of the tracker and
+request queue entries (``clknet_0_u_tracker.g_entry[N].entry_clock`` and
+their leaves), between x 30 and 90 um. The route stage's 4 markers are of
+another kind: M4 shorts and spacing at the pins of two SRAM macros. Why the
+ECO's router cannot fit the clock nets that the route stage routed cleanly
+was not found. The roots among them (``clknet_0_*``) carry the tree's
+non-default rules (``CTS_NDR_*``, read from the trial's ECO database); 98 of
+the bank's 698 clock nets have one.

@@ -361,3 +361,36 @@ check's clock pin drive, and the tree brings the four bank pins in 32 ps
 apart (224 to 256 ps at SS). Flat timing's worst hold is 13 ps worse than
 sign-off's top-level figure; its paths were not read, so the difference is
 not explained.
+
+Routed netlists of bank run 5 and top run 9
+-------------------------------------------
+
+The checks that read the top's layout ran again with ``make`` on the netlist
+and SPEF of top run 9's whole sign-off run (``build/signoff/id_dict``), with
+bank route run 5's as before, from the working tree after 584968e. The bank
+scan, the four-state RTL run and the UPF check read nothing that changed and
+were not run again; their rows are the previous section's.
+
+==============================  ========  ===============================================================
+Check                           Result    Figure
+==============================  ========  ===============================================================
+Scan, bank                      PASS      previous section (bank run 5, not run again)
+Scan, top                       PASS      10 of 10 chains, 23,895 flops
+Four-state RTL                  PASS      previous section (not run again)
+Flat timing                     FAIL      worst setup -9.0 ps at SS inside each bank (``probe_key[10]``
+                                          to ``u_rsp_queue.stored[0][10]``, the bank's own miss); across a
+                                          bank boundary setup +90.3 ps and hold +7.0 ps at SS, +6.7 ps at
+                                          FF; worst hold +6.0 ps at FF
+Targets                         PASS      clock insertion across levels 25.8 ps at FF (bank 2's
+                                          registers late; 12.6 ps at SS); channels 9.95 um, bank
+                                          utilization 52.8%, SLVT 6.1% bank, 7.8% top, 6.6% whole design
+Power cut                       PASS      400 cycles without VDD_DICT, 16,814 cycles checked; 12,288
+                                          results matched the model in 16,823 cycles (about 25 minutes)
+UPF                             FAIL      previous section (not run again)
+==============================  ========  ===============================================================
+
+The top's tree was balanced to the routed bank's register latency (243.2 ps
+behind the pin at SS), and the hold misses across the bank boundary of run 8
+are gone. At SS the bank registers are 7.8 ps early (bank 0) to 12.6 ps late
+(bank 2) against the top's mean of 450.3 ps; at FF all four are late, by 9.1
+to 25.8 ps, since the balance is made at SS.
