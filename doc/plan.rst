@@ -704,7 +704,9 @@ review, F11 to F13).
   number of bumps on each rail is unchanged. In run 9 VSS passed (1.36%),
   but VDD rose to 2.43% at bank 0's west register file, now 40 um from a
   VDD bump: a register file draws on both rails, and needs a bump of each
-  near it (open).
+  near it (open). The grid itself does not follow the bump nets (every pad
+  has M9 straps of all three nets), so the phase changes only sign-off's
+  feed points; run 9's grid stage log matches run 8's.
 * Top placement: routability-driven, as in the bank, at a target density of
   0.50 for 0.60. At 0.60 the logic lay at up to 0.71 of each 10 um bin between
   x 170 and 310 um, and global route there needed 69 extra rounds against

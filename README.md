@@ -119,8 +119,11 @@ flow rebuilds the top.
 - Top IR drop on VDD is 2.43% against 1.8%, at bank 0's west register file.
   Run 9 turned the strip's bump phase to mend run 8's 1.88% on VSS there
   (now 1.36%), which left that register file 40 um from the nearest VDD
-  bump (Design review, F12). Each register file needs a bump of both rails
-  near it; the grid has not been changed again.
+  bump (Design review, F12). With one row of bumps on a 40 um pitch, the
+  register file at the strip's west end cannot have a bump of each rail
+  within 20 um, so the fix is likely to need more strap metal there or a
+  register file moved east; neither has been tried. The bump nets set only
+  sign-off's feed points: every pad has M9 straps of all three nets.
 - Bank: setup -9.0 ps, one port register 98.7 ps late behind a clock gate
   that the tree hung 43 um from its leaf (port skew), 4 pins over the slew
   limit, 42 routing markers, 6 shorts, 1 DRC marker. The ECO's clock buffer
@@ -136,8 +139,9 @@ flow rebuilds the top.
 - Own checks on the netlists of bank run 5 and top run 9
   (runs/own_checks.rst): scan through every chain at both levels, the
   four-state RTL run, the targets (clock insertion across levels 25.8 ps)
-  and the gate-level power cut pass; flat timing fails on the bank's own setup miss (-9.0 ps;
-  across a bank boundary setup and hold pass), and the UPF check fails.
+  and the gate-level power cut pass; flat timing fails on the bank's own
+  setup miss (-9.0 ps; across a bank boundary setup and hold pass), and the
+  UPF check fails.
 - The Design review entries T1, T2 and F1 to F13 have not had a review of
   their own.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
