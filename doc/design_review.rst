@@ -350,8 +350,11 @@ a review of its own.
        stage and 2 after its ECO. In the bank, a trial from run 5's global
        route with sixteen passes left 4 markers after the route stage, but its
        ECO still left 235 (307 with four), since the ECO's retry reroutes the
-       whole bank. The bank's flow keeps four passes until the bank is rebuilt,
-       and its ECO router is open.
+       whole bank. Most of those 235 were gated clock roots, which carry the
+       tree's non-default rules, at M2 spacing to the rails; a second trial
+       that cleared those rules before the ECO's router left only the route
+       stage's 4 (runs/dict_bank_route.rst, trial 2). The bank's flow keeps
+       four passes and the rules until the bank is rebuilt (open).
      - ``routing``, ``drc`` and ``lvs`` at the top
    * - F12
      - Top run 8 dropped 1.88% on VSS (limit 1.8%) at bank 0's west register

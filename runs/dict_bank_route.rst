@@ -478,3 +478,26 @@ ECO's router cannot fit the clock nets that the route stage routed cleanly
 was not found. The roots among them (``clknet_0_*``) carry the tree's
 non-default rules (``CTS_NDR_*``, read from the trial's ECO database); 98 of
 the bank's 698 clock nets have one.
+
+Trial 2: the ECO with the clock trees' non-default rules cleared
+----------------------------------------------------------------
+
+The ECO stage ran again on trial 1's route database (sixteen passes, 4
+markers), with one change in the scratch copy of the ECO round: just before
+its detailed route, the non-default rule of every net that had one was
+cleared (``setNonDefaultRule NULL``; 98 nets, the clock tree's roots). Eight
+threads, 744 s.
+
+.. code-block:: text
+
+   ECO: repair for SS, ports, slew: 3 port buffers, 122 nets rerouted (as in trial 1)
+   ECO router: 1,018, 59, 20, 5, 5, then 4 for the other ten passes; no DRT-1231
+   ECO: 4 router violations (the route stage's 4, at the pins of u_key_sram1 and u_id_sram)
+   eco SS: setup WNS -8.7 ps, TNS -57.8 ps; hold +3.9 ps
+   Clock eco SS: 4779 registers, insertion 261.9 ps (min 234.1, max 359.5), skew 125.4 ps
+
+With the rules cleared, the ECO's router added no marker to the route
+stage's, where with them it settled at 235, and it did not stop on
+DRT-1231. The clock nets then route at the LEF's spacing, which is also what
+sign-off holds them to. Neither change is in the bank's flow yet: both need a
+rebuild of the bank and then of the top, which this session had no time for.

@@ -59,7 +59,8 @@ id_dict_route (9)      id_dict    global route     -2.5        -3           +8.0
 id_dict_route (9)      id_dict    detailed route   -38.6       -313         +2.6       n/a       3       29,316       86,177 (79%)
 id_dict_route (9)      id_dict    ECO, final       -7.4        -58          +6.0       n/a       2       29,376       86,184 (79%)
 dict_bank_route (5t)   dict_bank  detailed route   -23.7       -436         n/a        n/a       4       n/a          n/a
-dict_bank_route (5t)   dict_bank  ECO trial        -9.0        -54          n/a        n/a       235     n/a          10,226 (53%)
+dict_bank_route (5t)   dict_bank  ECO trial        -9.0        -54          n/a        n/a       235     n/a          10,228 (53%)
+dict_bank_route (5t)   dict_bank  ECO trial 2      -8.7        -58          +3.9       n/a       4       n/a          10,228 (53%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The rows marked (5t) are the trial of runs/dict_bank_route.rst: bank run 5's

@@ -129,7 +129,10 @@ flow rebuilds the top.
   limit, 42 routing markers, 6 shorts, 1 DRC marker. The ECO's clock buffer
   mended that gate's clock slew but not its late branch. A trial with
   sixteen router passes cleaned the route stage (4 markers) but not the ECO
-  (235), whose retry reroutes the whole bank (runs/dict_bank_route.rst).
+  (235); a second trial that cleared the clock trees' non-default rules
+  before the ECO's router left only those 4 (runs/dict_bank_route.rst).
+  Neither is in the bank's flow yet, since each needs a rebuild of both
+  levels.
 - The top is open at `levels` while the bank's whole run is OPEN.
 - Runs do not repeat across machines: bank run 5 had run 4's inputs and
   thread count and parted from it at the clock tree.
