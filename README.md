@@ -35,8 +35,8 @@ and F7 (bank scan inputs gated with `scan_en`, 0b56bd1).
 
 ## Targets and measured figures
 
-Bench and CI figures come from a clean checkout of c6f6ddf (`.ci/run` with
-an empty HOME, all seven steps passing in about 14 minutes). Bank layout
+Bench and CI figures come from a clean checkout of 4cb3b02 (`.ci/run` with
+an empty HOME, all seven steps passing in about 13 minutes). Bank layout
 figures come from bank route run 5 and its whole sign-off run, top layout
 figures from top run 9 and its whole sign-off run. Figures that rest on the
 typical-only macro views are estimates.
