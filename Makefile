@@ -52,10 +52,12 @@ handoff: $(foreach view,$(HANDOFF_VIEWS),$(word 2,$(subst :, ,$(view))))
 
 # Sign-off: both levels to GDS, the command at each level (bank first, since the top's
 # levels check reads the bank's report), then the own checks. Every step runs, and the
-# target fails at the end if any of them failed.
+# target fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run, as a release run does.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@failed=; \
-	signoff run signoff/dict_bank.toml || failed="$$failed dict_bank"; \
-	signoff run signoff/id_dict.toml || failed="$$failed id_dict"; \
+	signoff run signoff/dict_bank.toml $(SIGNOFF_FLAGS) || failed="$$failed dict_bank"; \
+	signoff run signoff/id_dict.toml $(SIGNOFF_FLAGS) || failed="$$failed id_dict"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

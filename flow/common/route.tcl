@@ -37,6 +37,33 @@ proc read_stage_parasitics {stage} {
   }
 }
 
+# Signal nets named as sources of the router's markers in its report
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS VDD_DICT}} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# A database net by the name that a report gives, with or without escapes
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name in the database"
+  }
+  return $net
+}
+
 # Router markers, one "violation type" line each in the report
 proc count_route_violations {report} {
   if {![file exists $report]} {
@@ -264,10 +291,33 @@ proc eco_round {hold_target hold_margin port_buffer end_iteration} {
     if {[$bterm getIoType] eq "INPUT"} {
       insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $buffer
     } else {
+      # A driver far from its output port gets the buffer midway: at the port, it left
+      # the whole wire on the driver (bank run 8: scan_out[0], 160 um from its flop,
+      # 351 ps of slew at the buffer)
+      set location {}
+      set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+      if {[llength $drivers] == 1} {
+        set box [[[lindex $drivers 0] getInst] getBBox]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set block [ord::get_db_block]
+        if {[$block dbuToMicrons [expr {abs($dx - $px) + abs($dy - $py)}]] > $::port_buffer_midway_um} {
+          set location [list -location [list [$block dbuToMicrons [expr {($dx + $px) / 2}]] \
+            [$block dbuToMicrons [expr {($dy + $py) / 2}]]]]
+        }
+      }
       insert_buffer -buffer_cell $port_buffer -net [$net getName] -load_pins [get_ports $name] \
-        -buffer_name $buffer
+        -buffer_name $buffer {*}$location
     }
     puts "ECO: buffer at port $name"
+  }
+  # Nets that the routed parasitics find slow, before repair_design, which sees only
+  # estimates (flow/common/detour_buffers.tcl)
+  if {[info exists ::detour_buffer_cell]} {
+    buffer_detoured_nets $::detour_slew_threshold $::detour_buffer_cell
   }
   repair_design -slew_margin $::repair_slew_margin
   repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin

@@ -4,6 +4,7 @@ source flow/common/route.tcl
 source flow/common/clock_split.tcl
 source flow/common/eco_route.tcl
 source flow/common/stub_wires.tcl
+source flow/common/detour_buffers.tcl
 load_stage route 1
 read_stage_parasitics route
 set_dont_use $dont_use
@@ -14,6 +15,14 @@ set_route_layers
 # about 0.95 of the slow corner's: top run 9 split at 80 ps and left 10 pins over 60 ps
 # at TT.
 set split [split_slow_clock_sinks 60.0 BUFx8_ASAP7_75t_L]
+
+# Signal nets whose routed slew lies within 10% of the 320 ps limit get a buffer where
+# their wire runs round a macro row, or midway to their slow loads (see
+# flow/common/detour_buffers.tcl)
+set detour_slew_threshold 288.0
+set detour_buffer_cell BUFx8_ASAP7_75t_R
+# An output port's buffer goes midway where the port lies farther than this from its driver
+set port_buffer_midway_um 50.0
 
 # The round runs only where the routed bank misses setup, or keeps less hold than the
 # margin that timing across the levels needs (4 to 6 ps).

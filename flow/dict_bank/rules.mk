@@ -32,10 +32,10 @@ $(BANK_ROUTED): $(BANK)/route_library.inputs
 $(BANK)/route_library.inputs: FORCE
 	$(call hash_inputs,flow/common/route.tcl)
 
-# The ECO also reads the clock pin split and the router retry
+# The ECO also reads the clock pin split, the router retry and the stub and detour repairs
 $(BANK)/eco.odb: $(BANK)/eco.extra
 $(BANK)/eco.extra: FORCE
-	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl)
+	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl flow/common/detour_buffers.tcl)
 
 $(BANK)/final.def $(BANK)/final.v: $(BANK)/final.odb ;
 
