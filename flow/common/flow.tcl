@@ -82,6 +82,13 @@ proc read_constraints {} {
     error "constraints/$::level.func.sdc names objects that do not exist"
   }
 
+  # A hold margin of the flow's own on a hardened block's outputs (settings of the level)
+  if {[info exists ::block_view_early_derate]} {
+    dict for {cell derate} $::block_view_early_derate {
+      set_timing_derate -early $derate -cell_delay [get_lib_cells */$cell]
+    }
+  }
+
   # Shift runs at 10 ns, so the scan enable has no setup path at the core clock. The
   # flow drops those and keeps hold.
   set_false_path -setup -from [get_ports $::scan_enable]

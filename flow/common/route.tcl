@@ -37,33 +37,6 @@ proc read_stage_parasitics {stage} {
   }
 }
 
-# Signal nets named as sources of the router's markers in its report
-proc marker_nets {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS VDD_DICT}} {
-      lappend names $name
-    }
-  }
-  return [lsort -unique $names]
-}
-
-# A database net by the name that a report gives, with or without escapes
-proc find_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet [string map {\\ {}} $name]]
-  if {$net eq "NULL"} {
-    set net [$block findNet $name]
-  }
-  if {$net eq "NULL"} {
-    error "no net $name in the database"
-  }
-  return $net
-}
-
 # Router markers, one "violation type" line each in the report
 proc count_route_violations {report} {
   if {![file exists $report]} {

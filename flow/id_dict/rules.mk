@@ -53,10 +53,11 @@ $(TOP_ROUTED): $(TOP)/route_library.extra
 $(TOP)/route_library.extra: FORCE
 	$(call hash_inputs,flow/common/route.tcl)
 
-# The ECO also reads the clock pin split and the router retry
+# The ECO also reads the clock pin split, the router retry, the stub and detour repairs
+# and the input slice skew
 $(TOP)/eco.odb: $(TOP)/eco.extra
 $(TOP)/eco.extra: FORCE
-	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl)
+	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl flow/common/detour_buffers.tcl flow/id_dict/input_skew.tcl)
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 

@@ -85,6 +85,15 @@ set repair_slew_margin 5
 set grt_hold_margin 8
 set eco_hold_target 3
 set eco_hold_margin 6
+
+# The bank's outputs get more hold than the view gives. Flat timing of top run 10 with
+# bank run 8 read hold -1.7 ps at FF from bank 2's outputs to the top's port registers,
+# where the top's sign-off with the bank's view read +3.2 ps. The view's clock-to-output
+# arc at FF is about 206 ps, so an early derate of 0.91 in the flow, against the
+# specification's 0.95 that sign-off applies, asks the top's hold repair for about 8 ps
+# more on those paths and on no others. Sign-off reads constraints/id_dict.func.sdc,
+# which this does not change.
+set block_view_early_derate {dict_bank 0.91}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Clock tree
