@@ -554,3 +554,72 @@ Findings of the closure runs
        router leaves markers.
      - ``routing`` at the top
 
+   * - F23
+     - Bank run 8 kept 9 pins over the 320 ps slew limit (worst 560 ps at
+       SS) on nets that join compare channel A to channel B near the top of
+       the macro row. K1 and K2 stand side by side and block M2 and M4, the
+       bank's horizontal signal layers, and the vertical M5 cannot carry the
+       crossing, so these nets run down to the row's foot and back: for
+       ``net4213``, 40 um apart, about 150 um of M2 and M3 (36.5 fF). Global
+       route's estimate had them under the limit, and the ECO's repair_design
+       sees estimates only (EST-0027).
+     - major
+     - The ECO reads the routed parasitics first: every net with a load pin
+       over 288 ps (10% under the limit) gets a BUFx8 for the loads that a
+       macro separates from its driver, placed 1 um past the macros' free
+       end and midway across them; with no macro between, midway to the
+       slow loads. A trial on run 8's route database put five such buffers;
+       its router left no marker, and sign-off's electrical, slack, clocks,
+       LVS, placement and grid checks passed on the result (no pin over the
+       limit; setup +9.2 ps, hold +6.45 ps).
+     - ``electrical`` in the bank
+   * - F24
+     - The ECO put an output port's buffer at the port, which left the whole
+       wire on the driver: ``scan_out[0]``, 160 um from its flop, read 351 ps
+       at the buffer's input in bank run 8.
+     - minor
+     - Where the port lies over 50 um from its driver, the buffer stands
+       midway.
+     - ``electrical`` in the bank
+   * - F25
+     - Flat timing of top run 10 with bank run 8 read hold -1.7 ps at FF
+       from bank 2's output registers to the top's bank port registers,
+       where the top's sign-off with the bank's FF view read +3.2 ps: the
+       top's ECO repairs hold to 6 ps against the views, and the view's
+       206 ps clock-to-output arc carries the specification's 5% derate as
+       one arc.
+     - moderate
+     - The flow, and not sign-off, applies an early derate of 0.91 to the
+       bank views' arcs (0.95 in the SDC), so that the top's hold repair
+       asks about 8 ps more on the bank's outputs and nowhere else.
+     - flat timing (own check)
+   * - F26
+     - The input slice misses setup: the input budget counts from the
+       registers' mean clock (at_mean_arrival), and under the
+       specification's 5% OCV on a tree of about 450 ps the early-derated
+       capture clock of a register stands about 45 ps ahead of the
+       late-derated mean. Run 10's ``beat_key`` registers, clocked 17 ps
+       ahead of the mean once routed, missed by 45.8 ps from
+       ``s_axis_tvalid``; the tree stage's estimate had their leaves within
+       13 ps of its target.
+     - major
+     - The ECO delays each leaf buffer that clocks an input-slice setup miss
+       at SS by one BUFx4 for each 25 ps of the miss (at most two), while the
+       leaf's own registers keep 20 ps of launch slack; the round's repair
+       then sees the new clock. A trial on run 10's route database put one
+       buffer ahead of each of four leaves, and the round's repair reached
+       +0.5 ps in the flow's estimate (-2.0 ps without).
+     - ``slack`` at the top
+   * - F27
+     - F22's fix cost setup and cleared nothing: after the round's DRT-1231
+       retry the router settles at 750 to 790 markers from its first pass
+       on, and neither every signal net routed again (run 10: 754) nor the
+       marker nets alone (a trial: 785) moved the count. Sign-off's routing
+       check found one marker on each database (the route stage's M4
+       end-of-line at bank 1's register file), and each reroute took setup
+       from the round's -2.0 ps to -65.0 and -62.8 ps in the flow's
+       extraction (-45.8 and -45.6 ps at sign-off).
+     - major
+     - No reroute after the round; the router's markers stay in its report,
+       and sign-off's routing check judges the database.
+     - ``routing`` and ``slack`` at the top

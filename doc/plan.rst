@@ -812,3 +812,21 @@ which bank run 8 and top run 10 are built with.
 * Top ECO: where the round's router leaves markers, every signal net is
   routed again from the guides.
 
+
+Changes for release 1.0
+-----------------------
+
+The release run (bank route run 9, top run 11) is one ``make signoff`` from a
+clean checkout, with these changes to the ECO stages (Design review, F23 to
+F27). The stages before the ECO are as in bank run 8 and top run 10.
+
+* ECO at both levels: before its repair, the round reads the routed
+  parasitics and puts a buffer on every net with a load pin over 288 ps of
+  slew, past the macro row's free end where the macros separate the loads
+  from the driver, or else midway to the slow loads. An output port more
+  than 50 um from its driver gets its buffer midway.
+* Top ECO: leaf buffers that clock input-slice setup misses get delay
+  buffers ahead of them, while their own registers keep launch slack.
+* Top flow: an early derate of 0.91 on the bank views' arcs, for hold on the
+  bank's outputs; sign-off's SDC keeps the specification's 0.95.
+* Top ECO: no reroute after the round (F22 is withdrawn by F27).

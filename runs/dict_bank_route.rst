@@ -683,3 +683,38 @@ Cells (final)               17,027          17,036
 The slew misses are the nets of run 7 that cross from compare channel A to
 channel B round the macro row (``chain_key[34]`` and ``net4166``); the
 attempts on them are listed in signoff/pending.
+
+Trials on run 8's route database: buffers on detoured nets
+----------------------------------------------------------
+
+The ECO of commit ba62690 was run by hand in scratch builds from run 8's
+route database and parasitics, eight threads, with the flow's own scripts
+(Design review, F23 and F24). The round found, with the routed parasitics,
+five nets with a load pin over 288 ps and put a BUFx8 on each:
+
+.. code-block:: text
+
+   ECO: net _00718_ (_14297_/A, _15687_/B, chain_key[26]$_DFF_P_/SI) buffered at (57.2, 94.3) um for 3 of 3 loads
+   ECO: net chain_key[34] (_14560_/A2, _14842_/A2, _14983_/A2, _15121_/A2, _15260_/A2, place2964/A) buffered at (55.4, 94.3) um for 2 of 6 loads
+   ECO: net net4213 (_14580_/A2, place2951/A) buffered at (55.4, 94.3) um for 2 of 3 loads
+   ECO: net net4166 (_14810_/A2, _14949_/A2, _15089_/A2, _15226_/A2) buffered at (55.4, 94.3) um for 4 of 4 loads
+   ECO: net chain_key[12] (_14891_/A2, _15031_/A2, _15170_/A2, _15308_/A2) buffered at (55.4, 94.3) um for 4 of 5 loads
+   ECO: 264 nets rerouted
+   ECO: 0 router violations
+
+In the routed run 8, ``net4213`` ran from (33, 148) down the channel to
+y = 94 um, along the foot of K1 and K2 and up to (73, 155): about 150 um of
+M2 and M3 for two loads 40 um from the driver. The buffers stand at the foot
+of K1 and K2, midway across them.
+
+The first trial's final database came out without the router's patches (3
+against 31,393 in the route database), and sign-off's routing and DRC checks
+failed on min-area and enclosure markers. That trial's ECO ended with exit
+status 1 in a build folder that another trial shared; the cause was not found.
+A second trial, from copies of the route database and parasitics in a folder
+of its own, ended with status 0 and 31,470 patches. On the first trial's
+database, sign-off's electrical, slack, clocks, LVS, placement and grid
+checks passed (``signoff run --only``, own output folder): no pin over the
+slew limit, setup +9.2 ps at SS, hold +6.45 ps at FF. On the second, the
+flow's extraction read setup +9.2 ps, hold +6.4 ps at FF and no slew or
+capacitance miss; sign-off did not run on it.

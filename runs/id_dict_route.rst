@@ -550,3 +550,39 @@ made before the full reroute, whose wires left setup at -65.0 ps.
 Not done: the cause of the ECO's markers around bank 2's east register file
 was not found further than the place of the new cells, and no run with the
 hold buffers kept away from the register files' pin edges was made.
+
+Trials on run 10's route database: the ECO without the full reroute
+-------------------------------------------------------------------
+
+The top's ECO was run by hand in scratch builds from run 10's route database
+and parasitics, against bank run 8's views (Design review, F25 to F27).
+
+Trial 1 (six threads): the round with the bank's detour buffers, the early
+derate of 0.91 on the bank's arcs, and a reroute of the nets named in the
+router's markers in place of the full reroute. The round put 6 detour
+buffers, repaired setup to -2.0 ps in the flow's estimate and hold to
++6.1 ps with 110 hold buffers (run 10: 50), and its router stopped on
+DRT-1231 at the same pin as in run 10; the retry settled at 784 markers. The
+reroute of their 454 nets ended at 785. The flow's extraction then read
+setup -62.8 ps. On the trial's final database, sign-off's checks (``--only
+routing,slack,electrical``, own output folder):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed        (only the pending row: no pin over the limit)
+   OPEN  slack        setup/func/SS: -0.045557 ns, s_axis_tvalid to beat_key[61]$_DFFE_PP_/D; 17 of 10500 endpoints
+   OPEN  routing      rules/Lef58EolKeepOut/M4: 1, g_bank[1].u_bucket_buffer.info_out[29] and [33] at 113.617 18.084 um
+   figures: setup_slack_ns=-0.045557 hold_slack_ns=0.002144
+
+Trial 2 (four threads): as trial 1, with the input slice's delay buffers
+(four leaves, one BUFx4 each; the misses at the route stage were -15.3 to
+-2.5 ps). The round's repair reached +0.5 ps in the flow's estimate, with
+113 hold buffers. Its router again settled at 770 markers after the
+DRT-1231 retry, and the trial was stopped during the marker nets' reroute,
+once trial 1 had shown that sign-off did not find them. In this trial the
+launch slack of three of the four leaves read as none found: the script
+named their registers' clock pins with escaped brackets, which the timer
+did not match. The release run's script takes the pins from the leaf's net.
+
+The release run's top ECO (commit 1c13b3c) keeps the input slice's delay
+buffers and the derate, and routes nothing again after the round.
