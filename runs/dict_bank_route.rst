@@ -687,10 +687,12 @@ attempts on them are listed in signoff/pending.
 Trials on run 8's route database: buffers on detoured nets
 ----------------------------------------------------------
 
-The ECO of commit ba62690 was run by hand in scratch builds from run 8's
-route database and parasitics, eight threads, with the flow's own scripts
-(Design review, F23 and F24). The round found, with the routed parasitics,
-five nets with a load pin over 288 ps and put a BUFx8 on each:
+The ECO was run by hand twice in scratch builds from run 8's route database
+and parasitics, eight threads, with the flow's own scripts (Design review, F23
+and F24): the first trial without the midway port buffer and without moving
+a midpoint that falls on a macro, the second at commit ba62690's scripts. The
+round found, with the routed parasitics, five nets with a load pin over
+288 ps and put a BUFx8 on each (the second trial's log):
 
 .. code-block:: text
 
