@@ -50,12 +50,10 @@ $(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/$(2).odb flow/common/image.tcl
 endef
 
 # $(call gds,LEVEL,STAGE,LEF files of the level's macros,macros without GDS): the
-# stage's DEF streamed with the kit's cells. The .lyt is a copy of the platform's whose LEF paths count from the
-# DEF's folder, as KLayout reads them; the GDS otherwise loses its vias with only a
-# warning. Macros without a GDS stay empty cells. KLayout also warns where it joins a
-# wire's short end segment into the path before it, and that segment is then missing
-# from the GDS (bank run 7: seven M2 ends, which sign-off's LVS found), so any warning
-# fails the stage.
+# stage's DEF streamed with the kit's cells by flow/common/stream.py. The .lyt is a copy
+# of the platform's whose LEF paths count from the DEF's folder, as KLayout reads them;
+# the GDS otherwise loses its vias with only a warning, so any warning fails the stage.
+# Macros without a GDS stay empty cells.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -67,12 +65,11 @@ $(BUILD)/$(1)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 	  --lef-files $(CELL_LEFS) $(3) --reference-dir $(BUILD)/$(1)
 
-$(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(4)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$< \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$$@ \
-	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/$(2).gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).gds.log; exit 1; }
-	@if grep -i "warn\|error" $(BUILD)/$(1)/logs/$(2).gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then \
+$(BUILD)/$(1)/$(2).gds: $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/klayout.lyt flow/common/stream.py
+	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$< -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -rd cell_gds="$(CELL_GDS)" -rd macro_gds= -rd allow_empty='$(4)' -rd out_file=$$@ \
+	  -r flow/common/stream.py > $(BUILD)/$(1)/logs/$(2).gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).gds.log; rm -f $$@; exit 1; }
+	@if grep -i "warn\|error" $(BUILD)/$(1)/logs/$(2).gds.log | grep -v "DEF UNITS does not match"; then \
 	  echo "$(1): stream-out warnings, see $(BUILD)/$(1)/logs/$(2).gds.log"; rm -f $$@; exit 1; fi
 endef

@@ -35,7 +35,14 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # then found 2,147 corner spacing markers on M2 to M4 that the router's own check
 # did not report, where its route stage had none.
 set repaired [eco_round $eco_hold_target $eco_hold_margin $port_buffer_cell $eco_route_end_iteration]
-set rerouted [reroute_stub_wires [file join $report_dir eco.stubs.def] 2 $eco_route_end_iteration]
+# Wire ends under 10 DEF units, routed again at most twice. Nets that keep one are
+# listed: the release run's first try kept one on net3673 (the request queue's scan
+# enable) through two reroutes, and flow/common/stream.py keeps such pieces in the GDS,
+# where sign-off's LVS judges them.
+if {[catch {reroute_stub_wires [file join $report_dir eco.stubs.def] 2 $eco_route_end_iteration} rerouted]} {
+  puts "ECO: $rerouted"
+  set rerouted 1
+}
 if {$repaired || $rerouted} {
   require_supplies_connected
   save_stage eco

@@ -16,11 +16,10 @@ if {![llength $fill]} {
 save_stage final
 write_def [stage_file final def]
 
-# Wire ends that the GDS stream would drop, which the ECO stage reroutes
+# Wire ends under 10 DEF units that the ECO's reroutes left; the GDS keeps them
+# (flow/common/stream.py), and sign-off's LVS judges them
 set stubs [stub_wire_nets [stage_file final def]]
-if {[llength $stubs]} {
-  error "final: [llength $stubs] nets have wire ends under 10 DEF units: [join $stubs {, }]"
-}
+puts "final: [llength $stubs] nets with wire ends under 10 DEF units[expr {[llength $stubs] ? ": [join $stubs {, }]" : ""}]"
 
 # Netlist without the cells that carry no logic
 write_verilog -remove_cells [physical_only_masters] [stage_file final v]

@@ -71,10 +71,10 @@ $(TOP)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(TOP_MACRO_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(CELL_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP)
 
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK_GDS) flow/id_dict/stream.py
-	$(KLAYOUT) -zz -rd in_def=$< -rd tech_file=$(TOP)/klayout.lyt -rd cell_gds="$(CELL_GDS)" \
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK_GDS) flow/common/stream.py
+	$(KLAYOUT) -zz -rd design_name=id_dict -rd in_def=$< -rd tech_file=$(TOP)/klayout.lyt -rd cell_gds="$(CELL_GDS)" \
 	  -rd macro_gds="$(BANK_GDS)" -rd allow_empty='fakeregfile_64x64|fakeram_256x128' -rd out_file=$@ \
-	  -r flow/id_dict/stream.py > $(TOP)/logs/final.gds.log 2>&1 \
+	  -r flow/common/stream.py > $(TOP)/logs/final.gds.log 2>&1 \
 	  || { tail -n 20 $(TOP)/logs/final.gds.log; rm -f $@; exit 1; }
 	@if grep -i "warn\|error" $(TOP)/logs/final.gds.log | grep -v "DEF UNITS does not match"; then \
 	  echo "id_dict: stream-out warnings, see $(TOP)/logs/final.gds.log"; rm -f $@; exit 1; fi

@@ -1,13 +1,17 @@
-# Top GDS: the final DEF with the kit's cells and the routed bank's GDS
+# GDS of a level: the final DEF with the kit's cells and the GDS of its hardened blocks
+# (the routed bank's, at the top). KLayout's DEF reader keeps a wire's short end piece,
+# which the platform's def2stream.py joined into the path before it and dropped (bank
+# run 7: seven M2 ends of 3 to 9 nm, which sign-off's LVS found).
 #
-# Run as: klayout -zz -rd in_def=... -rd tech_file=... -rd cell_gds="..." \
-#   -rd macro_gds="..." -rd allow_empty=REGEX -rd out_file=... -r flow/id_dict/stream.py
+# Run as: klayout -zz -rd design_name=... -rd in_def=... -rd tech_file=... \
+#   -rd cell_gds="..." -rd macro_gds="..." -rd allow_empty=REGEX -rd out_file=... \
+#   -r flow/common/stream.py
 import re
 import sys
 
 import pya
 
-design = "id_dict"
+design = design_name  # noqa: F821
 
 tech = pya.Technology()
 tech.load(tech_file)  # noqa: F821
