@@ -720,3 +720,23 @@ checks passed (``signoff run --only``, own output folder): no pin over the
 slew limit, setup +9.2 ps at SS, hold +6.45 ps at FF. On the second, the
 flow's extraction read setup +9.2 ps, hold +6.4 ps at FF and no slew or
 capacitance miss; sign-off did not run on it.
+
+Run 9: the release run
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+commit 1c13b3c, eight threads for every layout stage. Synthesis gave 14,692
+cells, as in run 7. Stage times: floorplan 13 s, grid 39 s, global placement
+154 s, placement 46 s, clock tree 250 s, global route 1,131 s (run 7: 368 s;
+two ECO trials of the top ran beside it), route 565 s.
+
+The first try stopped in the ECO. Its round put five detour buffers (the
+nets of the trials, renumbered where the route differs from run 8's) and
+rerouted 42 nets with no router marker; the stub check then routed seven
+nets again, and ``net3673`` (56 scan enable pins of the request queue) kept
+an M2 end under 10 DEF units through the second reroute, which failed the
+stage. With commit 07b4873 the bank's GDS is streamed by the top's script,
+which keeps such an end, and the ECO and final stage list the net instead of
+failing. That commit was pulled into the same checkout and ``make signoff``
+run again: the stages up to the route stage, whose inputs had not changed,
+were kept, and the ECO and every later stage at both levels ran at 07b4873.
