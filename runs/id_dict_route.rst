@@ -586,3 +586,39 @@ did not match. The release run's script takes the pins from the leaf's net.
 
 The release run's top ECO (commit 1c13b3c) keeps the input slice's delay
 buffers and the derate, and routes nothing again after the round.
+
+Run 11: the release run
+-----------------------
+
+Built by the release run's ``make signoff`` (runs/dict_bank_route.rst, run 9)
+against bank run 9's views, at commit 07b4873's flow, eight threads for every
+layout stage. Synthesis gave 24,762 cells. Stage times: floorplan 19 s, grid
+27 s, global placement 281 s, placement 151 s, clock tree 289 s, global route
+384 s, route 1,016 s, ECO 1,998 s, final 89 s.
+
+.. code-block:: text
+
+   Clock cts SS: 4779 registers, insertion 448.2 ps (428.2 to 481.6), spread 53.4 ps; 363 leaf delay buffers
+   grt SS: setup WNS -35.1 ps, TNS -1731.4 ps; no overflow
+   route SS: setup WNS -30.3 ps, TNS -814.3 ps; no router marker
+   final SS: setup WNS -15.3 ps, TNS -67.9 ps; hold +4.3 ps (the flow's extraction)
+   Clock final SS: 4779 registers, insertion 452.6 ps (420.4 to 482.2), spread 61.9 ps
+
+The ECO split one clock pin over 60 ps of slew, found input-slice setup
+misses (-26.6 to -2 ps in its estimate) on 27 leaves and put 23 delay buffers
+ahead of them (two leaves kept none, for their own registers' launch slack),
+and its round started at setup -17.9 ps and hold -2.9 ps at FF. The round put
+the detour and port buffers, repaired setup to -15.2 ps on one endpoint in
+its estimate and hold with 8 buffers, and rerouted 169 nets. Its router
+stopped once on DRT-1231 (at ``u_offset_sum.base[27]/D``) and, after the
+retry, ended at 38 markers, which stay in its report; sign-off's routing check
+found none. Nine nets kept an M2 end under 10 DEF units after two reroutes;
+the GDS keeps them, and LVS passes.
+
+Sign-off of the release run (runs/id_dict_signoff.rst): setup -1.0 ps at SS on
+one endpoint, hold -5.6 ps at FF on 7 endpoints from ``s_axis_tdata`` into the
+input slice, whose leaves the ECO had delayed; routing, DRC, LVS, slew,
+clocks and IR drop pass.
+
+Not done: a hold round on the ECO's own extraction, which the input paths'
+hold misses call for; it would be a scripted stage on the routed database.

@@ -72,10 +72,20 @@ id_dict_route (10)     id_dict    clock tree       -0.2        -0.2         n/a 
 id_dict_route (10)     id_dict    global route     -40.3       -1,287       n/a        0         n/a     29,111       86,173 (79%)
 id_dict_route (10)     id_dict    detailed route   -30.1       -608         -1.5       n/a       1       29,111       86,173 (79%)
 id_dict_route (10)     id_dict    ECO, final       -45.8       -252         +3.2       n/a       754     29,189       86,180 (79%)
+dict_bank_route (9)    dict_bank  global route     +23.4       0            +7.9       0         n/a     n/a          10,182 (53%)
+dict_bank_route (9)    dict_bank  detailed route   +15.2       0            +3.5       n/a       0       n/a          n/a
+dict_bank_route (9)    dict_bank  ECO, final       +15.8       0            -2.2       n/a       0       17,070       10,226 (53%)
+id_dict_route (11)     id_dict    clock tree       -12.4       -81          +9.1       n/a       n/a     28,912       86,149 (79%)
+id_dict_route (11)     id_dict    global route     -35.1       -1,731       +8.3       0         n/a     n/a          86,149 (79%)
+id_dict_route (11)     id_dict    detailed route   -30.3       -814         -1.9       n/a       0       n/a          n/a
+id_dict_route (11)     id_dict    ECO, final       -1.0        -1           -5.6       n/a       38      29,071       86,149 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
-The ECO rows of bank runs 6 to 8 and top run 10 give sign-off's setup and hold
-and the router's own marker count; top run 10's router reported 754 after its
+The ECO rows of bank runs 6 to 9 and top runs 10 and 11 give sign-off's setup
+and hold and the router's own marker count (sign-off's routing check found no
+marker on bank run 9 or top run 11). Bank run 9 and top run 11 are the
+release run (commit 07b4873's flow, runs/dict_bank_route.rst and
+runs/id_dict_route.rst); top run 10's router reported 754 after its
 ECO, where sign-off's check finds one (the flow's own final extraction read
 -65.0 ps of setup). The rows marked (5t) are the trial of runs/dict_bank_route.rst: bank run 5's
 global route routed again with sixteen router passes, in a scratch build.

@@ -12,39 +12,37 @@ VDD_DICT) each hold a 2,048-slot linear-probing table in five 256x128 SRAM
 macros, with a tracker that serializes probes of one row and an eight-entry
 stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed bank partition](runs/dict_bank_final.png)
+![Routed top level of release 1.0: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
 
-![Routed top level](runs/id_dict_final.png)
+Release 1.0 is commit RELEASE_COMMIT. It is **not signed off**: neither level
+gives SIGNOFF PASS, and each miss is listed below and in signoff/pending. The
+release run began as one `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
+clean checkout of commit 1c13b3c (bank route run 9, top run 11; runs/runs.rst).
+Its bank ECO stopped on a wire end that two reroutes kept; commit 07b4873
+streams the bank's GDS with the top's script, which keeps such ends, and was
+pulled into the same checkout, and `make signoff` ran again. The stages up to
+the bank's route stage, whose inputs had not changed, were kept; the bank's
+ECO and every later stage of both levels ran at 07b4873. The commits pulled
+after that one change signoff/pending and the documents only. The own checks
+were run by their make targets side by side while the top's sign-off ran,
+and the release `make` was stopped when it reached them (runs/own_checks.rst).
 
-The pictures show bank route run 8 and top run 10 after their ECO stages;
-runs/id_dict_ir.png is the top's IR drop map from its sign-off run.
-
-The design is **not signed off**, and release 1.0 has not been made. Both
-levels were rebuilt by `make` with the closure changes (doc/plan.rst,
-Changes for the closure run; Design review F14 to F22), eight threads for
-every layout stage, and each had a whole `signoff run`; every miss stands in
-signoff/pending with its figure. The bank is route run 8
-(runs/dict_bank_route.rst): SIGNOFF OPEN with 28 checks passing, setup (+9.6 ps), hold,
-port skew, routing, DRC and LVS met, and only slew open (9 pins on three
-nets that cross between the compare channels round the macro row). The top
-is run 10 (runs/id_dict_route.rst, runs/id_dict_signoff.rst), made against
-bank run 8's views: 23 checks passing, with IR drop (VDD 1.56%, from 2.43%),
-port skew, clock slew, LVS and DRC met; setup (-45.8 ps on the input slice),
-one routing marker, slew of 321 ps on 8 pins at FF, and `levels` (the bank
-is open) are open. The RTL is frozen at commit 4f83c8d (doc/plan.rst, RTL
-freeze); two changes since have their reasons in the Design review: F1
-(simulation-only assertions) and F7 (bank scan inputs gated with `scan_en`,
-0b56bd1).
+- Bank (route run 9): SIGNOFF OPEN, 26 checks passing. Open: hold -2.2 ps at
+  FF on one endpoint, `scan_in[0]` to the first flop of its chain.
+- Top (run 11): 25 checks passing. Open: setup -1.0 ps at SS on one endpoint,
+  hold -5.6 ps at FF on 7 input-slice endpoints, and `levels` (the bank is
+  open). The sign-off run of the release ended SIGNOFF FAIL only because the
+  pending list still held a routing row for a marker that this run does not
+  have; TOP_RERUN_SENTENCE
+- Own checks: scan shift at both levels, the four-state RTL run and the
+  targets pass; OWN_CHECKS_SENTENCE
 
 ## Targets and measured figures
 
-Bank layout figures come from bank route run 8 and its whole sign-off run,
-top layout figures from top run 10 and its whole sign-off run; the flow files
-have not changed since commit 86feea4, at which top run 10's ECO and later
-stages ran (runs/runs.rst). Bench figures come from those runs' function
-checks. `.ci/run` passed on a clean checkout of df8412d with an empty HOME
-(7 of 7 steps, about 15 minutes). Figures that rest on the typical-only macro
-views are estimates.
+Layout figures come from the release run's sign-off at each level, bench
+figures from its function checks. Figures that rest on the typical-only macro
+views are estimates. `.ci/run` passed on a clean checkout of CI_COMMIT with
+an empty HOME (7 of 7 steps, CI_MINUTES minutes).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -53,28 +51,64 @@ views are estimates.
 | Rewrite rate | at least 1.6 IDs a cycle | 1.870 | bench `workload` |
 | Rewrite latency | at most 15 cycles | 15 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 19, bank 30 and 19 | `mutants` in the whole sign-off runs |
-| Bank setup at SS, routed and extracted | 0 ps or better | +9.6 ps | bank sign-off |
-| Bank hold, routed and extracted | 0 ps or better | +6.4 ps at FF | bank sign-off |
-| Bank routing, DRC, LVS | clean | no marker, no DRC marker on the deck's 46 sampled windows of 228, no short | bank sign-off |
-| Top setup at SS | 0 ps or better | -45.8 ps (17 endpoints, TNS -252 ps), `s_axis_tvalid` to `beat_key` | top sign-off |
-| Top hold | 0 ps or better | +3.2 ps | top sign-off |
-| Top routing, DRC, LVS | clean | 1 marker (M4 end-of-line at bank 1's bucket buffer pins); DRC and LVS clean | top sign-off |
-| Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 17,036 routed | bank synthesis and `final` |
-| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,189 routed | top synthesis, `final` stage |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
+| Bank setup at SS | 0 ps or better | +15.8 ps | bank sign-off |
+| Bank hold | 0 ps or better | -2.2 ps at FF on 1 endpoint (`scan_in[0]`); +3.5 ps at TT, +14.6 ps at SS | bank sign-off |
+| Bank routing, DRC, LVS | clean | no marker, no DRC marker on the deck's 46 sampled windows of 228, no short or open | bank sign-off |
+| Top setup at SS | 0 ps or better | -1.0 ps on 1 endpoint (`u_scatter.entry_valid` to `u_repeat_queue.slot_bank`); run 10: -45.8 ps | top sign-off |
+| Top hold | 0 ps or better | -5.6 ps at FF on 7 endpoints (`s_axis_tdata` to input-slice registers), -0.06 ps at TT on 1, +6.9 ps at SS | top sign-off |
+| Top routing, DRC, LVS | clean | no marker, no DRC marker on the deck's sampled windows, no short or open | top sign-off |
+| Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 17,070 placed | bank `size`, `placement` |
+| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,071 placed | top `size`, `placement` |
 | Outline | bank at most 20,200 um2, top at most 112,000 um2 | 19,995 and 110,570 um2 | `goals` |
-| SLVT share | at most 32% | bank 6.7%, top 8.1%, whole design 7.1% | `make check-targets` |
-| Bank utilization | 53% | 52.8% (routed) | `make check-targets` |
+| SLVT share | at most 32% | bank 6.8%, top 8.0%, whole design 7.2% of 97,351 cells | `make check-targets` |
+| Bank utilization | 53% | 52.8% | `make check-targets` |
 | Channels between banks | at most 10 um | 9.95 um | `make check-targets` |
-| Clock insertion across levels | at most 30 ps | 25.1 ps at SS (bank 2's registers early), 5.4 ps at FF | `make check-targets` |
-| Bank clock | macros about 80 ps ahead of the registers | 44 to 56 ps ahead, register insertion 267 ps, spread 61 ps at SS | bank `final` stage |
-| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.35%; top VDD 1.56%, VSS 1.32%, VDD_DICT 1.21% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
-| Bank power over the build pass, TT | none (for IR) | 43.6 mW (top 248.9 mW with the banks) | sign-off |
-| Clock port skew | at most 45.5 ps | bank 34.4 ps, top 29.0 ps | sign-off at both levels |
-| Clock slew | at most 60 ps at TT | bank 44.4 ps, top 34.3 ps | sign-off at both levels |
-| Data slew | at most 320 ps | bank 9 pins over (worst 560 ps at SS); top 8 pins at 321 ps at FF | `electrical` at both levels |
-| Sign-off at both levels | SIGNOFF PASS | bank (run 8): SIGNOFF OPEN, 28 passing, slew open; top (run 10): 23 passing, setup, one routing marker, slew and `levels` open | signoff/pending, runs/ |
-| Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` in each whole run |
+| Clock insertion across levels | at most 30 ps | 17.9 ps | `make check-targets` |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.34%; top VDD 1.65%, VSS 1.32%, VDD_DICT 1.21% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
+| Bank power over the build pass, TT | none (for IR) | 43.6 mW (top 249.0 mW with the banks) | sign-off |
+| Clock port skew | at most 45.5 ps | bank 37.1 ps, top 26.4 ps | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 49.0 ps, top 32.8 ps | sign-off at both levels |
+| Data slew | at most 320 ps | bank 289 ps, top 281 ps (worst pins) | `electrical` at both levels |
+| Sign-off at both levels | SIGNOFF PASS | bank OPEN (hold), top open (setup, hold, `levels`) | signoff/pending, runs/ |
+| Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
+
+## What is closed and what is open
+
+Closed by the release run, against bank run 8 and top run 10:
+
+- Bank slew: no pin over 320 ps (run 8: 9 pins, worst 560 ps). The ECO buffers
+  the nets that the routed parasitics find slow, where they run round the
+  macro row (Design review, F23).
+- Top setup on the input slice: -45.8 ps to a single miss of -1.0 ps
+  elsewhere. The ECO delays the leaves that clock the input slice's misses
+  (F26) and routes nothing again after its round (F27).
+- Top routing: no marker in sign-off's check; the top's slew misses at FF are
+  gone.
+- Flat hold across the bank boundary: +10.9 ps at FF (run 10: -1.7 ps), with
+  the flow's hold margin on the bank's outputs (F25).
+
+Open:
+
+- Bank hold -2.2 ps at FF on `scan_in[0]` to `saved_key_words[5]`: the flop
+  is clocked 54 ps after the registers' mean, from which the port's budget
+  counts, behind a clock gate of the row compare.
+- Top hold -5.6 ps at FF on 7 paths from `s_axis_tdata` into input-slice
+  registers, whose leaves the ECO delayed for setup; its hold repair ran
+  before the new clock wires were routed. Top setup -1.0 ps on one path.
+  A hold round on the ECO's own extraction, as a scripted stage on the routed
+  database, was not made.
+- `levels` at the top, while the bank is open.
+- Flat timing (own check): FLAT_TIMING_SENTENCE
+- The UPF: supply ports, nets and connections, port states and the power
+  state table are read by no tool on this machine, so the own UPF check fails
+  on both files (pending `upf`, a fault of the installed reader; tried again
+  in this session with the same result).
+- Nine nets of the top and one of the bank keep an M2 wire end under 10 DEF
+  units after two reroutes. The GDS keeps them, and LVS passes at both levels.
+- `signoff run --release` was not run, since neither level passes.
+- Mutant survivors are listed in runs/bench_and_mutants.rst and
+  runs/coverage.rst with their reasons.
 
 ## Building and testing
 
@@ -87,8 +121,8 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `.ci/run` | The test command: `make ci` |
 | `make ci` | Function checks (lock, design, bench, coverage, mutants) at both levels, the bank flow to global placement with its floorplan and scan check, and `signoff run --early` on both levels |
-| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order, and a manifest). The recorded levels were built this way, one level at a time and with restarts (bank run 8, top run 10); `make` has not run end to end in one go |
-| `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks |
+| `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order, and a manifest). The release run was built this way, through `make signoff`, with the one restart described above |
+| `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut, the UPF read against the netlists (runs/own_checks.rst, runs/power_cut.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
 
@@ -113,38 +147,3 @@ flow rebuilds the top.
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | Design plan, interface specification, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
-
-## Open items
-
-- Top run 10: setup -45.8 ps at SS on 17 endpoints, from `s_axis_tvalid` to
-  the input slice's `beat_key` registers. The tree's leaf balancing left
-  those registers' leaves about 36 ps ahead of the registers' mean, from
-  which the input budget counts, and the ECO's full reroute came after its
-  repair. One M4 end-of-line marker at bank 1's bucket buffer pins, and 8
-  pins at 321 ps of slew at FF (limit 320 ps).
-- The top's ECO router left 754 markers, which a full reroute did not
-  clear; sign-off's own routing check finds one. They lie where the ECO's
-  hold buffers went, beside bank 2's east register file and under banks 2
-  and 3 (runs/id_dict_route.rst, run 10).
-- Bank run 8: 9 pins over the 320 ps slew limit (worst 560 ps), on three
-  nets that cross from compare channel A to channel B round the macro row;
-  global route's estimate of their detour is optimistic, and the ECO's
-  repair does not see them.
-- The top is open at `levels` while the bank's whole run is OPEN.
-- Release 1.0 has not been made: no `make signoff` has run from a clean
-  checkout, so the hand-off views in `build/handoff` have not been collected
-  from one run, and `signoff run --release` has not run.
-- The UPF (upf/) is written in the subset that OpenROAD's `read_upf` takes
-  where it has a form; supply ports, nets and connections, port states and
-  the power state table are read by no tool on this machine, so the own UPF
-  check fails on both files (pending `upf`).
-- Own checks on bank run 8 and top run 10 (runs/own_checks.rst): scan at
-  both levels, the four-state RTL run, the targets and the gate-level power
-  cut pass; flat timing fails (hold -1.7 ps at FF from bank 2's outputs to
-  the top's bank port registers, where the top's sign-off with the bank's
-  views reads +3.2 ps; setup -35.8 ps on the input slice), and the UPF check
-  fails.
-- Eight nets of the top keep M2 wire ends under 10 DEF units after the ECO's
-  reroutes; the top's stream keeps them, and LVS passes.
-- Mutant survivors are listed in runs/bench_and_mutants.rst and
-  runs/coverage.rst with their reasons.
