@@ -230,3 +230,37 @@ cases:
 
 Setup +9.6 ps, hold +6.4 ps, port skew 34.4 ps, clock slew 44.4 ps, IR drop
 0.35% over the build pass, no routing marker, DRC and LVS clean.
+
+Bank route run 9: the release run
+---------------------------------
+
+``signoff run signoff/dict_bank.toml --record`` inside the release run's
+``make signoff`` (runs/dict_bank_route.rst, run 9), at the checkout of commit
+8065ada (07b4873's flow; the later commits change the pending list and the
+documents). An earlier run of its layout checks alone (``--only``, an output
+folder of its own) had found the hold miss, and its pending row was added
+before this run.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+electrical      pass      no pin over 320 ps (run 8: 9 pins, worst 560 ps); worst 289 ps
+slack           open      setup +15.8 ps at SS; hold -2.2 ps at FF on one endpoint,
+                          ``scan_in[0]`` to ``saved_key_words[5]/SI``
+clocks          pass      port skew 37.1 ps (limit 45.5), clock slew 49.0 ps at TT
+routing         pass      no marker, no short, no open
+lvs, drc        pass      no short or open; no DRC marker on 46 sampled windows of 228
+ir              pass      VDD_DICT 0.34%, VSS 0.31%; limit 0.6%
+power           pass      43.6 mW over the build pass at TT
+mutants         pass      30 of 30, control 19 of 20
+gatesim         pass      22 of 22 runs
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF OPEN dict_bank (not signed off): 26 passed; open: slack; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a checkout that has no specification folder
+beside it, as in CI; the locked limits files are included by the
+configuration all the same.
