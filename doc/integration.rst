@@ -9,11 +9,13 @@ macros fill a strip about 50 um tall along the south edge, where both stream
 ports come in. The banks run on VDD_DICT, which the board switches off between
 ingest jobs, and everything else runs on VDD. There is one clock, ``clk``.
 
-The views described here are those of bank route run 5 and top run 9, the
-best routed databases so far. Neither level is signed off: the whole
-sign-off runs on them ended SIGNOFF OPEN (bank 21 checks passing, top 23),
-and every open item is listed in signoff/pending. The release run will
-replace these views, and these figures with its own.
+The views described here are those of release 1.0: bank route run 9 and top
+run 11, built by the release run's ``make signoff`` (runs/runs.rst). Neither
+level is signed off. The bank's whole sign-off run ended SIGNOFF OPEN with 26
+checks passing and one hold miss at FF (-2.2 ps on ``scan_in[0]``); the top's
+passes 25 checks and misses setup by 1.0 ps on one path and hold by 5.6 ps at
+FF on seven input paths, and ``levels`` stays open with the bank. Every open
+item is listed in signoff/pending.
 
 Views
 -----
@@ -21,7 +23,8 @@ Views
 ``make handoff`` collects the views into ``build/handoff`` from the final
 stage of each level, after building whatever is out of date. The recorded
 runs are named on the command line, for example ``make handoff
-HANDOFF_BANK_RUN="bank route run 5" HANDOFF_TOP_RUN="top run 9"``. It stops
+HANDOFF_BANK_RUN="bank route run 9 (release run)"
+HANDOFF_TOP_RUN="top run 11 (release run)"``. It stops
 if the top was built against other bank views than the routed bank's.
 
 =============================  ==================================================================
@@ -62,9 +65,12 @@ writes one SPEF file.
 The SRAM macros (``fakeram_256x128``, five in each bank) and the register
 files (``fakeregfile_64x64``, eight in the top) have no layout in the kit.
 They are empty cells in both GDS files and must be replaced by the real
-macros' layout. The top's GDS rule stops if any other cell is empty, and the
-merged ``dict_bank`` cell of top run 9 holds the same 10,021,215 shapes as
-``dict_bank.gds``.
+macros' layout. The top's GDS rule stops if any other cell is empty. In top
+run 9 the merged ``dict_bank`` cell held the same 10,021,215 shapes as
+``dict_bank.gds``; that count was not made again for the release run. Both
+GDS files come from ``flow/common/stream.py``, which keeps wire ends under
+10 nm that the platform's stream script drops (one bank net and nine top nets
+in the release run; LVS passes at both levels).
 
 The SDC files take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, a file
 of the sign-off install, which sets each port delay against the mean clock
@@ -120,18 +126,19 @@ drop).
 ==========  =====================  ========================================================
 Supply      Worst drop (estimate)  Where, and the limit
 ==========  =====================  ========================================================
-VDD         2.43%                  Bank 0's west register file, top limit 1.8% (open)
-VSS         1.36%                  Bank 1's west register file, top limit 1.8%
-VDD_DICT    1.20%                  At ``u_bank1``'s supply pins, top limit 1.8%
-VDD_DICT    0.32%                  Inside a bank, bank limit 0.6%
-VSS         0.29%                  Inside a bank, bank limit 0.6%
+VDD         1.65%                  The driver of bank 1's east register file's clock, top
+                                   limit 1.8%
+VSS         1.32%                  At ``u_bank2``'s supply pins, top limit 1.8%
+VDD_DICT    1.21%                  At ``u_bank1``'s supply pins, top limit 1.8%
+VDD_DICT    0.34%                  Inside a bank, bank limit 0.6%
+VSS         0.31%                  Inside a bank, bank limit 0.6%
 ==========  =====================  ========================================================
 
-The top's figures are from the whole sign-off run on top run 9, the bank's
-from that on bank run 5. The VDD miss lies at the west end of the strip, 40 um
-from the nearest VDD bump (Design review, F12). Sign-off counts 247.5 mW for
-the whole block and 43.0 mW for each bank on the ``workload`` run at TT, both
-estimates for the same reason.
+The figures are from the whole sign-off runs of the release run at both
+levels, over the bench's build pass (the peak workload); runs/id_dict_ir.png
+maps the strip's drop. Sign-off counts 249.0 mW for the whole block and
+43.6 mW for each bank on the ``workload`` run at TT, both estimates for the
+same reason.
 
 Power-down and power-up
 -----------------------
@@ -193,21 +200,24 @@ constraints assume 27 ps of setup and 8 ps of hold uncertainty, 5% OCV on
 cells and wires, and 10% on the macros, whose views are typical-only.
 
 The insertion delay from the ``clk`` pin to the top's registers, from the
-clocks check of the whole sign-off run on top run 9, is:
+clocks check of the release run's top sign-off (``report.json``, check
+``clocks``), is:
 
-======  ==========================  ============================  ===============================
-Corner  Mean register insertion     Port registers from the mean  Latest port register
-======  ==========================  ============================  ===============================
-SS      450.3 ps                    up to 47.8 ps (limit 45.5)    ``m_axis_tdata[42]``, 498.1 ps
-TT      332.6 ps                    up to 38.3 ps                 ``m_axis_tdata[42]``, 370.8 ps
-FF      264.6 ps                    up to 32.8 ps                 ``m_axis_tdata[42]``, 297.4 ps
-======  ==========================  ============================  ===============================
+======  ==========================  ============================  ===================================
+Corner  Mean register insertion     Port registers from the mean  Farthest port register
+======  ==========================  ============================  ===================================
+SS      452.6 ps                    up to 26.4 ps (limit 45.5)    ``u_stream_in.spare_data[103]``,
+                                                                  426.2 ps
+TT      334.2 ps                    up to 19.2 ps                 ``u_stream_in.spare_data[103]``,
+                                                                  315.0 ps
+FF      265.9 ps                    up to 15.7 ps                 ``u_repeat_queue.out_read[1]``,
+                                                                  281.6 ps
+======  ==========================  ============================  ===================================
 
-The SS row is in the top's sign-off record (runs/id_dict_signoff.rst). The TT
-and FF rows are only in that run's report (``report.json``, check
-``clocks``). The bank registers are clocked within 25.8 ps of the top's mean
-at FF and 12.6 ps at SS (own checks, targets), and the clock slew is over the
-60 ps limit at TT on 10 register clock pins (65.0 ps, open).
+The bank registers are clocked within 17.9 ps of the top's (own checks,
+targets), and the clock slew at the top's registers is at most 32.8 ps at TT
+(limit 60 ps). The leaves of the input slice that the ECO delayed for setup
+are within these figures.
 
 Every port delay counts from the mean register clock arrival, with a minimum
 delay of 0, a BUFx4_ASAP7_75t_R driving each input and 4 fF on each output:
@@ -221,7 +231,7 @@ Outputs (stream, ``scan_out``)                             450 ps      4,950 ps
 =========================================================  ==========  ==============
 
 For example, an input from a chip register that is clocked at the same moment
-as the block's registers (450.3 ps after the block's ``clk`` pin at SS) may
+as the block's registers (452.6 ps after the block's ``clk`` pin at SS) may
 arrive up to 410 ps after that edge. The chip's clock tree therefore has to
 bring ``clk`` to the block's pin about one mean insertion ahead of the
 neighbouring registers, or the chip's budgets must carry the difference.
@@ -274,9 +284,9 @@ Chain  Domain    Logic        Flops  Output
 =====  ========  ===========  =====  ============
 
 The chains were traced and shifted by the scan check on the routed netlists
-of top run 9 and bank run 5 (runs/own_checks.rst, 23,895 flops). The lengths
-and inversions are from that check's log of top run 9
-(``build/checks/scan/id_dict.log``).
+of the release run (top run 11 and bank run 9; runs/own_checks.rst, 23,895
+flops, 256 bits through each chain). The lengths and inversions are from that
+check's log (``build/checks/scan/id_dict.log``).
 
 ``scan_en`` is held at 1 for the whole shift, at 100 MHz. It is also the test
 enable of every clock gate. The top ANDs the bank chains' inputs and outputs
@@ -311,21 +321,24 @@ What was checked
 ----------------
 
 ===========================  ====================================================================
-Check                        Result on bank route run 5 and top run 9
+Check                        Result on the release run (bank route run 9, top run 11)
 ===========================  ====================================================================
 Equivalence                  The final netlist equals the synthesized one at both levels, with
                              ``scan_en`` at 0
-Setup at SS                  Top -7.4 ps on 3 endpoints, bank -9.0 ps on 17 (open), estimates on
+Setup at SS                  Bank +15.8 ps; top -1.0 ps on one endpoint (open); estimates on
                              paths through a macro
-Hold                         Passes at every corner at both levels (top +4.5 ps at FF), estimates
-                             on paths through a macro
-Flat timing                  Setup +90.3 ps and hold +7.0 ps across a bank boundary at SS. Fails
-                             only on the bank's own setup miss
-Routing                      Top 2 markers, bank 42 markers (open)
-LVS                          Top no short or open, bank 6 shorts (open)
-DRC                          Top no marker on 231 sampled windows of 1,152, bank 1 marker on 46
-                             of 228 (open)
-Static IR drop               An estimate, open on VDD at the top (see Supplies and bumps)
+Hold                         Bank -2.2 ps at FF on ``scan_in[0]`` (open); top -5.6 ps at FF on
+                             seven input paths into the input slice (open); estimates on paths
+                             through a macro
+Slew and capacitance         No pin over its limit at either level
+Flat timing                  Across a bank boundary: hold +10.9 ps at FF, setup -3.1 ps at SS
+                             from the top's ``bank_rst_n`` register into bank 0's synchronous
+                             resets (open); the top's input hold misses as above
+Routing                      No marker at either level
+LVS                          No short or open at either level
+DRC                          No marker on 46 sampled windows of 228 (bank) and 231 of 1,152 (top)
+Static IR drop               Within the limits at both levels, an estimate (see Supplies and
+                             bumps)
 Gate-level simulation        22 of 22 runs at each level, and the power cut above
 Scan shift                   10 of 10 chains
 ===========================  ====================================================================

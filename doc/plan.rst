@@ -830,3 +830,14 @@ F27). The stages before the ECO are as in bank run 8 and top run 10.
 * Top flow: an early derate of 0.91 on the bank views' arcs, for hold on the
   bank's outputs; sign-off's SDC keeps the specification's 0.95.
 * Top ECO: no reroute after the round (F22 is withdrawn by F27).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 07b4873: bank route run 9 and top run 11, built and
+signed off by the release run's ``make signoff`` (runs/runs.rst). The commits
+after it change the pending list, the documents and the run records, and no
+input of the build. The release is not signed off: the bank is SIGNOFF OPEN on
+one hold miss at FF (-2.2 ps), and the top misses setup by 1.0 ps and hold by
+5.6 ps at FF on input paths, with ``levels`` open (signoff/pending). The
+hand-off views in ``build/handoff`` are of this run.

@@ -14,7 +14,9 @@ stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
 ![Routed top level of release 1.0: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
 
-Release 1.0 is commit RELEASE_COMMIT. It is **not signed off**: neither level
+Release 1.0 is commit 07b4873, whose build inputs the later commits leave
+unchanged (they change documents, the pending list and run records). It is
+**not signed off**: neither level
 gives SIGNOFF PASS, and each miss is listed below and in signoff/pending. The
 release run began as one `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
 clean checkout of commit 1c13b3c (bank route run 9, top run 11; runs/runs.rst).
