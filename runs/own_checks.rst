@@ -436,3 +436,42 @@ registers. The top's sign-off, which times the banks by their Liberty views,
 reads hold +3.2 ps there; flat timing loses 4 to 6 ps against the views, as
 seen before, and the top's ECO repairs hold to 6 ps against the views. The
 setup miss is the top's own input slice (signoff/pending, ``id_dict:slack``).
+
+Own checks of the release run (bank route run 9, top run 11)
+------------------------------------------------------------
+
+Each check ran on its own make target in the release checkout, side by side,
+once the whole sign-off runs had written their netlists and parasitics
+(``build/signoff/*/layout/final.v`` and ``parasitics``); the release run's
+``make signoff`` was stopped when it reached the same checks.
+
+==================  =======  ==================================================================
+Check               Result   Figure
+==================  =======  ==================================================================
+Scan, bank          PASS     2 of 2 chains shift, 4,779 flops
+Scan, top           PASS     10 of 10 chains shift, 23,895 flops, 256 bits through each
+Four-state RTL      PASS     no control output unknown in 1,061 cycles after reset
+Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.2% of 97,351 cells,
+                             clock insertion across levels 17.9 ps (limit 30 ps)
+Flat timing         FAIL     setup -3.1 ps at SS across a bank boundary; hold -5.0 ps on the
+                             top's input paths; hold across a bank boundary +10.9 ps at FF
+Power cut           POWER_CUT_RESULT
+UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
+                             what openroad and the check read agrees with the netlists; 27 of
+                             27 broken cases fail as expected
+==================  =======  ==================================================================
+
+.. code-block:: text
+
+   flat timing func SS: setup -3.1 ps, hold 1.6 ps (across a bank boundary -3.1 and 14.5)
+   flat timing func FF: setup 140.0 ps, hold 4.3 ps (across a bank boundary 379.2 and 10.9)
+   flat timing scan_shift SS: setup 4148.2 ps, hold -5.0 ps (across a bank boundary 9087.9 and 14.5)
+   flat timing scan_shift FF: setup 4256.6 ps, hold -2.4 ps (across a bank boundary 9470.2 and 10.9)
+
+The setup miss across the boundary runs from the top's ``bank_rst_n``
+register into bank 0's synchronous-reset flops (``u_req_queue.fill[2]``,
+``u_rsp_queue.unclaimed[0]``). The hold misses are the top's input paths
+from ``s_axis_tdata`` into the input slice (``u_stream_in.spare_data[90]``,
+``beat_key[24]``, ``base_value[5]``), whose leaves the ECO delayed for setup
+(signoff/pending, ``id_dict:slack``). The hold miss of run 10 across the bank
+boundary is gone.
