@@ -251,3 +251,39 @@ runs/id_dict_ir.png (``python3 scripts/ir_map.py --ir build/signoff/id_dict/ir
 --sources build/id_dict/power_sources.toml --out runs/id_dict_ir.png``): VDD
 above, VSS below, on a scale of 0 to 2.5%, VDD feed points magenta and VSS
 black, each register file a larger mark inside its footprint.
+
+Top run 11 with bank run 9: the release run
+-------------------------------------------
+
+The release run's ``make signoff`` ran ``signoff run signoff/id_dict.toml
+--record`` on top run 11 (runs/id_dict_route.rst) against bank run 9's
+views. It ended SIGNOFF FAIL, with routing failed only on the pending row
+``id_dict:routing``, under which nothing failed any more: sign-off's routing
+check found no marker. The row was removed (commit 8158412's pending list) and
+the whole run repeated on the same build with ``--record`` (about 22 minutes):
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           open      setup -1.0 ps at SS on 1 endpoint (run 10: -45.8 ps on 17);
+                          hold -5.6 ps at FF on 7 endpoints, -0.06 ps at TT on 1, all from
+                          ``s_axis_tdata`` into the input slice; +6.9 ps at SS
+routing         pass      no marker, no short, no open (run 10: 1 marker)
+electrical      pass      no pin over 320 ps (run 10: 8 pins at 321 ps at FF); worst 281 ps
+clocks          pass      port skew 26.4 ps, clock slew 32.8 ps at TT
+ir              pass      VDD 1.65%, VSS 1.32%, VDD_DICT 1.21%; limit 1.8%
+lvs, drc        pass      no short or open; no DRC marker on 231 sampled windows of 1,152
+power           pass      249.0 mW over the build pass at TT
+mutants         pass      29 of 30 (one more proved equivalent), control 19 of 20
+levels          open      the bank's own run is OPEN (hold at FF on one scan input path)
+goals           pass      die 110,570 um2 (at most 112,000)
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF OPEN id_dict (not signed off): 26 passed; open: slack, levels; not applicable:
+   lock, frozen, antenna, rebuilt, faults, record
+
+runs/id_dict_ir.png is this run's IR map (``python3 scripts/ir_map.py --ir
+build/signoff/id_dict/ir --sources flow/id_dict/power_sources.toml --out
+runs/id_dict_ir.png``).

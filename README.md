@@ -31,11 +31,12 @@ and the release `make` was stopped when it reached them (runs/own_checks.rst).
 
 - Bank (route run 9): SIGNOFF OPEN, 26 checks passing. Open: hold -2.2 ps at
   FF on one endpoint, `scan_in[0]` to the first flop of its chain.
-- Top (run 11): 25 checks passing. Open: setup -1.0 ps at SS on one endpoint,
-  hold -5.6 ps at FF on 7 input-slice endpoints, and `levels` (the bank is
-  open). The sign-off run of the release ended SIGNOFF FAIL only because the
-  pending list still held a routing row for a marker that this run does not
-  have; TOP_RERUN_SENTENCE
+- Top (run 11): SIGNOFF OPEN, 26 checks passing. Open: setup -1.0 ps at SS
+  on one endpoint, hold -5.6 ps at FF on 7 input-slice endpoints, and
+  `levels` (the bank is open). The sign-off run inside the release `make`
+  ended SIGNOFF FAIL only on a pending routing row under which nothing failed
+  any more; the row was removed and `signoff run signoff/id_dict.toml
+  --record` run again on the same build, with the figures above.
 - Own checks: scan shift at both levels, the four-state RTL run and the
   targets pass; OWN_CHECKS_SENTENCE
 
@@ -72,7 +73,7 @@ an empty HOME (7 of 7 steps, CI_MINUTES minutes).
 | Clock port skew | at most 45.5 ps | bank 37.1 ps, top 26.4 ps | sign-off at both levels |
 | Clock slew | at most 60 ps at TT | bank 49.0 ps, top 32.8 ps | sign-off at both levels |
 | Data slew | at most 320 ps | bank 289 ps, top 281 ps (worst pins) | `electrical` at both levels |
-| Sign-off at both levels | SIGNOFF PASS | bank OPEN (hold), top open (setup, hold, `levels`) | signoff/pending, runs/ |
+| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF OPEN (hold), top SIGNOFF OPEN (setup, hold, `levels`) | signoff/pending, runs/ |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
 ## What is closed and what is open
