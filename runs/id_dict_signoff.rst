@@ -260,7 +260,7 @@ The release run's ``make signoff`` ran ``signoff run signoff/id_dict.toml
 views. It ended SIGNOFF FAIL, with routing failed only on the pending row
 ``id_dict:routing``, under which nothing failed any more: sign-off's routing
 check found no marker. The row was removed (commit 8158412's pending list) and
-the whole run repeated on the same build with ``--record`` (about 22 minutes):
+the whole run repeated on the same build with ``--record`` (about 20 minutes):
 
 ==============  ========  ===================================================================
 Check           Verdict   Figure

@@ -455,7 +455,9 @@ Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.2% of 9
                              clock insertion across levels 17.9 ps (limit 30 ps)
 Flat timing         FAIL     setup -3.1 ps at SS across a bank boundary; hold -5.0 ps on the
                              top's input paths; hold across a bank boundary +10.9 ps at FF
-Power cut           POWER_CUT_RESULT
+Power cut           PASS     2 cuts (build and rewrite pass), no top register or output unknown
+                             in 800 cycles without VDD_DICT, then 12,288 workload results
+                             matched the model in 13,713 cycles (47 min)
 UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
                              what openroad and the check read agrees with the netlists; 27 of
                              27 broken cases fail as expected

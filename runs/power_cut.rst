@@ -197,3 +197,32 @@ On top run 10 and bank run 8
 
 These are not yet the release run's netlists.
 
+
+On the release run's netlists (top run 11, bank route run 9)
+-------------------------------------------------------------
+
+``make check-power-cut`` in the release checkout, on the netlists that the
+release run's sign-off wrote (``build/signoff/id_dict/layout/final.v`` and
+``build/signoff/dict_bank/layout/final.v``), with the build at commit
+07b4873 (the exit criteria of the release):
+
+.. code-block:: text
+
+   power cut: 4817 top registers watched, 19292 bank registers, 268 bank output bits cut
+   CUT build: pwr_iso_en rises at cycle 2688 (2446.080 ns) in the BUILD state, after 2000 beats and 0 results of the pass, next beat offered
+   CUT build: VDD_DICT off after edge 2689 (2446.545 ns), every bank output forced unknown
+   CUT build: abort beat at cycle 2692 with zero counts, after 0 more results (0 of the pass's IDs dropped)
+   CUT build: VDD_DICT on at cycle 3089 (2810.545 ns) after 400 cycles, every bank register and macro word unknown
+   CUT build: pwr_iso_en low from cycle 3091, pwr_dict_ready high at cycle 3373 (282 cycles later)
+   CUT rewrite: pwr_iso_en rises at cycle 12677 (11536.070 ns) in the REWRITE state, after 2000 beats and 3975 results of the pass, next beat offered
+   CUT rewrite: abort beat at cycle 12681 with zero counts, after 4 more results (21 of the pass's IDs dropped)
+   CUT rewrite: VDD_DICT on at cycle 13078 (11900.535 ns) after 400 cycles, every bank register and macro word unknown
+   CUT rewrite: pwr_iso_en low from cycle 13080, pwr_dict_ready high at cycle 13362 (282 cycles later)
+   PASS power cut: 2 cuts (build and rewrite pass), no top register or output unknown in 800 cycles without VDD_DICT (27145 cycles checked), then 12288 workload results matched the model in 13713 cycles (16269 results and 27154 cycles in all, 47 min)
+
+Each cut came with 16 beats waiting at the input, which were taken after
+power-up and discarded. The run took 47 minutes beside the top's sign-off
+run. What it does not check is as listed above. The reset cases of the
+Interface specification ran on the same release netlists as the gate-level
+``resets`` and ``isolation`` runs of each level's sign-off (``gatesim``, 22 of
+22 at each level).

@@ -38,14 +38,17 @@ and the release `make` was stopped when it reached them (runs/own_checks.rst).
   any more; the row was removed and `signoff run signoff/id_dict.toml
   --record` run again on the same build, with the figures above.
 - Own checks: scan shift at both levels, the four-state RTL run and the
-  targets pass; OWN_CHECKS_SENTENCE
+  targets pass; the gate-level power cut on the release netlists passes (a cut
+  in each pass, then 12,288 workload results matched the model); flat timing
+  and the UPF check fail (below).
 
 ## Targets and measured figures
 
 Layout figures come from the release run's sign-off at each level, bench
 figures from its function checks. Figures that rest on the typical-only macro
-views are estimates. `.ci/run` passed on a clean checkout of CI_COMMIT with
-an empty HOME (7 of 7 steps, CI_MINUTES minutes).
+views are estimates. `.ci/run` passed on a clean checkout of 8158412 with
+an empty HOME (7 of 7 steps, about 16 minutes); later commits change
+documents, run records and the pending list.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -102,7 +105,9 @@ Open:
   A hold round on the ECO's own extraction, as a scripted stage on the routed
   database, was not made.
 - `levels` at the top, while the bank is open.
-- Flat timing (own check): FLAT_TIMING_SENTENCE
+- Flat timing (own check): setup -3.1 ps at SS from the top's `bank_rst_n`
+  register into bank 0's synchronous-reset flops, and hold -5.0 ps on the
+  top's input paths as above (signoff/pending, `flat_timing`).
 - The UPF: supply ports, nets and connections, port states and the power
   state table are read by no tool on this machine, so the own UPF check fails
   on both files (pending `upf`, a fault of the installed reader; tried again
