@@ -36,7 +36,7 @@ and the release `make` was stopped when it reached them (runs/own_checks.rst).
   `levels` (the bank is open). The sign-off run inside the release `make`
   ended SIGNOFF FAIL only on a pending routing row under which nothing failed
   any more; the row was removed and `signoff run signoff/id_dict.toml
-  --record` run again on the same build, with the figures above.
+  --record` run again on the same build, with the same figures.
 - Own checks: scan shift at both levels, the four-state RTL run and the
   targets pass; the gate-level power cut on the release netlists passes (a cut
   in each pass, then 12,288 workload results matched the model); flat timing
