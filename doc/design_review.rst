@@ -623,3 +623,55 @@ Findings of the closure runs
      - No reroute after the round; the router's markers stay in its report,
        and sign-off's routing check judges the database.
      - ``routing`` and ``slack`` at the top
+   * - F28
+     - The flow's ECO repairs hold in one session with every corner loaded.
+       There ``at_mean_arrival`` takes as the port budgets' reference the
+       register nearest the mean at all corners at once, which at the fast
+       corner alone lies some ps off its mean. Port paths then read better
+       in the flow than at sign-off, which times one corner a session: bank
+       run 9's ``scan_in[0]`` to the first chain flop read +5.9 ps of hold in
+       the flow and -2.2 ps at sign-off, and top run 11's seven input-slice
+       endpoints from ``s_axis_tdata`` met hold in the flow and missed by up
+       to 5.6 ps at sign-off.
+     - major
+     - A closing ECO stage after the ECO at both levels (``close``). It times
+       the ECO's database as sign-off does, one openroad session for each
+       corner and mode on the ECO's extraction, and puts BUFx2 delay buffers
+       ahead of each endpoint under 4 ps of hold while the endpoint keeps
+       10 ps of sign-off setup slack; their nets alone are routed again. The
+       gain and the setup cost of each buffer are measured in the flow's
+       session as changes of slack, which the reference's offset does not
+       touch. The stage times its result the same way and writes it to its
+       report. Trials on the release databases: bank -2.2 to +5.9 ps at FF
+       (two buffers, no router marker); the top's figures are in the run
+       records.
+     - ``slack`` at both levels
+   * - F29
+     - The bank's Liberty view gives each input one setup value, found with
+       a BUFx4 driving the pin, so it holds for a sharp edge only. The top's
+       reset register reaches the banks over 70 to 130 um of wire, and on
+       top run 11 the reset arrived at bank 0 with 202 ps of slew at SS. The
+       bank's input buffer then took 123 ps, some 60 ps more than the view
+       counts: flat timing missed setup by 3.1 ps into bank 0's reset flops
+       while the top's own timing of that path read +49.5 ps.
+     - major
+     - The top's placement stage puts a BUFx4 2 um outside each bank's
+       ``rst_n`` pin, so that the long wire ends at a cell that the top
+       times, and the bank's pin gets a sharp edge (23 ps at SS on a trial
+       on run 11's global placement). Other bank inputs meet flat timing and
+       keep their wiring.
+     - flat timing (own check)
+   * - F30
+     - Setup repair in the flow's three-corner session chases the output
+       ports, whose budgets it reads some 15 ps worse than sign-off at SS
+       (``m_axis_tdata[30]``: -15.3 ps against +0.9 ps). On a trial on top
+       run 11's ECO database, ``repair_timing`` resized 21 cells, and with
+       their nets routed again the one real miss went from -1.05 to
+       -6.71 ps.
+     - moderate
+     - The closing ECO mends setup only where sign-off's own timing finds
+       less than 3 ps: the cells of each such path are swapped to the next
+       faster flavor (RVT to LVT to SLVT) in place, twice at most. The
+       flavors share their layout apart from the implant, so no cell moves
+       and no wire is routed again.
+     - ``slack`` at the top

@@ -13,13 +13,14 @@ $(eval $(call stage,dict_bank,cts,$(BANK)/place.odb))
 $(eval $(call stage,dict_bank,grt,$(BANK)/cts.odb))
 $(eval $(call stage,dict_bank,route,$(BANK)/grt.odb))
 $(eval $(call stage,dict_bank,eco,$(BANK)/route.odb))
-$(eval $(call stage,dict_bank,final,$(BANK)/eco.odb))
+$(eval $(call stage,dict_bank,close,$(BANK)/eco.odb))
+$(eval $(call stage,dict_bank,final,$(BANK)/close.odb))
 $(eval $(call image,dict_bank,final))
 $(eval $(call gds,dict_bank,final,$(ASAP7)/lef/fakeram_256x128.lef,fakeram_256x128))
 
 # The layout stages and views repeat exactly only at one thread count: eight
 BANK_THREADS ?= 8
-$(foreach stage,floorplan grid gplace place cts grt route eco final,$(BANK)/$(stage).odb): THREADS = $(BANK_THREADS)
+$(foreach stage,floorplan grid gplace place cts grt route eco close final,$(BANK)/$(stage).odb): THREADS = $(BANK_THREADS)
 
 # Global placement also reads the bank's chain stitching
 $(BANK)/gplace.odb: $(BANK)/gplace.extra
@@ -27,7 +28,7 @@ $(BANK)/gplace.extra: FORCE
 	$(call hash_inputs,flow/dict_bank/scan_stitch.tcl)
 
 # The routed stages also read the shared routing procedures
-BANK_ROUTED := $(foreach stage,grt route eco final,$(BANK)/$(stage).odb)
+BANK_ROUTED := $(foreach stage,grt route eco close final,$(BANK)/$(stage).odb)
 $(BANK_ROUTED): $(BANK)/route_library.inputs
 $(BANK)/route_library.inputs: FORCE
 	$(call hash_inputs,flow/common/route.tcl)
@@ -37,9 +38,14 @@ $(BANK)/eco.odb: $(BANK)/eco.extra
 $(BANK)/eco.extra: FORCE
 	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl flow/common/detour_buffers.tcl)
 
+# The closing ECO also reads sign-off's corner timing and the router retry
+$(BANK)/close.odb: $(BANK)/close.extra
+$(BANK)/close.extra: FORCE
+	$(call hash_inputs,flow/common/close.tcl flow/common/corner_slacks.tcl flow/common/eco_route.tcl)
+
 $(BANK)/final.def $(BANK)/final.v: $(BANK)/final.odb ;
 
-.PHONY: bank-synth bank-floorplan bank-grid bank-gplace bank-place bank-cts bank-grt bank-route bank-eco bank-final \
+.PHONY: bank-synth bank-floorplan bank-grid bank-gplace bank-place bank-cts bank-grt bank-route bank-eco bank-close bank-final \
   bank-gds bank-views bank-image bank-abstract bank-ci-flow bank-check-floorplan
 bank-synth: $(BANK)/synth.v
 bank-floorplan: $(BANK)/floorplan.odb
@@ -50,6 +56,7 @@ bank-cts: $(BANK)/cts.odb
 bank-grt: $(BANK)/grt.odb
 bank-route: $(BANK)/route.odb
 bank-eco: $(BANK)/eco.odb
+bank-close: $(BANK)/close.odb
 bank-final: $(BANK)/final.odb
 bank-gds: $(BANK)/final.gds
 bank-image: $(BANK)/final.png

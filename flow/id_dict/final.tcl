@@ -3,7 +3,7 @@ source flow/common/flow.tcl
 source flow/common/route.tcl
 source flow/common/stub_wires.tcl
 source flow/id_dict/clock_balance.tcl
-load_stage eco 1
+load_stage close 1
 
 require_legal_placement
 require_supplies_connected

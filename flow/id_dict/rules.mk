@@ -20,7 +20,8 @@ $(eval $(call stage,id_dict,cts,$(TOP)/place.odb))
 $(eval $(call stage,id_dict,grt,$(TOP)/cts.odb))
 $(eval $(call stage,id_dict,route,$(TOP)/grt.odb))
 $(eval $(call stage,id_dict,eco,$(TOP)/route.odb))
-$(eval $(call stage,id_dict,final,$(TOP)/eco.odb))
+$(eval $(call stage,id_dict,close,$(TOP)/eco.odb))
+$(eval $(call stage,id_dict,final,$(TOP)/close.odb))
 $(eval $(call image,id_dict,place))
 $(eval $(call image,id_dict,final))
 
@@ -43,9 +44,9 @@ $(TOP)/gplace.extra: FORCE
 
 # The layout stages repeat exactly only at one thread count: eight at each level
 TOP_THREADS ?= 8
-$(foreach stage,floorplan grid gplace place cts grt route eco final,$(TOP)/$(stage).odb): THREADS = $(TOP_THREADS)
+$(foreach stage,floorplan grid gplace place cts grt route eco close final,$(TOP)/$(stage).odb): THREADS = $(TOP_THREADS)
 
-TOP_ROUTED := $(foreach stage,grt route eco final,$(TOP)/$(stage).odb)
+TOP_ROUTED := $(foreach stage,grt route eco close final,$(TOP)/$(stage).odb)
 $(TOP)/cts.odb $(TOP_ROUTED): $(TOP)/clock.extra
 $(TOP)/clock.extra: FORCE
 	$(call hash_inputs,flow/id_dict/scan_stitch.tcl flow/id_dict/clock_balance.tcl $(BANK_VIEWS) $(BANK_LATENCY))
@@ -58,6 +59,16 @@ $(TOP)/route_library.extra: FORCE
 $(TOP)/eco.odb: $(TOP)/eco.extra
 $(TOP)/eco.extra: FORCE
 	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl flow/common/detour_buffers.tcl flow/id_dict/input_skew.tcl)
+
+# Placement also reads the bank pin buffers
+$(TOP)/place.odb: $(TOP)/place.extra
+$(TOP)/place.extra: FORCE
+	$(call hash_inputs,flow/id_dict/bank_pins.tcl)
+
+# The closing ECO also reads sign-off's corner timing and the router retry
+$(TOP)/close.odb: $(TOP)/close.extra
+$(TOP)/close.extra: FORCE
+	$(call hash_inputs,flow/common/close.tcl flow/common/corner_slacks.tcl flow/common/eco_route.tcl)
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
@@ -79,7 +90,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(BANK_GDS) flow/common/st
 	@if grep -i "warn\|error" $(TOP)/logs/final.gds.log | grep -v "DEF UNITS does not match"; then \
 	  echo "id_dict: stream-out warnings, see $(TOP)/logs/final.gds.log"; rm -f $@; exit 1; fi
 
-.PHONY: top-synth top-floorplan top-grid top-gplace top-place top-cts top-grt top-route top-eco top-final top-gds \
+.PHONY: top-synth top-floorplan top-grid top-gplace top-place top-cts top-grt top-route top-eco top-close top-final top-gds \
   top-image top-early top-pin-order top-power-sources
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -90,6 +101,7 @@ top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-close: $(TOP)/close.odb
 top-final: $(TOP)/final.odb $(TOP)/final.png
 top-gds: $(TOP)/final.gds
 top-image: $(TOP)/place.png $(TOP)/final.png

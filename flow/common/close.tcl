@@ -1,0 +1,344 @@
+# The closing ECO on the routed, extracted database, after the ECO round: endpoints
+# that miss hold as sign-off times them get delay buffers ahead of their pin, as far as
+# their setup slack allows; the new cells are legalized alone and their nets routed.
+#
+# The ECO round repairs hold in the flow's session, which loads every corner at once.
+# There the port budgets count from one register that lies nearest the mean at all
+# corners together, and at the fast corner alone that register can sit several ps
+# away: on bank run 9 the flow read +5.9 ps of hold on scan_in[0] into the first chain
+# flop and sign-off -2.2 ps. So the misses are found here in one session a corner and
+# mode (flow/common/corner_slacks.tcl), and the repair is measured in the flow's own
+# session as a change of slack at each endpoint, which that offset does not affect.
+
+# Endpoints with less slack than this (ps) are listed by each corner session
+set close_list_limit 150
+
+# One openroad session a corner and mode on the stage's database and SPEF, side by
+# side. Returns {setup {pin slack} hold {pin {slack corner mode startpoint}} worst
+# {corner,mode,side slack}} with each pin's least slack.
+proc signoff_slacks {stage runs limit tag} {
+  set commands {}
+  set outputs {}
+  foreach run $runs {
+    lassign $run corner mode
+    set out [file join $::report_dir $tag.$corner.$mode.slacks.txt]
+    set log [file join $::build_dir logs $tag.$corner.$mode.slacks.log]
+    file delete -force $out
+    lappend commands [format {STAGE=%s CORNER=%s MODE=%s OUT=%s LIST_LIMIT_PS=%s THREADS=1 %s -no_init -no_splash -exit -threads 1 flow/common/corner_slacks.tcl > %s 2>&1 &} \
+      $stage $corner $mode $out $limit [info nameofexecutable] $log]
+    lappend commands {pids="$pids $!"}
+    lappend outputs $run $out $log
+  }
+  set script "pids=\n[join $commands \n]\nfailed=0\nfor pid in \$pids; do wait \$pid || failed=1; done\nexit \$failed"
+  if {[catch {exec bash -c $script} message]} {
+    foreach {run out log} $outputs {
+      if {![file exists $out]} {
+        puts "close: no slacks for $run, see $log"
+      }
+    }
+    error "close: a corner session failed: $message"
+  }
+
+  set result [dict create setup {} hold {} worst {}]
+  foreach {run out log} $outputs {
+    lassign $run corner mode
+    set channel [open $out]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set sides {}
+    foreach line $lines {
+      set fields [split $line \t]
+      lassign $fields side slack pin start
+      if {$side eq "worst"} {
+        dict set result worst $corner,$mode,$slack $pin
+        lappend sides $slack
+        continue
+      }
+      if {$side ni {setup hold} || ![string is double -strict $slack] || [llength $fields] != 4} {
+        error "close: unparsed line in $out: $line"
+      }
+      if {$side eq "setup"} {
+        if {![dict exists $result setup $pin] || $slack < [dict get $result setup $pin]} {
+          dict set result setup $pin $slack
+        }
+      } elseif {![dict exists $result hold $pin] || $slack < [lindex [dict get $result hold $pin] 0]} {
+        dict set result hold $pin [list $slack $corner $mode $start]
+      }
+    }
+    if {[lsort $sides] ne {hold setup}} {
+      error "close: $out lacks a worst slack line"
+    }
+  }
+  return $result
+}
+
+# Endpoints whose sign-off hold slack is under the target
+proc hold_misses {slacks target} {
+  set count 0
+  dict for {pin data} [dict get $slacks hold] {
+    if {[lindex $data 0] < $target} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A pin of the timer by its full name, brackets and all
+proc timer_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "close: no pin $name"
+  }
+  return $pin
+}
+
+# The pin's least slack in this session, over its corners (ps); empty where no path of
+# that side ends there (the flow leaves shift-only inputs without setup paths)
+proc pin_slack {pin side} {
+  set ends [sta::find_timing_paths -path_delay $side -to [list $pin] -group_path_count 1 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  if {![llength $ends]} {
+    if {$side eq "min"} {
+      error "close: no hold path to [sta::get_full_name $pin]"
+    }
+    return ""
+  }
+  return [expr {1e12 * [[lindex $ends 0] slack]}]
+}
+
+# Delay buffers ahead of each endpoint whose sign-off hold slack is under the target,
+# one after another up to max_buffers, until the gain in this session covers the need.
+# A buffer that would leave the endpoint's sign-off setup slack under setup_keep is
+# taken out again, and the endpoint is listed as left. Returns the number placed.
+proc buffer_hold_endpoints {slacks target setup_keep cell max_buffers} {
+  # An endpoint that is not listed has at least the list's limit of setup slack
+  set unlisted_setup $::close_list_limit
+  set block [ord::get_db_block]
+  set placed 0
+  set report [open [file join $::report_dir close.hold_buffers.txt] w]
+  puts $report [format "%-50s %8s %8s %8s %5s %8s %8s  %s" endpoint hold need setup buffers gain cost note]
+  set ends [lsort -real -index 1 [lmap {pin data} [dict get $slacks hold] { list $pin [lindex $data 0] }]]
+  foreach end $ends {
+    lassign $end name hold
+    if {$hold >= $target} {
+      continue
+    }
+    set need [expr {$target - $hold}]
+    set setup [expr {[dict exists $slacks setup $name] ? [dict get $slacks setup $name] : $unlisted_setup}]
+    set pin [timer_pin $name]
+    set hold_before [pin_slack $pin min]
+    set setup_before [pin_slack $pin max]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+    set count 0
+    set gain 0.0
+    set cost 0.0
+    set note ""
+    while {$count < $max_buffers && $gain < $need} {
+      set buffer close_hold_[incr ::close_buffer_index]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location -buffer_name $buffer \
+        -net_name ${buffer}_net
+      set new_gain [expr {[pin_slack $pin min] - $hold_before}]
+      set setup_after [pin_slack $pin max]
+      set new_cost [expr {$setup_before eq "" || $setup_after eq "" ? 0.0 : $setup_before - $setup_after}]
+      if {$setup - $new_cost < $setup_keep} {
+        remove_buffers [list $buffer]
+        if {[$block findInst $buffer] ne "NULL"} {
+          error "close: buffer $buffer could not be taken out"
+        }
+        set note "setup would keep [format %.1f [expr {$setup - $new_cost}]] ps"
+        break
+      }
+      set gain $new_gain
+      set cost $new_cost
+      incr count
+      incr placed
+    }
+    if {$note eq "" && $gain < $need} {
+      set note "short after $max_buffers buffers"
+    }
+    puts $report [format "%-50s %8.2f %8.2f %8.2f %5d %8.2f %8.2f  %s" $name $hold $need $setup $count $gain $cost $note]
+  }
+  close $report
+  return $placed
+}
+
+# The next faster flavor of a cell, where the kit has it and the flow may use it; empty
+# otherwise. The flavors share one layout apart from the implant, so a swap keeps the
+# cell's place and its wires.
+proc faster_flavor {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  set faster $base[dict get {R L L SL} $vt]
+  if {[lsearch -exact $::vt_list [dict get {R L L SL} $vt]] < 0 || [[ord::get_db] findMaster $faster] eq "NULL"} {
+    return ""
+  }
+  foreach pattern $::dont_use {
+    if {[string match $pattern $faster]} {
+      return ""
+    }
+  }
+  return $faster
+}
+
+# The data path's instances (of the timer) of the worst setup path to the pin, from the endpoint back
+# to the launching register or macro, which is included
+proc setup_path_instances {pin} {
+  set ends [sta::find_timing_paths -path_delay max -to [list $pin] -group_path_count 1 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  set insts {}
+  foreach path_pin [[[lindex $ends 0] path] pins] {
+    if {[$path_pin is_top_level_port] || [sta::pin_direction $path_pin] ne "output"} {
+      continue
+    }
+    lappend insts [$path_pin instance]
+    set master [[sta::sta_to_db_inst [$path_pin instance]] getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+      break
+    }
+  }
+  return $insts
+}
+
+# Endpoints whose sign-off setup slack is under the target get the cells of their worst
+# path swapped one flavor faster, at most twice, until the gain in this session covers
+# the need. Cells keep their footprint, so no wire changes; the swaps are written into
+# the snapshot so that route_changes neither moves nor reroutes them. Returns the number
+# of swaps.
+proc swap_setup_endpoints {slacks target snapshot_name} {
+  upvar 1 $snapshot_name snapshot
+  set swaps 0
+  set report [open [file join $::report_dir close.setup_swaps.txt] w]
+  puts $report [format "%-50s %8s %8s %6s %8s" endpoint setup need swaps gain]
+  set ends [lsort -real -index 1 [lmap {pin slack} [dict get $slacks setup] { list $pin $slack }]]
+  foreach end $ends {
+    lassign $end name slack
+    if {$slack >= $target} {
+      continue
+    }
+    set need [expr {$target - $slack}]
+    set pin [timer_pin $name]
+    set before [pin_slack $pin max]
+    set gain 0.0
+    set count 0
+    for {set round 0} {$round < 2 && $gain < $need} {incr round} {
+      foreach timer_inst [setup_path_instances $pin] {
+        set inst [sta::sta_to_db_inst $timer_inst]
+        set faster [faster_flavor [[$inst getMaster] getName]]
+        if {$faster eq ""} {
+          continue
+        }
+        replace_cell $timer_inst $faster
+        dict set snapshot inst [$inst getName] [list $faster {*}[$inst getLocation] [$inst getOrient]]
+        incr count
+      }
+      set gain [expr {[pin_slack $pin max] - $before}]
+    }
+    incr swaps $count
+    puts $report [format "%-50s %8.2f %8.2f %6d %8.2f" $name $slack $need $count $gain]
+  }
+  close $report
+  return $swaps
+}
+
+# New and resized cells legalized with every other cell locked, then the nets whose
+# pins changed or moved routed, and fill put back: the steps of eco_round's second half
+# (flow/common/route.tcl), for changes made after a snapshot taken before
+# remove_fillers and global_route -start_incremental.
+proc route_changes {before end_iteration tag} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name] &&
+        [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [changed_nets $before]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$tag: [llength $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file [file join $::report_dir $tag.congestion.rpt]
+  require_legal_placement
+  set drc_report [file join $::report_dir $tag.drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+  require_routed
+  filler_placement [fill_cells]
+  connect_supplies
+  require_legal_placement
+  puts "$tag: [count_route_violations $drc_report] router markers left in $drc_report"
+}
+
+# Worst slack of each corner and mode as sign-off times them, written to the report
+proc report_signoff_slacks {slacks file} {
+  set channel [open $file w]
+  foreach key [lsort [dict keys [dict get $slacks worst]]] {
+    lassign [split $key ,] corner mode side
+    set line [format "%s %s %s worst %.2f ps" $corner $mode $side [dict get $slacks worst $key]]
+    puts $channel $line
+    puts "close: $line"
+  }
+  close $channel
+}
+
+# The stage: sign-off's timing of the ECO's database, each corner and mode in a session
+# of its own; where setup misses there, the cells of each path under the margin
+# swapped to a faster flavor in place; delay buffers for hold; the changes routed and
+# extracted; and sign-off's timing again, in the stage's report.
+#
+# Setup is mended by flavor alone. repair_timing in the flow's session chased the
+# output ports, which the three-corner budget puts 15 ps under sign-off's reading at
+# SS (m_axis_tdata[30]: -15.3 ps against +0.9), and on a trial on top run 11 its 21
+# resized cells and their rerouted nets took the one real miss from -1.05 to -6.71 ps.
+proc close_stage {runs hold_target setup_keep cell max_buffers setup_margin end_iteration} {
+  set before [signoff_slacks eco $runs $::close_list_limit close.before]
+
+  load_stage eco 1
+  read_stage_parasitics eco
+  set_dont_use $::dont_use
+  set_route_layers
+
+  set worst_setup 0.0
+  dict for {key slack} [dict get $before worst] {
+    if {[lindex [split $key ,] 2] eq "setup"} {
+      set worst_setup [expr {min($worst_setup, $slack)}]
+    }
+  }
+  set misses [hold_misses $before $hold_target]
+  set placed 0
+  set resized 0
+  if {$worst_setup < 0 || $misses} {
+    set snapshot [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    if {$worst_setup < 0} {
+      set resized [swap_setup_endpoints $before $setup_margin snapshot]
+    }
+    if {$misses} {
+      set placed [buffer_hold_endpoints $before $hold_target $setup_keep $cell $max_buffers]
+    }
+    route_changes $snapshot $end_iteration close
+  }
+  puts "close: $resized cells swapped to a faster flavor, $placed delay buffers for $misses hold misses"
+  if {$placed || $resized} {
+    require_supplies_connected
+    save_stage close
+    extract_stage close
+  } else {
+    save_stage close
+    file copy -force [stage_file eco spef] [stage_file close spef]
+  }
+  report_stage close
+
+  set after [signoff_slacks close $runs $::close_list_limit close.after]
+  report_signoff_slacks $after [file join $::report_dir close.signoff_slacks.txt]
+}
