@@ -841,3 +841,21 @@ input of the build. The release is not signed off: the bank is SIGNOFF OPEN on
 one hold miss at FF (-2.2 ps), and the top misses setup by 1.0 ps and hold by
 5.6 ps at FF on input paths, with ``levels`` open (signoff/pending). The
 hand-off views in ``build/handoff`` are of this run.
+
+Changes for the closing run
+---------------------------
+
+The closing run (bank route run 10, top run 12) keeps the bank's stages up to
+its ECO from run 9 and rebuilds the top, with these changes (Design review,
+F28 to F30):
+
+* Both levels: a closing ECO stage (``close``) between the ECO and the final
+  stage. It times the ECO's database as sign-off does, one openroad session
+  for each corner and mode, and repairs only what that timing finds: a BUFx2
+  delay buffer ahead of each endpoint under 4 ps of hold (while 10 ps of
+  setup stays), and, where setup is under 3 ps, the cells of the path swapped
+  to a faster flavor in place. The new buffers' nets alone are routed again,
+  and the stage writes sign-off's per-corner timing of its result to its
+  report (``close.signoff_slacks.txt``).
+* Top placement: a BUFx4 beside each bank's ``rst_n`` pin, so that the bank's
+  view, found with a sharp edge at the pin, holds for the reset too.
