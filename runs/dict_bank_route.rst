@@ -740,3 +740,37 @@ which keeps such an end, and the ECO and final stage list the net instead of
 failing. That commit was pulled into the same checkout and ``make signoff``
 run again: the stages up to the route stage, whose inputs had not changed,
 were kept, and the ECO and every later stage at both levels ran at 07b4873.
+
+Run 10: the closing ECO on run 9
+--------------------------------
+
+``make`` at commit f997bd5 in run 9's build folder, eight threads: every stage
+up to the ECO had unchanged inputs and was kept from run 9, and the new
+closing ECO stage (``close``, Design review F28) ran on run 9's ECO database
+and extraction, followed by the final stage, the GDS and the views. Stage
+times: closing ECO 447 s, final 60 s.
+
+The stage's five corner sessions (SS, TT and FF in ``func``, TT and FF in
+``scan_shift``), timed as sign-off times them, found one endpoint under the
+4 ps hold target. Its report (``close.hold_buffers.txt``):
+
+.. code-block:: text
+
+   endpoint                          hold   need   setup buffers  gain   cost
+   saved_key_words[5]$_DFF_P_/SI    -2.21   6.21  150.00    2    16.52  47.84
+
+The setup column is the list's floor (150 ps): the endpoint has no setup path
+under it at sign-off. Three nets were routed again, and the router left no
+marker. The stage's own timing of its result, one session a corner and mode
+(``close.signoff_slacks.txt``):
+
+.. code-block:: text
+
+   FF func hold worst 5.91 ps        FF scan_shift hold worst 4.96 ps
+   TT func hold worst 13.36 ps       TT scan_shift hold worst 14.31 ps
+   SS func hold worst 22.43 ps       SS func setup worst 15.76 ps
+
+A repeat of the stage in a scratch folder from copies of run 9's ECO database
+and extraction, at the same thread count, gave a closing database with the
+same SHA-1; the bank's Liberty views, LEF and netlist rebuilt from it matched
+byte for byte (the SPEF files differ in their header's date only).

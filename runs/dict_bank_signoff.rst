@@ -264,3 +264,34 @@ gatesim         pass      22 of 22 runs
 ``lock`` is not applicable in a checkout that has no specification folder
 beside it, as in CI; the locked limits files are included by the
 configuration all the same.
+
+Bank route run 10: the closing ECO
+----------------------------------
+
+``signoff run signoff/dict_bank.toml --record`` on bank route run 10
+(runs/dict_bank_route.rst), from the working tree of commit f997bd5 with the
+``dict_bank:slack`` row taken out of the pending list, in about 7 minutes. Its
+figures replaced the bank's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +15.8 ps at SS; hold +5.9 ps at FF (run 9: -2.2 ps)
+clocks          pass      port skew 37.1 ps (limit 45.5), clock slew 49.0 ps at TT
+electrical      pass      no pin over a limit
+routing         pass      no marker, no short, no open
+lvs, drc        pass      no short or open; no DRC marker
+ir              pass      0.34% (2.41 mV); limit 0.6%
+power           pass      43.6 mW at TT on the workload run
+mutants         pass      2 of 2 items
+gatesim         pass      22 of 22
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+``lock`` passed in this checkout, which has the specification folder beside
+it. The own scan check on this run's netlist passed (2 of 2 chains shift,
+4,779 flops).
