@@ -675,3 +675,24 @@ Findings of the closure runs
        flavors share their layout apart from the implant, so no cell moves
        and no wire is routed again.
      - ``slack`` at the top
+   * - F31
+     - The ECO's input-slice leaf delays (F26) are bounded by the leaf's
+       launch slack alone. On top run 12 a leaf of seven output-slice
+       registers (``m_axis_tdata[45]`` and others), whose inputs from
+       ``m_axis_tready`` missed setup in the flow's reading, took two delay
+       buffers and stood 64 ps after the registers' mean at SS and 48 ps at
+       TT: sign-off's port skew limit is 45.5 ps, and ``clocks`` failed.
+       After the closing ECO, sign-off's own timing left one setup miss,
+       ``m_axis_tready`` to ``m_axis_tdata[30]`` (-7.7 ps), on a path of
+       SLVT cells into a register 70 ps before the port budget's reference.
+     - major
+     - The ECO's leaf delay also keeps each register of the leaf at most
+       30 ps after the registers' mean at SS (the same midway arrival and
+       mean that the port budgets use). The closing ECO gets one more step
+       for a setup miss that the flavors leave: a BUFx4 between the leaf and
+       the capture register's clock pin, at most two, while the register's
+       data pins keep the hold target, its own launches keep 10 ps and it
+       stands at most 30 ps after the mean at SS. A buffer that breaks one of
+       these is taken out again by odb (``remove_buffers`` with a name that
+       matches nothing strips every buffer).
+     - ``clocks`` and ``slack`` at the top

@@ -12,6 +12,12 @@
 
 # Endpoints with less slack than this (ps) are listed by each corner session
 set close_list_limit 150
+# The cell that delays a capture register's clock where flavors did not mend setup,
+# while the register stands at most close_skew_room ps after the registers' mean at
+# close_skew_corner (sign-off's port skew limit is 45.5 ps)
+set close_clock_delay_cell BUFx4_ASAP7_75t_L
+set close_skew_corner SS
+set close_skew_room 30.0
 
 # One openroad session a corner and mode on the stage's database and SPEF, side by
 # side. Returns {setup {pin slack} hold {pin {slack corner mode startpoint}} worst
@@ -70,6 +76,43 @@ proc signoff_slacks {stage runs limit tag} {
     }
   }
   return $result
+}
+
+# The instance that drives the timer pin's net (the buffer just put ahead of it)
+proc pin_driver {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "close: no driver at [sta::get_full_name $pin]"
+}
+
+# A buffer taken out again: its loads go back to its input net. By odb, since
+# remove_buffers with a name that matches nothing removes every buffer.
+proc take_out_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# How far (ps) the register of a clock pin stands after the registers' mean clock at
+# corner, midway between early and late, as sign-off's port skew reads it
+proc register_lateness {clock_pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk $corner]} {
+    error "close: no clock arrival at [sta::get_full_name $clock_pin] at $corner"
+  }
+  return [expr {[sta::time_sta_ui [dict get $arrivals clk $corner]] - [mean_clock_arrival clk $corner]}]
 }
 
 # Endpoints whose sign-off hold slack is under the target
@@ -142,10 +185,7 @@ proc buffer_hold_endpoints {slacks target setup_keep cell max_buffers} {
       set setup_after [pin_slack $pin max]
       set new_cost [expr {$setup_before eq "" || $setup_after eq "" ? 0.0 : $setup_before - $setup_after}]
       if {$setup - $new_cost < $setup_keep} {
-        remove_buffers [list $buffer]
-        if {[$block findInst $buffer] ne "NULL"} {
-          error "close: buffer $buffer could not be taken out"
-        }
+        take_out_buffer [pin_driver $pin]
         set note "setup would keep [format %.1f [expr {$setup - $new_cost}]] ps"
         break
       }
@@ -242,6 +282,83 @@ proc swap_setup_endpoints {slacks target snapshot_name} {
   return $swaps
 }
 
+# Worst setup slack in this session of the paths that the register's clock pin
+# launches (ps); the list's limit where it launches none
+proc launch_slack {clock_pin} {
+  set ends [sta::find_timing_paths -path_delay max -from [list $clock_pin] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return $::close_list_limit
+  }
+  return [expr {1e12 * [[lindex $ends 0] slack]}]
+}
+
+# Endpoints still under the setup target after the swaps, by sign-off's slack plus the
+# gain since then in this session, get a delay buffer (at most max_buffers) between
+# their leaf and their register's clock pin, as long as the endpoint keeps the hold
+# target and the register's own launches keep setup_keep. Sign-off's hold slack comes
+# from the corner sessions (the list's limit where the endpoint is not listed), and
+# the costs are measured here. Returns the number placed.
+proc delay_capture_clocks {slacks session_setup target hold_target setup_keep cell max_buffers} {
+  set placed 0
+  set report [open [file join $::report_dir close.clock_delays.txt] w]
+  puts $report [format "%-50s %8s %8s %5s %8s %8s  %s" endpoint setup now buffers hold launch note]
+  dict for {name start} $session_setup {
+    set pin [timer_pin $name]
+    set signoff [dict get $slacks setup $name]
+    set estimate [expr {$signoff + [pin_slack $pin max] - $start}]
+    if {$estimate >= $target} {
+      continue
+    }
+    set clock_pin [sta::find_pin [sta::get_full_name [$pin instance]]/CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      puts $report [format "%-50s %8.2f %8.2f %5d %8s %8s  %s" $name $signoff $estimate 0 - - "no CLK pin"]
+      continue
+    }
+    # Hold at each of the register's data pins (D, SI, SE) moves with its clock
+    set register [sta::get_full_name [$pin instance]]
+    set holds {}
+    foreach data {D SI SE} {
+      set data_pin [sta::find_pin $register/$data]
+      if {$data_pin eq "NULL" || $data_pin eq ""} {
+        continue
+      }
+      set data_name $register/$data
+      set signoff_hold [expr {[dict exists $slacks hold $data_name] ? [lindex [dict get $slacks hold $data_name] 0] : $::close_list_limit}]
+      lappend holds $data_pin $signoff_hold [pin_slack $data_pin min]
+    }
+    set count 0
+    set note ""
+    while {$count < $max_buffers && $estimate < $target} {
+      set buffer close_clock_[incr ::close_buffer_index]
+      insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -buffer_name $buffer -net_name ${buffer}_net
+      set new_estimate [expr {$signoff + [pin_slack $pin max] - $start}]
+      set new_hold $::close_list_limit
+      foreach {data_pin signoff_hold session_hold} $holds {
+        set new_hold [expr {min($new_hold, $signoff_hold - ($session_hold - [pin_slack $data_pin min]))}]
+      }
+      set launch [launch_slack $clock_pin]
+      set late [register_lateness $clock_pin $::close_skew_corner]
+      if {$new_hold < $hold_target || $launch < $setup_keep || $late > $::close_skew_room} {
+        take_out_buffer [pin_driver $clock_pin]
+        set note [format "a further buffer would leave hold %.1f ps, launch %.1f ps, %.1f ps after the mean" \
+          $new_hold $launch $late]
+        break
+      }
+      set estimate $new_estimate
+      incr count
+      incr placed
+    }
+    set hold_now $::close_list_limit
+    foreach {data_pin signoff_hold session_hold} $holds {
+      set hold_now [expr {min($hold_now, $signoff_hold - ($session_hold - [pin_slack $data_pin min]))}]
+    }
+    puts $report [format "%-50s %8.2f %8.2f %5d %8.2f %8.2f  %s" $name $signoff $estimate $count $hold_now \
+      [launch_slack $clock_pin] $note]
+  }
+  close $report
+  return $placed
+}
+
 # New and resized cells legalized with every other cell locked, then the nets whose
 # pins changed or moved routed, and fill put back: the steps of eco_round's second half
 # (flow/common/route.tcl), for changes made after a snapshot taken before
@@ -292,8 +409,13 @@ proc report_signoff_slacks {slacks file} {
 
 # The stage: sign-off's timing of the ECO's database, each corner and mode in a session
 # of its own; where setup misses there, the cells of each path under the margin
-# swapped to a faster flavor in place; delay buffers for hold; the changes routed and
-# extracted; and sign-off's timing again, in the stage's report.
+# swapped to a faster flavor in place, and where that is not enough, a delay buffer
+# ahead of the capture register's clock pin; delay buffers for hold; the changes
+# routed and extracted; and sign-off's timing again, in the stage's report.
+#
+# Top run 12's one miss left after the swaps was m_axis_tready to m_axis_tdata[30]
+# (-7.7 ps at SS), a path of SLVT cells already, into a register clocked about 70 ps
+# before the port budget's reference while its own output path kept 299 ps.
 #
 # Setup is mended by flavor alone. repair_timing in the flow's session chased the
 # output ports, which the three-corner budget puts 15 ps under sign-off's reading at
@@ -316,20 +438,30 @@ proc close_stage {runs hold_target setup_keep cell max_buffers setup_margin end_
   set misses [hold_misses $before $hold_target]
   set placed 0
   set resized 0
+  set delayed 0
   if {$worst_setup < 0 || $misses} {
     set snapshot [placement_snapshot]
     remove_fillers
     global_route -start_incremental
     if {$worst_setup < 0} {
+      # This session's slack of each endpoint under the target, before any change
+      set session_setup {}
+      dict for {name slack} [dict get $before setup] {
+        if {$slack < $setup_margin} {
+          dict set session_setup $name [pin_slack [timer_pin $name] max]
+        }
+      }
       set resized [swap_setup_endpoints $before $setup_margin snapshot]
+      set delayed [delay_capture_clocks $before $session_setup $setup_margin $hold_target $setup_keep \
+        $::close_clock_delay_cell 2]
     }
     if {$misses} {
       set placed [buffer_hold_endpoints $before $hold_target $setup_keep $cell $max_buffers]
     }
     route_changes $snapshot $end_iteration close
   }
-  puts "close: $resized cells swapped to a faster flavor, $placed delay buffers for $misses hold misses"
-  if {$placed || $resized} {
+  puts "close: $resized cells swapped to a faster flavor, $delayed clock delay buffers, $placed delay buffers for $misses hold misses"
+  if {$placed || $resized || $delayed} {
     require_supplies_connected
     save_stage close
     extract_stage close

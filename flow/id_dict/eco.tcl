@@ -22,8 +22,10 @@ set split [split_slow_clock_sinks $clock_sink_slew_limit $clock_sink_buffer]
 
 # Delay buffers ahead of the leaves of input-slice registers that miss setup at SS (see
 # flow/id_dict/input_skew.tcl), one for each 25 ps of the miss and at most two, while
-# the leaf's own registers keep 20 ps of setup slack beyond the delay
-set skewed [delay_input_capture_leaves $balance_corner $gate_delay_buffer 25.0 2 20.0]
+# the leaf's own registers keep 20 ps of setup slack beyond the delay and stand at
+# most 30 ps after the registers' mean (sign-off's port skew limit is 45.5 ps; the
+# rest is for the routed clock wires and the later stages)
+set skewed [delay_input_capture_leaves $balance_corner $gate_delay_buffer 25.0 2 20.0 30.0]
 
 # Signal nets whose routed slew lies within 10% of the 320 ps limit get a buffer where
 # their wire runs round a macro row, or midway to their slow loads (see

@@ -34,8 +34,8 @@ proc input_capture_leaves {corner} {
   return $leaves
 }
 
-# The worst setup slack at corner of paths launched by the registers on a leaf, in ps
-proc leaf_launch_slack {leaf corner} {
+# The register clock pins on a leaf
+proc leaf_clock_pins {leaf} {
   set block [ord::get_db_block]
   set net [get_nets [[[[$block findInst $leaf] findITerm Y] getNet] getName]]
   set pins [lmap pin [get_pins -of_objects $net] {
@@ -44,6 +44,28 @@ proc leaf_launch_slack {leaf corner} {
   if {![llength $pins]} {
     error "ECO: leaf $leaf clocks no register"
   }
+  return $pins
+}
+
+# How far (ps) the latest register on a leaf stands after the registers' mean clock
+# at corner, each register's arrival taken midway between early and late as the port
+# budgets take it (at_vertex and mean_clock_arrival of the SDC's helper)
+proc leaf_lateness {leaf corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set latest -1e9
+  foreach pin [leaf_clock_pins $leaf] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk $corner]} {
+      error "ECO: no clock arrival at [get_full_name $pin] at $corner"
+    }
+    set latest [expr {max($latest, [sta::time_sta_ui [dict get $arrivals clk $corner]])}]
+  }
+  return [expr {$latest - $mean}]
+}
+
+# The worst setup slack at corner of paths launched by the registers on a leaf, in ps
+proc leaf_launch_slack {leaf corner} {
+  set pins [leaf_clock_pins $leaf]
   set path [lindex [find_timing_paths -from $pins -path_delay max -scenes $corner -group_path_count 1] 0]
   if {$path eq ""} {
     error "ECO: no timed path from the registers of leaf $leaf"
@@ -53,8 +75,12 @@ proc leaf_launch_slack {leaf corner} {
 
 # Delay buffers ahead of the input slice's early leaves: as many as cover the miss at
 # step_ps each, at most max_buffers, while the leaf's own registers keep room_ps of
-# setup slack beyond the delay. Returns the number of buffers.
-proc delay_input_capture_leaves {corner buffer_cell step_ps max_buffers room_ps} {
+# setup slack beyond the delay and stand at most skew_ps after the registers' mean.
+# These registers take port paths, and sign-off holds each one within 45.5 ps of the
+# mean at every corner: on top run 12 a leaf of seven output registers, whose input
+# from m_axis_tready missed in the flow's reading, got two buffers and stood 64 ps
+# late at SS. Returns the number of buffers.
+proc delay_input_capture_leaves {corner buffer_cell step_ps max_buffers room_ps skew_ps} {
   set block [ord::get_db_block]
   set leaves [input_capture_leaves $corner]
   puts "ECO: [dict size $leaves] leaf buffers clock input-slice setup misses at $corner"
@@ -64,12 +90,13 @@ proc delay_input_capture_leaves {corner buffer_cell step_ps max_buffers room_ps}
   set plan {}
   dict for {leaf slack} $leaves {
     set launch [leaf_launch_slack $leaf $corner]
+    set late [leaf_lateness $leaf $corner]
     set count [expr {min($max_buffers, int(ceil(-$slack / $step_ps)))}]
-    while {$count > 0 && $launch - $count * $step_ps < $room_ps} {
+    while {$count > 0 && ($launch - $count * $step_ps < $room_ps || $late + $count * $step_ps > $skew_ps)} {
       incr count -1
     }
-    puts [format "ECO: leaf %s, input miss %.1f ps, launch slack %.1f ps: %d delay buffers" \
-      $leaf $slack $launch $count]
+    puts [format "ECO: leaf %s, input miss %.1f ps, launch slack %.1f ps, %.1f ps after the mean: %d delay buffers" \
+      $leaf $slack $launch $late $count]
     if {$count} {
       lappend plan $leaf $count
     }
