@@ -622,3 +622,42 @@ clocks and IR drop pass.
 
 Not done: a hold round on the ECO's own extraction, which the input paths'
 hold misses call for; it would be a scripted stage on the routed database.
+
+Run 12: the closing ECO and the reset pin buffers
+-------------------------------------------------
+
+``make handoff THREADS=8`` at commit f997bd5 in the release run's build
+folder, against bank route run 10's views, eight threads for every layout
+stage. The bank's views changed with bank run 10, so the top was rebuilt from
+synthesis (24,762 cells, as in run 11). Placement put a BUFx4 beside each
+bank's ``rst_n`` pin (Design review F29). Stage times: floorplan 16 s, grid
+26 s, global placement 255 s, placement 157 s, clock tree 271 s, global route
+455 s, route 1,699 s, ECO 1,857 s, closing ECO 571 s, final 80 s.
+
+The flow's own figures (three corners in one session): clock tree -12.4 ps
+(TNS -81 ps), global route -56.1 ps (TNS -3,773 ps), route -42.7 ps (TNS
+-2,206 ps), all on the input slice from ``s_axis_tvalid``. The ECO delayed 31
+input-slice leaves by one or two BUFx4, rerouted 327 nets, and its router left
+one marker; ten nets kept wire ends under 10 DEF units after two reroutes.
+
+The closing ECO's corner sessions read the ECO's database as sign-off does:
+setup -27.2 ps at SS on 78 endpoints (``u_scatter.entry_valid[3][1]`` to
+``u_repeat_queue.run_count[3][5]`` the worst, a launch clocked about 100 ps
+after its captures), and hold -17.4 ps at FF, -13.6 ps at TT and -10.0 ps at
+SS on the input slice (59 endpoints under the 4 ps target at FF). The stage
+swapped 271 cells of 97 paths to a faster flavor, put 83 delay buffers ahead
+of the 59 hold endpoints, and routed 142 nets again with no router marker.
+Its timing of the result, one session a corner and mode:
+
+.. code-block:: text
+
+   SS func setup worst -7.73 ps (1 endpoint: m_axis_tready to m_axis_tdata[30])
+   SS func hold worst 10.97 ps     TT func hold worst 10.49 ps
+   FF func hold worst 4.20 ps      FF scan_shift hold worst 4.59 ps
+
+The one setup miss left runs through SLVT cells only, into a register about
+70 ps before the port budget's reference. Sign-off found the same figures
+(runs/id_dict_signoff.rst) and, in addition, a port skew failure that the ECO
+had made: one leaf of seven ``m_axis_tdata`` registers got two delay buffers
+and stood 64 ps after the registers' mean at SS (Design review F31). The ECO
+and the closing ECO were changed for run 12b.

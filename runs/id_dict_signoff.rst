@@ -287,3 +287,31 @@ goals           pass      die 110,570 um2 (at most 112,000)
 runs/id_dict_ir.png is this run's IR map (``python3 scripts/ir_map.py --ir
 build/signoff/id_dict/ir --sources flow/id_dict/power_sources.toml --out
 runs/id_dict_ir.png``).
+
+Whole run on top run 12
+-----------------------
+
+``signoff run signoff/id_dict.toml --record`` on top run 12
+(runs/id_dict_route.rst), from the working tree of commit f001e28 with the
+``id_dict:levels`` row taken out of the pending list, beside the ECO of run
+12b. Its figures replaced the top's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           open      setup -7.7 ps at SS on 1 of 10,500 endpoints (``m_axis_tready``
+                          to ``m_axis_tdata[30]``); hold +4.2 ps at FF, +10.5 ps at TT,
+                          +11.0 ps at SS (run 11: -5.6 ps at FF on 7 endpoints)
+clocks          fail      port skew 63.8 ps at SS and 47.6 ps at TT (limit 45.5 ps) on 7
+                          of 454 port registers (``m_axis_tdata[45]`` the worst); clock
+                          slew 45.6 ps at TT
+levels          pass      the bank's whole run (bank route run 10) is SIGNOFF PASS
+routing, lvs    pass      no marker, no short or open
+ir              pass      1.64% (11.5 mV)
+power           pass      249.1 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF FAIL id_dict (not signed off): 27 passed; failed: clocks; open: slack;
+   not applicable: frozen, antenna, rebuilt, faults, record

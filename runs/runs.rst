@@ -80,6 +80,11 @@ id_dict_route (11)     id_dict    global route     -35.1       -1,731       +8.3
 id_dict_route (11)     id_dict    detailed route   -30.3       -814         -1.9       n/a       0       n/a          n/a
 id_dict_route (11)     id_dict    ECO, final       -1.0        -1           -5.6       n/a       38      29,071       86,149 (79%)
 dict_bank_route (10)   dict_bank  closing ECO      +15.8       0            +5.9       n/a       0       17,072       10,226 (53%)
+id_dict_route (12)     id_dict    clock tree       -12.4       -81          n/a        n/a       n/a     28,916       86,149 (79%)
+id_dict_route (12)     id_dict    global route     -56.1       -3,773       n/a        0         n/a     29,145       86,182 (79%)
+id_dict_route (12)     id_dict    detailed route   -42.7       -2,206       n/a        n/a       4       29,145       86,182 (79%)
+id_dict_route (12)     id_dict    ECO              -27.2       n/a          -17.4      n/a       1       n/a          n/a
+id_dict_route (12)     id_dict    closing ECO      -7.7        -8           +4.2       n/a       0       29,365       86,202 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -87,7 +92,8 @@ rows, give sign-off's setup and hold and the router's own marker count (sign-off
 marker on bank run 9 or top run 11). Bank run 9 and top run 11 are the
 release run (commit 07b4873's flow, runs/dict_bank_route.rst and
 runs/id_dict_route.rst); bank run 10 is run 9 with the closing ECO stage
-(Design review F28) after its ECO; top run 10's router reported 754 after its
+(Design review F28) after its ECO; top run 12's ECO row gives the closing ECO's
+per-corner reading of the ECO's database, as sign-off times it; top run 10's router reported 754 after its
 ECO, where sign-off's check finds one (the flow's own final extraction read
 -65.0 ps of setup). The rows marked (5t) are the trial of runs/dict_bank_route.rst: bank run 5's
 global route routed again with sixteen router passes, in a scratch build.
