@@ -859,3 +859,14 @@ F28 to F30):
   report (``close.signoff_slacks.txt``).
 * Top placement: a BUFx4 beside each bank's ``rst_n`` pin, so that the bank's
   view, found with a sharp edge at the pin, holds for the reset too.
+
+Top run 12 showed two more faults (Design review F31), changed for run 12b:
+
+* Top ECO: an input-slice leaf is delayed only while each of its registers
+  stays at most 30 ps after the registers' mean at SS, inside sign-off's port
+  skew limit of 45.5 ps.
+* Closing ECO: where the flavor swaps leave a setup miss, a BUFx4 between the
+  leaf and the capture register's clock pin (at most two), within the hold
+  target at the register's data pins, 10 ps on its own launches and the same
+  30 ps after the mean. A buffer that breaks one of these is taken out by
+  odb.

@@ -295,3 +295,16 @@ gatesim         pass      22 of 22
 ``lock`` passed in this checkout, which has the specification folder beside
 it. The own scan check on this run's netlist passed (2 of 2 chains shift,
 4,779 flops).
+
+The bank's GDS was streamed again by ``make`` after this run (the bank's
+views were rebuilt for a changed closing ECO script, which gave the same
+database), and the stream is not byte-repeatable: the top's ``levels`` check
+then found no run of the bank's own that had judged the GDS inside the top's.
+The whole run was repeated on the same build (``signoff run
+signoff/dict_bank.toml --record``, working tree after 53d9198) with the same
+figures and verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record

@@ -661,3 +661,39 @@ The one setup miss left runs through SLVT cells only, into a register about
 had made: one leaf of seven ``m_axis_tdata`` registers got two delay buffers
 and stood 64 ps after the registers' mean at SS (Design review F31). The ECO
 and the closing ECO were changed for run 12b.
+
+Run 12b: the ECO's leaf delays held to the port skew
+----------------------------------------------------
+
+Run 12's database up to the route stage, with the ECO and the closing ECO of
+commit 3c7433c (Design review F31). The ECO's input hashes were renewed by
+``make`` and the stage was run by hand with its own script and make's command
+line (``LEVEL=id_dict BUILD_DIR=build THREADS=8 openroad ... -log
+build/id_dict/logs/eco.log flow/id_dict/eco.tcl``) beside a ``make`` of the
+bank's views, which ran the bank's closing ECO again for its changed script
+and gave the same database and views; ``make handoff`` then ran the closing
+ECO, the final stage, the GDS and the views. Stage times: ECO 2,216 s (three
+runs shared the cores), closing ECO 837 s, final 99 s.
+
+The ECO found the same 36 input-slice leaves as run 12; with each register
+held to 30 ps after the mean at SS, 21 leaves took one delay buffer, 2 took
+two and 13 none (25 buffers; run 12: 31 leaves, most with two). Its round
+rerouted 292 nets, and its router left two markers. The closing ECO's corner
+sessions read setup -27.2 ps at SS (78 endpoints) and hold -4.8 ps at FF (41
+under the 4 ps target), -1.5 ps in ``scan_shift`` at FF. It swapped 269
+cells of 95 paths to a faster flavor, put one delay buffer ahead of the clock
+pin of ``m_axis_tdata[30]`` (its report: -5.6 ps after the swaps to +15.8 ps
+in the stage's estimate, hold +19.6 ps, launch +310.7 ps; a buffer on
+``g_lane[0].u_id_hash.stage1_carry[8]`` would have left -1.6 ps of hold and
+was taken out), put 41 delay buffers ahead of the hold endpoints, and routed
+84 nets again with no router marker. Its timing of the result:
+
+.. code-block:: text
+
+   SS func setup worst 4.30 ps      SS func hold worst 10.36 ps
+   TT func hold worst 9.52 ps       TT scan_shift hold worst 12.82 ps
+   FF func hold worst 4.03 ps       FF scan_shift hold worst 5.51 ps
+
+The final stage listed eleven nets with wire ends under 10 DEF units, and
+read the register clock pins' slew at up to 59.9 ps (sign-off's limit at TT
+is 60 ps). 29,275 cells, 86,202 um2 (79%).

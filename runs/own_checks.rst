@@ -477,3 +477,43 @@ from ``s_axis_tdata`` into the input slice (``u_stream_in.spare_data[90]``,
 ``beat_key[24]``, ``base_value[5]``), whose leaves the ECO delayed for setup
 (signoff/pending, ``id_dict:slack``). The hold miss of run 10 across the bank
 boundary is gone.
+
+Own checks of bank route run 10 and top run 12b
+-----------------------------------------------
+
+Each check ran on its own make target in the build folder of bank run 10 and
+top run 12b. The scan check of the top and the power cut read the top's
+netlist written from its final database (``CHECK_TOP_NETLIST=
+build/checks/netlists/id_dict.v``), since the top's sign-off run was writing
+its own folder at the time; the bank's checks, flat timing and the targets
+read the netlists and parasitics of the sign-off runs.
+
+==================  =======  ==================================================================
+Check               Result   Figure
+==================  =======  ==================================================================
+Scan, bank          PASS     2 of 2 chains shift, 4,779 flops
+Scan, top           PASS     10 of 10 chains shift, 23,895 flops
+Four-state RTL      PASS     no control output of the top or a bank unknown in 1,061 cycles
+                             after reset
+Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.3% of 97,563 cells,
+                             clock insertion across levels 15.4 ps (limit 30 ps)
+Flat timing         PASS     setup +4.3 ps, hold +3.8 ps over func and scan_shift at SS and
+                             FF; across a bank boundary setup +50.5 ps (release 1.0: -3.1 ps)
+                             and hold +12.3 ps at FF
+Power cut           POWER_CUT_RESULT
+UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
+                             what openroad and the check read agrees with the netlists; every
+                             broken case fails as expected
+==================  =======  ==================================================================
+
+.. code-block:: text
+
+   flat timing func SS: setup 4.3 ps, hold 10.0 ps (across a bank boundary 50.5 and 33.4)
+   flat timing func FF: setup 146.4 ps, hold 5.5 ps (across a bank boundary 396.6 and 12.3)
+   flat timing scan_shift SS: setup 4149.3 ps, hold 3.8 ps (across a bank boundary 9141.5 and 33.4)
+   flat timing scan_shift FF: setup 4269.3 ps, hold 5.5 ps (across a bank boundary 9487.6 and 12.3)
+   PASS flat timing: worst setup 4.3 ps, worst hold 3.8 ps over func and scan_shift at SS and FF
+
+The flat timing ran on the top's netlist and parasitics of its first whole
+sign-off run on run 12b, and the bank's of bank run 10; the repeated sign-off
+runs read the same databases.

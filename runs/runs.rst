@@ -85,6 +85,8 @@ id_dict_route (12)     id_dict    global route     -56.1       -3,773       n/a 
 id_dict_route (12)     id_dict    detailed route   -42.7       -2,206       n/a        n/a       4       29,145       86,182 (79%)
 id_dict_route (12)     id_dict    ECO              -27.2       n/a          -17.4      n/a       1       n/a          n/a
 id_dict_route (12)     id_dict    closing ECO      -7.7        -8           +4.2       n/a       0       29,365       86,202 (79%)
+id_dict_route (12b)    id_dict    ECO              -27.2       n/a          -4.8       n/a       2       n/a          n/a
+id_dict_route (12b)    id_dict    closing ECO      +4.3        0            +4.0       n/a       0       29,275       86,202 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
