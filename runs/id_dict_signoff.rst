@@ -315,3 +315,35 @@ power           pass      249.1 mW at TT on the workload run
 
    SIGNOFF FAIL id_dict (not signed off): 27 passed; failed: clocks; open: slack;
    not applicable: frozen, antenna, rebuilt, faults, record
+
+Whole runs on top run 12b
+-------------------------
+
+The first whole run, ``signoff run signoff/id_dict.toml --record`` on top run
+12b (runs/id_dict_route.rst) from the working tree of 53d9198 with the
+``id_dict:slack`` row taken out, passed 28 checks and failed ``levels``: "no
+run of its own has judged this GDS". ``make`` had streamed the bank's GDS
+again after the bank's whole run (runs/dict_bank_signoff.rst). The bank's
+whole run was repeated on that GDS, and then the top's, from the working
+tree of e6283f4; its figures replaced the top's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +4.3 ps at SS (run 12: -7.7 ps); hold +4.0 ps at FF,
+                          +9.5 ps at TT, +10.4 ps at SS; both modes
+clocks          pass      port skew 32.2 ps (limit 45.5; run 12: 63.8 ps), clock slew
+                          45.6 ps at TT
+levels          pass      the bank's whole run on the same GDS is SIGNOFF PASS
+electrical      pass      no pin over a limit
+routing, lvs    pass      no marker, no short or open
+drc             pass      no marker
+ir              pass      1.64% on VDD (limit 1.8%)
+power           pass      249.1 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first run's figures were the same, apart from ``levels``.

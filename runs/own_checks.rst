@@ -500,7 +500,10 @@ Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.3% of 9
 Flat timing         PASS     setup +4.3 ps, hold +3.8 ps over func and scan_shift at SS and
                              FF; across a bank boundary setup +50.5 ps (release 1.0: -3.1 ps)
                              and hold +12.3 ps at FF
-Power cut           POWER_CUT_RESULT
+Power cut           PASS     2 cuts (build and rewrite pass), no top register or output unknown
+                             in 800 cycles without VDD_DICT, then 12,288 workload results
+                             matched the model in 13,713 cycles (65 min, beside the sign-off
+                             runs)
 UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
                              what openroad and the check read agrees with the netlists; every
                              broken case fails as expected

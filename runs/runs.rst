@@ -94,8 +94,10 @@ rows, give sign-off's setup and hold and the router's own marker count (sign-off
 marker on bank run 9 or top run 11). Bank run 9 and top run 11 are the
 release run (commit 07b4873's flow, runs/dict_bank_route.rst and
 runs/id_dict_route.rst); bank run 10 is run 9 with the closing ECO stage
-(Design review F28) after its ECO; top run 12's ECO row gives the closing ECO's
-per-corner reading of the ECO's database, as sign-off times it; top run 10's router reported 754 after its
+(Design review F28) after its ECO; top run 12's and 12b's ECO rows give the closing
+ECO's per-corner reading of the ECO's database, as sign-off times it, and
+their closing ECO rows sign-off's own figures (bank run 10 and top run 12b:
+SIGNOFF PASS); top run 10's router reported 754 after its
 ECO, where sign-off's check finds one (the flow's own final extraction read
 -65.0 ps of setup). The rows marked (5t) are the trial of runs/dict_bank_route.rst: bank run 5's
 global route routed again with sixteen router passes, in a scratch build.

@@ -32,7 +32,7 @@ id_dict,excepted_endpoints,0
 id_dict,exceptions,2
 id_dict,hold_slack_ns,0.004025
 id_dict,period_ns,0.909
-id_dict,power_mw,74.6911
+id_dict,power_mw,249.08
 id_dict,setup_slack_ns,0.004299
 id_dict,synth_cells,24762
 id_dict,timed_endpoints,21290

@@ -38,11 +38,12 @@ SHA-1; the top's stages were not repeated.
 
 - Bank (route run 10): SIGNOFF PASS, 28 checks passing. Setup +15.8 ps at SS,
   hold +5.9 ps at FF (release 1.0: -2.2 ps).
-- Top (run 12b): the whole sign-off run on the GDS that `make` streamed
-  passed every check but `levels`, which refused the bank's GDS: `make` had
-  streamed it again after the bank's own run, and the stream is not
-  byte-repeatable. Both whole runs were repeated on the same build; the
-  results are in runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
+- Top (run 12b): SIGNOFF PASS, 29 checks passing. Setup +4.3 ps at SS, hold
+  +4.0 ps at FF. Its first whole run passed every check but `levels`, which
+  refused the bank's GDS: `make` had streamed it again after the bank's own
+  run, and the stream is not byte-repeatable. The bank's whole run was
+  repeated on that GDS (SIGNOFF PASS) and then the top's (SIGNOFF PASS);
+  runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
 - Own checks: scan shift at both levels, four-state RTL, targets, flat timing
   and the gate-level power cut pass; the UPF check fails (below).
 
@@ -78,7 +79,12 @@ this build's commit is named in the closing commit's record.
 | Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.34%; top VDD 1.64%, VSS 1.18% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
 | Flat timing, both netlists | 0 ps or better | setup +4.3 ps, hold +3.8 ps; across a bank boundary setup +50.5 ps (release 1.0: -3.1 ps), hold +12.3 ps | `make check-flat-timing` |
-| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS; top: see the first list above | signoff/pending, runs/ |
+| Clock port skew | at most 45.5 ps | bank 37.1 ps, top 32.2 ps (run 12: 63.8 ps) | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 49.0 ps, top 45.6 ps | sign-off at both levels |
+| Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
+| Top power over the build pass, TT | none (for IR) | 249.1 mW with the banks | top sign-off |
+| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), both modes | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (65 min) | `make check-power-cut` |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
 ## What is closed and what is open
