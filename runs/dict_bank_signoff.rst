@@ -308,3 +308,14 @@ figures and verdict:
 
    SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
    faults, record
+
+Release bars on bank route run 10
+---------------------------------
+
+``signoff run signoff/dict_bank.toml --release`` with an output folder of its
+own, on the same build from the working tree of 584e8d3, after the repeated
+whole run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

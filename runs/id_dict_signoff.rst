@@ -347,3 +347,14 @@ power           pass      249.1 mW at TT on the workload run
    SIGNOFF PASS id_dict: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The first run's figures were the same, apart from ``levels``.
+
+Release bars on top run 12b
+---------------------------
+
+``signoff run signoff/id_dict.toml --release`` with an output folder of its
+own, from the working tree of 584e8d3 (documents changed since), after the
+bank's release run (runs/dict_bank_signoff.rst) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -44,6 +44,9 @@ SHA-1; the top's stages were not repeated.
   run, and the stream is not byte-repeatable. The bank's whole run was
   repeated on that GDS (SIGNOFF PASS) and then the top's (SIGNOFF PASS);
   runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
+- `signoff run --release` on the same build, each level into an output
+  folder of its own: bank SIGNOFF PASS (29 checks), top SIGNOFF PASS (30
+  checks).
 - Own checks: scan shift at both levels, four-state RTL, targets, flat timing
   and the gate-level power cut pass; the UPF check fails (below).
 
@@ -52,8 +55,9 @@ SHA-1; the top's stages were not repeated.
 Layout figures come from the sign-off runs of bank route run 10 and top run
 12b, bench figures from their function checks. Figures that rest on the
 typical-only macro views are estimates. `.ci/run` passed on a clean checkout
-of 8158412 with an empty HOME (7 of 7 steps, about 16 minutes); the CI run of
-this build's commit is named in the closing commit's record.
+of e6283f4 with an empty HOME (7 of 7 steps, about 23 minutes beside the
+sign-off runs); later commits change documents, run records and the pending
+list.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -121,7 +125,6 @@ Open:
   sign-off again for `levels`.
 - The closing ECO's margins (4 ps of hold, 3 ps of setup) are thin: sign-off
   read the top at +4.3 and +4.0 ps.
-- `signoff run --release` was not run.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
 
