@@ -359,42 +359,6 @@ proc delay_capture_clocks {slacks session_setup target hold_target setup_keep ce
   return $placed
 }
 
-# New and resized cells legalized with every other cell locked, then the nets whose
-# pins changed or moved routed, and fill put back: the steps of eco_round's second half
-# (flow/common/route.tcl), for changes made after a snapshot taken before
-# remove_fillers and global_route -start_incremental.
-proc route_changes {before end_iteration tag} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name] &&
-        [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set nets [changed_nets $before]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "$tag: [llength $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file [file join $::report_dir $tag.congestion.rpt]
-  require_legal_placement
-  set drc_report [file join $::report_dir $tag.drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
-  require_routed
-  filler_placement [fill_cells]
-  connect_supplies
-  require_legal_placement
-  puts "$tag: [count_route_violations $drc_report] router markers left in $drc_report"
-}
-
 # Worst slack of each corner and mode as sign-off times them, written to the report
 proc report_signoff_slacks {slacks file} {
   set channel [open $file w]
@@ -473,4 +437,15 @@ proc close_stage {runs hold_target setup_keep cell max_buffers setup_margin end_
 
   set after [signoff_slacks close $runs $::close_list_limit close.after]
   report_signoff_slacks $after [file join $::report_dir close.signoff_slacks.txt]
+}
+
+# The closing ECO as both levels run it, on sign-off's five corner and mode runs. Hold
+# under 4 ps at any corner, as sign-off times it, gets delay buffers (BUFx2, at most
+# three an endpoint) while the endpoint keeps 10 ps of sign-off setup slack; the target
+# covers the few ps by which this session's estimate of its own new nets can differ
+# from the final extraction. Setup under 0 ps gets flavor swaps and capture clock
+# delays with a 3 ps margin.
+proc close_level {} {
+  close_stage {{SS func} {TT func} {FF func} {TT scan_shift} {FF scan_shift}} 4 10 BUFx2_ASAP7_75t_R 3 3 \
+    $::eco_route_end_iteration
 }

@@ -226,6 +226,42 @@ proc bare_ports {} {
   return $ports
 }
 
+# New and resized cells legalized with every other cell locked, then the nets whose
+# pins changed or moved routed, and fill put back, for changes made after a snapshot
+# taken before remove_fillers and global_route -start_incremental. The ECO round below
+# and the closing ECO (flow/common/close.tcl) end with it; TAG names their reports.
+proc route_changes {before end_iteration tag} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name] &&
+        [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [changed_nets $before]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$tag: [llength $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file [file join $::report_dir $tag.congestion.rpt]
+  require_legal_placement
+  set drc_report [file join $::report_dir $tag.drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+  require_routed
+  filler_placement [fill_cells]
+  connect_supplies
+  require_legal_placement
+  puts "$tag: [count_route_violations $drc_report] router markers left in $drc_report"
+}
+
 # One ECO round on the routed database: port buffers, slew, setup and hold repair,
 # then legalization of the new and resized cells alone and routing of the nets that
 # changed, with fill after the router. It runs only where the database misses setup,
@@ -295,37 +331,6 @@ proc eco_round {hold_target hold_margin port_buffer end_iteration} {
   repair_design -slew_margin $::repair_slew_margin
   repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
 
-  # Only new and resized cells move in legalization
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst $name] &&
-        [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set nets [changed_nets $before]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [llength $nets] nets rerouted"
-  global_route -end_incremental -congestion_report_file [file join $::report_dir eco.congestion.rpt]
-
-  require_legal_placement
-  set drc_report [file join $::report_dir eco.drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
-  require_routed
-  filler_placement [fill_cells]
-  connect_supplies
-  require_legal_placement
-  puts "ECO: [count_route_violations $drc_report] router violations"
+  route_changes $before $end_iteration eco
   return 1
 }
