@@ -48,7 +48,9 @@ $(foreach stage,floorplan grid gplace place cts grt route eco close final,$(TOP)
 
 TOP_ROUTED := $(foreach stage,grt route eco close final,$(TOP)/$(stage).odb)
 $(TOP)/cts.odb $(TOP_ROUTED): $(TOP)/clock.extra
-$(TOP)/clock.extra: FORCE
+# The bank views are prerequisites too, so that a parallel make hashes them only once
+# they are built
+$(TOP)/clock.extra: FORCE $(BANK_VIEWS) $(BANK_LATENCY)
 	$(call hash_inputs,flow/id_dict/scan_stitch.tcl flow/id_dict/clock_balance.tcl $(BANK_VIEWS) $(BANK_LATENCY))
 $(TOP_ROUTED): $(TOP)/route_library.extra
 $(TOP)/route_library.extra: FORCE
