@@ -43,7 +43,7 @@ $(BANK)/close.odb: $(BANK)/close.extra
 $(BANK)/close.extra: FORCE
 	$(call hash_inputs,flow/common/close.tcl flow/common/corner_slacks.tcl flow/common/eco_route.tcl)
 
-$(BANK)/final.def $(BANK)/final.v: $(BANK)/final.odb ;
+$(BANK)/final.def $(BANK)/final.v $(BANK)/final.spef: $(BANK)/final.odb ;
 
 .PHONY: bank-synth bank-floorplan bank-grid bank-gplace bank-place bank-cts bank-grt bank-route bank-eco bank-close bank-final \
   bank-gds bank-views bank-image bank-abstract bank-ci-flow bank-check-floorplan

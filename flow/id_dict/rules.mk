@@ -72,7 +72,7 @@ $(TOP)/close.odb: $(TOP)/close.extra
 $(TOP)/close.extra: FORCE
 	$(call hash_inputs,flow/common/close.tcl flow/common/corner_slacks.tcl flow/common/eco_route.tcl)
 
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # GDS: the final DEF streamed with the kit's cells and the routed bank's GDS. The
 # register files, and the SRAM macros inside the bank's GDS, have no layout and stay
