@@ -696,3 +696,17 @@ Findings of the closure runs
        these is taken out again by odb (``remove_buffers`` with a name that
        matches nothing strips every buffer).
      - ``clocks`` and ``slack`` at the top
+   * - F32
+     - Top run 13's ECO router stopped twice with DRT-1231 and, run again in
+       the same session, stayed at 674 markers (350 shorts) for twelve
+       passes. One router pass in a fresh session over the database that the
+       stage saved found none, and the closing ECO's router, also in a fresh
+       session, reported none. The count that the ECO stage prints after such
+       stops is not the database's, and a repair that reads it (the marker
+       round of flow/common/marker_reroute.tcl, run 13) routes 358 nets
+       twice for nothing.
+     - minor
+     - Open. Sign-off's ``routing`` and ``lvs`` checks judge the database;
+       the marker round is to count markers in a fresh session (or be taken
+       out) at the next rebuild of the top's ECO.
+     - ``routing`` at the top

@@ -870,3 +870,23 @@ Top run 12 showed two more faults (Design review F31), changed for run 12b:
   target at the register's data pins, 10 ps on its own launches and the same
   30 ps after the mean. A buffer that breaks one of these is taken out by
   odb.
+
+The clean-checkout run
+----------------------
+
+Bank route run 11 and top run 13 are one ``make -j3 signoff`` on a fresh
+clone with an empty build folder (runs/runs.rst). The flow is that of run 12b
+with these changes:
+
+* ``route_changes``, the legalization and routing of an ECO's changes, is one
+  procedure in flow/common/route.tcl that ends both the ECO round and the
+  closing ECO; both levels' closing ECO calls ``close_level``. The bank's
+  closing ECO on run 10's ECO database gave the same database with either
+  form.
+* Make rules: the top's clock stage hashes the bank views only once they
+  are built, and each level's final SPEF is named as a product of its final
+  stage, so that a parallel make from an empty build folder runs through.
+* Top ECO and closing ECO: a round that routes the nets named by the
+  router's markers again (flow/common/marker_reroute.tcl). On run 13 it read
+  markers that only the stage's session held (Design review F32), and is to
+  be changed at the next rebuild.

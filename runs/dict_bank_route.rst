@@ -774,3 +774,40 @@ A repeat of the stage in a scratch folder from copies of run 9's ECO database
 and extraction, at the same thread count, gave a closing database with the
 same SHA-1; the bank's Liberty views, LEF and netlist rebuilt from it matched
 byte for byte (the SPEF files differ in their header's date only).
+
+Run 11: the clean-checkout run
+------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 12"`` in a fresh clone of commit
+d8cab53 with an empty build folder, eight threads for every layout stage (the
+stages' own setting; ``THREADS`` was not given on the command line, since a
+command-line value overrides it: a first start with ``THREADS=4`` was stopped
+after the placement stage, whose database then differed from run 10's).
+Stage times: floorplan 22 s, grid 62 s, global placement 222 s, placement
+56 s, clock tree 333 s, global route 548 s, route 698 s, ECO 702 s, closing
+ECO 84 s, final 69 s.
+
+Synthesis, the floorplan, the grid, global placement and placement gave
+databases byte for byte equal to run 10's. The clock tree stage did not: with
+the same inputs and thread count, its detailed placement mirrored 5,545 cells
+where run 10's mirrored 5,543, and every later stage parted from run 10's
+from there. Runs at a fixed thread count therefore do not always repeat
+exactly on this machine (this run's clock tree ran beside a CI run; what
+shared the cores with run 9's, whose database run 10 kept, is not recorded).
+
+The ECO put buffers at three scan ports and five detour buffers (the nets of
+the earlier trials), 126 hold buffers, and routed 264 nets again with no
+router marker; the wire end check routed ten nets again once and left none.
+The closing ECO's corner sessions found nothing under its targets, so the
+stage saved the ECO's database unchanged. Its timing, one session a corner
+and mode:
+
+.. code-block:: text
+
+   FF func hold worst 6.43 ps        FF scan_shift hold worst 5.54 ps
+   TT func hold worst 13.93 ps       TT scan_shift hold worst 15.30 ps
+   SS func hold worst 23.57 ps       SS func setup worst 9.20 ps
+
+At the final stage, SS: 4,779 registers, insertion 266.6 ps (242.3 to
+302.7), the SRAMs' clocks 44.8 to 59.1 ps ahead of the registers; no net
+keeps a wire end under 10 DEF units. 17,040 cells, 10,222 um2 (53%).

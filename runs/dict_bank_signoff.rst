@@ -319,3 +319,37 @@ whole run:
 .. code-block:: text
 
    SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bank route run 11: the clean-checkout run
+-----------------------------------------
+
+The bank's whole run inside ``make -j3 signoff SIGNOFF_FLAGS="--record -j 12"``
+(runs/dict_bank_route.rst, Run 11), in the clone of commit d8cab53 after
+0dee850 was pulled in (the bank's stages had been built at d8cab53 and were
+kept; 0dee850 changes the top's ECO only). The clone's parent folder links to
+the specification folder, so ``lock`` compared the locked files. Its figures
+replaced the bank's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +9.2 ps at SS (run 10: +15.8 ps); hold +6.4 ps at FF,
+                          +13.9 ps at TT, +23.6 ps at SS; both modes
+clocks          pass      port skew 34.2 ps (limit 45.5), clock slew 44.4 ps at TT
+electrical      pass      no pin over a limit
+routing         pass      no marker, no short, no open
+lvs, drc        pass      no short or open; no DRC marker
+ir              pass      0.35% (2.42 mV); limit 0.6%
+power           pass      43.6 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+A whole run of the same build with an output folder of its own, started
+beside the top's placement before ``make`` reached sign-off (the clone then
+had no specification folder beside it, so ``lock`` had nothing to compare),
+gave the same figures: SIGNOFF PASS with 28 checks, ``record`` passing
+against run 10's figures.

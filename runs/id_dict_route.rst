@@ -697,3 +697,59 @@ was taken out), put 41 delay buffers ahead of the hold endpoints, and routed
 The final stage listed eleven nets with wire ends under 10 DEF units, and
 read the register clock pins' slew at up to 59.9 ps (sign-off's limit at TT
 is 60 ps). 29,275 cells, 86,202 um2 (79%).
+
+Run 13: the clean-checkout run
+------------------------------
+
+The top of the same ``make -j3 signoff`` as bank run 11
+(runs/dict_bank_route.rst), in a fresh clone of commit d8cab53 with an empty
+build folder, eight threads for every layout stage, on bank run 11's views.
+Stage times: floorplan 21 s, grid 28 s, global placement 265 s, placement
+217 s, clock tree 439 s, global route 385 s, route 1,270 s (the bank's own
+sign-off ran beside the top's placement and clock tree).
+
+The route stage ended with no router marker (run 12: four). The ECO's round
+put buffers at 17 bare ports, five slew buffers, 40 resized cells and 17 hold
+buffers; no input-slice leaf needed a delay (run 12b: 36 leaves). It routed
+247 nets again, and its router stopped twice with DRT-1231 (a pin without an
+access point, on ``u_result_merge`` queue registers); after each stop the
+stage destroyed that net's wires and ran the router again, which then stayed
+at 674 markers (350 of them shorts, in the result merge) for twelve passes.
+That first try was stopped in its closing ECO.
+
+Two things were run on a copy of that try's ECO database, each in a fresh
+session. Routing the 358 nets that the markers name again took the count
+2,629, 118, 41, 1, 1, 0. One router pass over the database as saved found
+no marker at all: the 674 markers lived only in the stage's session, after
+the two stopped runs.
+
+Before that was known, commit 0dee850 added a round that routes the marker
+nets again inside an incremental global route, at most twice
+(flow/common/marker_reroute.tcl). It was pulled into the same checkout, and
+``make -j3 signoff`` run again: every bank stage and the top's stages up to
+the route stage had unchanged inputs and were kept, and the top's ECO and
+every later step ran at 0dee850. The ECO repeated the first try's round
+(same changes, same two stops, same 674 markers), then the new round routed
+the 358 nets again twice, and the router came back to 674 each time in this
+session. The round as written reads the session's own marker report, so it
+repairs nothing that a fresh session would not, and it cost about 25 minutes
+(ECO 3,924 s against 2,581 s). The wire end check then left five nets with an
+M2 end under 10 DEF units (run 12b: eleven).
+
+The closing ECO (934 s) started from a fresh session. Its corner sessions
+read setup -19.9 ps at SS (172 endpoints under 0, 223 under the 3 ps
+margin) and hold +6.1 ps at FF, nothing under the 4 ps target. It swapped 844
+cells on the paths of the 223 endpoints to a faster flavor, needed no clock
+delay, and its router, with nothing to route, reported no marker. Its timing
+of the result:
+
+.. code-block:: text
+
+   SS func setup worst 0.46 ps      SS func hold worst 20.36 ps
+   TT func hold worst 13.81 ps      TT scan_shift hold worst 16.15 ps
+   FF func hold worst 6.03 ps       FF scan_shift hold worst 6.03 ps
+
+At the final stage, SS: 4,779 registers, insertion 456.3 ps (431.6 to
+489.6, spread 58.1 ps); the banks' registers 13.7 ps before the top's mean;
+the register files' clock pins 57.2 ps ahead of the registers; register clock
+pin slew up to 45.4 ps. 29,150 cells, 86,172 um2 (79%).

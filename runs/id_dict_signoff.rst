@@ -358,3 +358,34 @@ bank's release run (runs/dict_bank_signoff.rst) passed:
 .. code-block:: text
 
    SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Top run 13: the clean-checkout run
+----------------------------------
+
+The top's whole run inside the same ``make -j3 signoff SIGNOFF_FLAGS="--record
+-j 12"`` as bank route run 11 (runs/id_dict_route.rst, Run 13), after the
+bank's whole run on the same GDS. Its figures replaced the top's in
+runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +0.5 ps at SS (run 12b: +4.3 ps); hold +6.0 ps at FF,
+                          +13.8 ps at TT, +20.4 ps at SS; both modes
+clocks          pass      port skew 26.5 ps (limit 45.5), clock slew 41.4 ps at TT
+levels          pass      the bank's whole run on the same GDS is SIGNOFF PASS
+electrical      pass      no pin over a limit
+routing, lvs    pass      no marker, no short or open (the ECO's own session had
+                          reported 674 router markers: runs/id_dict_route.rst)
+drc             pass      no marker
+ir              pass      1.78% on VDD (limit 1.8%; run 12b: 1.64%), at the clock
+                          buffer of bank 1's bucket buffer key store; VSS 1.32%
+power           pass      249.0 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup and the IR drop pass by 0.5 ps and 0.02 points: this build meets the
+specification with almost no margin on those two figures.

@@ -520,3 +520,49 @@ UPF                 FAIL     9 commands of the bank's file and 20 of the top's r
 The flat timing ran on the top's netlist and parasitics of its first whole
 sign-off run on run 12b, and the bank's of bank run 10; the repeated sign-off
 runs read the same databases.
+
+Own checks of bank route run 11 and top run 13
+----------------------------------------------
+
+Each check ran on its own make target in the clean-checkout build, by hand,
+beside the ``make -j3 signoff`` whose own-check step runs them one after
+another: ``make CHECKS=build/checks_hand CHECK_TOP_NETLIST=
+build/checks_hand/netlists/id_dict.v CHECK_BANK_NETLIST=
+build/checks_hand/netlists/dict_bank.v TARGET``, with the netlists written
+from the final databases of both levels. Flat timing and the targets read the
+parasitics of the two sign-off runs (``build/signoff/*/parasitics``).
+
+==================  =======  ==================================================================
+Check               Result   Figure
+==================  =======  ==================================================================
+Scan, bank          PASS     2 of 2 chains shift, 4,779 flops (156 s)
+Scan, top           PASS     10 of 10 chains shift, 23,895 flops (937 s)
+Four-state RTL      PASS     no control output of the top or a bank unknown in 1,061 cycles
+                             after reset
+Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.0% of 97,310 cells,
+                             clock insertion across levels 28.2 ps (limit 30 ps; run 12b:
+                             15.4 ps), banks 2 and 3 early at SS
+Flat timing         PASS     setup +8.2 ps, hold +4.4 ps over func and scan_shift at SS and
+                             FF; across a bank boundary setup +60.8 ps and hold +5.2 ps at FF
+Power cut           RUNNING  started at 05:29 on the same netlists; its result is not in
+                             this record
+UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
+                             what openroad and the check read agrees with the netlists; every
+                             broken case fails as expected
+==================  =======  ==================================================================
+
+.. code-block:: text
+
+   flat timing func SS: setup 8.2 ps, hold 4.4 ps (across a bank boundary 60.8 and 12.8)
+   flat timing func FF: setup 131.5 ps, hold 5.2 ps (across a bank boundary 378.5 and 5.2)
+   flat timing scan_shift SS: setup 4161.3 ps, hold 4.7 ps (across a bank boundary 9151.8 and 12.8)
+   flat timing scan_shift FF: setup 4283.1 ps, hold 5.2 ps (across a bank boundary 9469.5 and 5.2)
+   PASS flat timing: worst setup 8.2 ps, worst hold 4.4 ps over func and scan_shift at SS and FF
+
+   SS u_bank2: 191.4 + 236.7 - 456.3 = -28.2 ps
+   pass clock insertion across levels: largest difference 28.2 ps (at most 30 ps)
+
+Flat timing's worst hold, +4.4 ps at SS in ``func``, lies under both
+sign-off runs' SS figures (bank +23.6 ps, top +20.4 ps); its path was not read
+for this record. Across a bank boundary hold is +5.2 ps at FF (run 12b:
++12.3 ps).

@@ -87,6 +87,16 @@ id_dict_route (12)     id_dict    ECO              -27.2       n/a          -17.
 id_dict_route (12)     id_dict    closing ECO      -7.7        -8           +4.2       n/a       0       29,365       86,202 (79%)
 id_dict_route (12b)    id_dict    ECO              -27.2       n/a          -4.8       n/a       2       n/a          n/a
 id_dict_route (12b)    id_dict    closing ECO      +4.3        0            +4.0       n/a       0       29,275       86,202 (79%)
+dict_bank_route (11)   dict_bank  clock tree       +0.4        0            +4.2       n/a       n/a     16,743       10,182 (53%)
+dict_bank_route (11)   dict_bank  global route     +24.1       0            +8.2       0         n/a     16,906       10,212 (53%)
+dict_bank_route (11)   dict_bank  detailed route   +9.0        0            -6.3       n/a       0       16,906       10,212 (53%)
+dict_bank_route (11)   dict_bank  ECO              +9.2        0            +6.4       n/a       0       17,040       10,222 (53%)
+dict_bank_route (11)   dict_bank  closing ECO      +9.2        0            +6.4       n/a       0       17,040       10,222 (53%)
+id_dict_route (13)     id_dict    clock tree       +0.5        0            +9.2       n/a       n/a     28,912       86,143 (79%)
+id_dict_route (13)     id_dict    global route     -23.8       -824         +8.0       0         n/a     29,098       86,166 (79%)
+id_dict_route (13)     id_dict    detailed route   -38.4       -1,281       -1.6       n/a       0       29,098       86,166 (79%)
+id_dict_route (13)     id_dict    ECO              -19.9       n/a          +6.1       n/a       674*    29,150       86,172 (79%)
+id_dict_route (13)     id_dict    closing ECO      +0.5        0            +6.0       n/a       0       29,150       86,172 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -103,7 +113,11 @@ ECO, where sign-off's check finds one (the flow's own final extraction read
 global route routed again with sixteen router passes, in a scratch build.
 Hold before the clock tree is read with ideal clocks and is repaired at the
 clock tree stage. Global-route rows of the top marked n/a for hold stopped
-before repair. The records of these runs are in this folder:
+before repair. Bank run 11 and top run 13 are the clean-checkout run
+(runs/dict_bank_route.rst, runs/id_dict_route.rst); their ECO and closing ECO
+rows are read as for run 12b. The top ECO's marker count (674*) is the router's
+own report in the stage's session; a fresh session's router found no marker
+in the same database (runs/id_dict_route.rst, Run 13). The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
 bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst
 (runs 1 to 8) and id_dict_route.rst (run 1, runs 2 and 3 under the
