@@ -544,8 +544,10 @@ Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.0% of 9
                              15.4 ps), banks 2 and 3 early at SS
 Flat timing         PASS     setup +8.2 ps, hold +4.4 ps over func and scan_shift at SS and
                              FF; across a bank boundary setup +60.8 ps and hold +5.2 ps at FF
-Power cut           RUNNING  started at 05:29 on the same netlists; its result is not in
-                             this record
+Power cut           PASS     2 cuts (build and rewrite pass), no top register or output unknown
+                             in 800 cycles without VDD_DICT, then 12,288 workload results
+                             matched the model in 13,713 cycles (58 min, beside the sign-off
+                             runs)
 UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
                              what openroad and the check read agrees with the netlists; every
                              broken case fails as expected

@@ -86,7 +86,7 @@ commits change documents and run records only.
 | Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
 | Top power over the build pass, TT | none (for IR) | 249.0 mW with the banks | top sign-off |
 | Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), both modes | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
-| Gate-level power cut | no top register unknown, model matched | on this build: running at the time of this record; run 12b: both passes cut, then 12,288 workload results matched the model (65 min) | `make check-power-cut` |
+| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (58 min) | `make check-power-cut` |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
 ## What is closed and what is open
@@ -118,7 +118,9 @@ Open:
   include no supply command, and failed on the same lines.
 - The build is not one uninterrupted `make signoff`: the top's ECO onwards
   ran after a pulled commit, and the own checks' figures are from hand runs
-  on the same build (above).
+  on the same build (above); the make's own-check step was still running when
+  these records were written. Every own check passes on this build except the
+  UPF check.
 - Margins are thin. Top setup passes by 0.5 ps at SS, after the closing ECO
   swapped 844 cells to faster flavors; the top's VDD drop is 1.78% against
   1.8%, at the clock buffer of bank 1's bucket buffer key store
