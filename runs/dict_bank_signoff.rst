@@ -353,3 +353,13 @@ beside the top's placement before ``make`` reached sign-off (the clone then
 had no specification folder beside it, so ``lock`` had nothing to compare),
 gave the same figures: SIGNOFF PASS with 28 checks, ``record`` passing
 against run 10's figures.
+
+Release bars on bank route run 11
+---------------------------------
+
+``signoff run signoff/dict_bank.toml --release`` with an output folder of its
+own, in the same clone after the whole runs of both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
