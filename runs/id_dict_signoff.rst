@@ -389,3 +389,13 @@ power           pass      249.0 mW at TT on the workload run
 
 Setup and the IR drop pass by 0.5 ps and 0.02 points: this build meets the
 specification with almost no margin on those two figures.
+
+Release bars on top run 13
+--------------------------
+
+``signoff run signoff/id_dict.toml --release`` with an output folder of its
+own, in the same clone, beside the bank's release run (which passed):
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -47,8 +47,8 @@ How the build was made, plainly:
 - Top (run 13): SIGNOFF PASS, 29 checks passing. Setup +0.5 ps at SS, hold
   +6.0 ps at FF; runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
 - `signoff run --release` on the same build, each level into an output
-  folder of its own: bank SIGNOFF PASS (29 checks); the top's release run had
-  not ended when these records were written.
+  folder of its own: bank SIGNOFF PASS (29 checks), top SIGNOFF PASS (30
+  checks).
 - Own checks: see the table below and runs/own_checks.rst.
 
 ## Targets and measured figures
