@@ -568,3 +568,9 @@ Flat timing's worst hold, +4.4 ps at SS in ``func``, lies under both
 sign-off runs' SS figures (bank +23.6 ps, top +20.4 ps); its path was not read
 for this record. Across a bank boundary hold is +5.2 ps at FF (run 12b:
 +12.3 ps).
+
+The own-check step of the ``make -j3 signoff`` itself, on the sign-off runs'
+netlists and parasitics, ended later with the same lines: scan (both
+levels), four-state, flat timing (setup +8.2 ps, hold +4.4 ps), targets and
+the power cut pass, the UPF check fails on the same commands, and the make
+ends with ``signoff failed: own-checks``.

@@ -34,9 +34,11 @@ How the build was made, plainly:
   views and both levels' sign-off at 0dee850: bank SIGNOFF PASS with 28
   checks, top SIGNOFF PASS with 29 (`lock` compared, `levels` passing).
 - The same command's own-check step runs the checks one after another (about
-  100 minutes, the power cut 65 of them). The own checks were also run by
-  hand beside it, on netlists written from the same final databases, each
-  with `make CHECKS=build/checks_hand ...` (runs/own_checks.rst).
+  80 minutes here). The own checks were also run by hand beside it, on
+  netlists written from the same final databases, each with `make
+  CHECKS=build/checks_hand ...` (runs/own_checks.rst). The make's own step
+  ended at 07:18 with the same results: all pass but the UPF check (a
+  `tool:` row), and the make exits with "signoff failed: own-checks".
 - The bank's clock tree stage did not repeat bank run 10's database with the
   same inputs and thread count (two cells mirrored differently), so every
   later stage at both levels parted from runs 10 and 12b
@@ -121,9 +123,9 @@ Open:
   include no supply command, and failed on the same lines.
 - The build is not one uninterrupted `make signoff`: the top's ECO onwards
   ran after a pulled commit, and the own checks' figures are from hand runs
-  on the same build (above); the make's own-check step was still running when
-  these records were written. Every own check passes on this build except the
-  UPF check.
+  on the same build (above). The make's own-check step then ended with the
+  same results: every own check passes except the UPF check, so the make
+  exits with "signoff failed: own-checks".
 - Margins are thin. Top setup passes by 0.5 ps at SS, after the closing ECO
   swapped 844 cells to faster flavors; the top's VDD drop is 1.78% against
   1.8%, at the clock buffer of bank 1's bucket buffer key store
