@@ -128,9 +128,9 @@ check-upf-cases:
 	echo "PASS upf cases: every file in tests/cases/upf failed as expected"
 
 OWN_CHECKS := check-scan-bank check-scan-top check-xprop check-flat-timing check-targets check-power-cut check-upf
+# Side by side within make's job slots (-j), each check's lines kept together; -k runs
+# every check, and make names each one that failed
 own-checks:
-	@failed=; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: all passed"
+	@$(MAKE) --no-print-directory -k -Otarget -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS) \
+	  || { echo "own checks failed: see the FAIL lines and make's errors above"; exit 1; }
+	@echo "own checks: all passed"

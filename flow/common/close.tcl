@@ -403,11 +403,11 @@ proc close_stage {runs hold_target setup_keep cell max_buffers setup_margin end_
   set placed 0
   set resized 0
   set delayed 0
-  if {$worst_setup < 0 || $misses} {
+  if {$worst_setup < $setup_margin || $misses} {
     set snapshot [placement_snapshot]
     remove_fillers
     global_route -start_incremental
-    if {$worst_setup < 0} {
+    if {$worst_setup < $setup_margin} {
       # This session's slack of each endpoint under the target, before any change
       set session_setup {}
       dict for {name slack} [dict get $before setup] {
@@ -443,9 +443,12 @@ proc close_stage {runs hold_target setup_keep cell max_buffers setup_margin end_
 # under 4 ps at any corner, as sign-off times it, gets delay buffers (BUFx2, at most
 # three an endpoint) while the endpoint keeps 10 ps of sign-off setup slack; the target
 # covers the few ps by which this session's estimate of its own new nets can differ
-# from the final extraction. Setup under 0 ps gets flavor swaps and capture clock
-# delays with a 3 ps margin.
+# from the final extraction. Setup under 6 ps gets flavor swaps and capture clock
+# delays to reach 6 ps. Top run 13 swapped to a 3 ps aim, only where setup missed, and
+# sign-off then read +0.5 ps: the changed cells' routed nets cost 2.5 ps that the
+# session's estimate did not see, and runs from the same inputs part by several ps
+# (run 12b +4.3 ps), so neither the trigger at 0 nor the 3 ps aim left any margin.
 proc close_level {} {
-  close_stage {{SS func} {TT func} {FF func} {TT scan_shift} {FF scan_shift}} 4 10 BUFx2_ASAP7_75t_R 3 3 \
+  close_stage {{SS func} {TT func} {FF func} {TT scan_shift} {FF scan_shift}} 4 10 BUFx2_ASAP7_75t_R 3 6 \
     $::eco_route_end_iteration
 }

@@ -4,7 +4,6 @@
 source flow/common/flow.tcl
 source flow/common/route.tcl
 source flow/common/eco_route.tcl
-source flow/common/marker_reroute.tcl
 source flow/common/close.tcl
 
 # On top run 11 sign-off found 7 input-slice endpoints from s_axis_tdata between -5.6

@@ -4,7 +4,6 @@ source flow/common/route.tcl
 source flow/id_dict/clock_balance.tcl
 source flow/common/clock_split.tcl
 source flow/common/eco_route.tcl
-source flow/common/marker_reroute.tcl
 source flow/common/stub_wires.tcl
 source flow/common/detour_buffers.tcl
 source flow/id_dict/input_skew.tcl

@@ -60,7 +60,7 @@ $(TOP)/route_library.extra: FORCE
 # and the input slice skew
 $(TOP)/eco.odb: $(TOP)/eco.extra
 $(TOP)/eco.extra: FORCE
-	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/marker_reroute.tcl flow/common/stub_wires.tcl flow/common/detour_buffers.tcl flow/id_dict/input_skew.tcl)
+	$(call hash_inputs,flow/common/clock_split.tcl flow/common/eco_route.tcl flow/common/stub_wires.tcl flow/common/detour_buffers.tcl flow/id_dict/input_skew.tcl)
 
 # Placement also reads the bank pin buffers
 $(TOP)/place.odb: $(TOP)/place.extra
@@ -70,7 +70,7 @@ $(TOP)/place.extra: FORCE
 # The closing ECO also reads sign-off's corner timing and the router retry
 $(TOP)/close.odb: $(TOP)/close.extra
 $(TOP)/close.extra: FORCE
-	$(call hash_inputs,flow/common/close.tcl flow/common/corner_slacks.tcl flow/common/eco_route.tcl flow/common/marker_reroute.tcl)
+	$(call hash_inputs,flow/common/close.tcl flow/common/corner_slacks.tcl flow/common/eco_route.tcl)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
