@@ -670,10 +670,12 @@ Findings of the closure runs
        -6.71 ps.
      - moderate
      - The closing ECO mends setup only where sign-off's own timing finds
-       less than 3 ps: the cells of each such path are swapped to the next
+       less than 6 ps: the cells of each such path are swapped to the next
        faster flavor (RVT to LVT to SLVT) in place, twice at most. The
        flavors share their layout apart from the implant, so no cell moves
-       and no wire is routed again.
+       and no wire is routed again. The margin was 3 ps, acted on only where
+       setup missed, until top run 13 passed sign-off by 0.5 ps; with 6 ps
+       (commit 9b495d8) top run 14 passed by 6.0 ps.
      - ``slack`` at the top
    * - F31
      - The ECO's input-slice leaf delays (F26) are bounded by the leaf's
@@ -706,7 +708,41 @@ Findings of the closure runs
        round of flow/common/marker_reroute.tcl, run 13) routes 358 nets
        twice for nothing.
      - minor
-     - Open. Sign-off's ``routing`` and ``lvs`` checks judge the database;
-       the marker round is to count markers in a fresh session (or be taken
-       out) at the next rebuild of the top's ECO.
-     - ``routing`` at the top
+     - The marker round is taken out (commit 9b495d8): the ECO stage's own
+       comment already recorded, from runs 10 and 11, that rerouting the
+       nets of such markers never moved their count and cost setup, and
+       sign-off's ``routing`` and ``lvs`` checks judge the saved database.
+       The stage still prints its router's count, as a figure of its
+       session only.
+     - ``routing`` and ``lvs`` at the top (top run 14)
+   * - F33
+     - The bank's clock tree stage gave different databases from the same
+       placement database (SHA-1 equal) at eight threads: bank route run 11
+       and run 12 part at ``optimize_mirroring`` after the timing repair
+       (5,545 against 5,543 cells mirrored; every line of the two logs
+       before it is equal). A trial saved the database just ahead of that
+       command inside the stage (whose own call then mirrored 5,545), and
+       ``optimize_mirroring`` on that saved database in four fresh sessions,
+       at one and eight threads, mirrored 5,543 each time, with the same
+       orientations. The command's result depends on the session's state
+       after the repair, not only on the database.
+     - minor
+     - Open. Every stage of both levels that runs ``optimize_mirroring``
+       after other edits in the same session (the clock tree stages) is to
+       run it at the start of a session of its own, on the saved database,
+       at the next rebuild; until then two clean runs can part from the
+       clock tree stage on, and the run records name the run that gave each
+       figure.
+     - none yet
+   * - F34
+     - The GDS stream is not byte-repeatable: two streams of bank route run
+       11's final DEF by flow/common/stream.py differ in 356 bytes, all in
+       the time stamps of the library and structure records that KLayout
+       writes by default. The top's ``levels`` check compares the bank GDS
+       inside the top's with the one that the bank's own run judged, so a
+       re-stream of an unchanged database needs both sign-off runs again.
+     - minor
+     - Open. The stream is to be written with KLayout's GDS time stamps
+       off (a trial rewrite of the same layout twice so gave equal files)
+       at the next rebuild, which re-streams both levels.
+     - none yet

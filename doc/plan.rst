@@ -890,3 +890,22 @@ with these changes:
   router's markers again (flow/common/marker_reroute.tcl). On run 13 it read
   markers that only the stage's session held (Design review F32), and is to
   be changed at the next rebuild.
+
+The uninterrupted clean-checkout run
+------------------------------------
+
+Bank route run 12 and top run 14 are one ``make -j3 signoff`` on a fresh
+clone of commit 9b495d8 with an empty build folder, started once and not
+stopped (runs/runs.rst). The flow is that of the runs above with these
+changes:
+
+* Top ECO and closing ECO: the marker round is taken out (Design review F32).
+* Closing ECO at both levels: flavor swaps and capture clock delays wherever
+  sign-off's setup is under 6 ps, aiming at 6 ps (F30); run 13 aimed at 3 ps
+  and only where setup missed, and passed by 0.5 ps.
+* Make: the own checks run side by side within make's job slots, each with
+  its own output folder, and each one that fails is named.
+
+Ready for the next rebuild, and not in these runs: the clock tree stages'
+``optimize_mirroring`` in a session of its own on the saved database (F33),
+and the GDS written without KLayout's time stamps (F34).

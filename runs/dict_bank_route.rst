@@ -811,3 +811,47 @@ and mode:
 At the final stage, SS: 4,779 registers, insertion 266.6 ps (242.3 to
 302.7), the SRAMs' clocks 44.8 to 59.1 ps ahead of the registers; no net
 keeps a wire end under 10 DEF units. 17,040 cells, 10,222 um2 (53%).
+
+Run 12: the uninterrupted clean-checkout run
+--------------------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 12" HANDOFF_BANK_RUN="bank
+route run 12" HANDOFF_TOP_RUN="top run 14"`` in a fresh clone of commit
+9b495d8 with an empty build folder, started once and not stopped, eight
+threads for every layout stage. The bank's stage scripts are those of run 11
+but for the closing ECO's setup margin (6 ps, Design review F30).
+Stage times: floorplan 21 s, grid 56 s, global placement 217 s, placement
+59 s, clock tree 323 s, global route 1,524 s, route 754 s, ECO 1,012 s,
+closing ECO 413 s, final 69 s. A CI run and a trial of the clock tree stage
+(below) shared the cores during the clock tree and global route stages; the
+global router took 25 extra iterations where run 11's took none.
+
+Synthesis and every stage up to placement gave databases byte for byte equal
+to run 11's. The clock tree stage did not again: its ``optimize_mirroring``
+mirrored 5,543 cells where run 11's mirrored 5,545, and every log line before
+it is equal. A trial ran the same stage on the same placement database with
+a save just ahead of that command; there it mirrored 5,545, and the command
+run on the saved database in four fresh sessions (one and eight threads)
+mirrored 5,543 with the same orientations each time (Design review F33). This
+run's clock tree then followed run 10's figures: global route +23.4 ps setup,
+route +15.2 ps, as in runs 9 and 10.
+
+The ECO put buffers at two scan ports and five detour buffers, 14 hold
+buffers, and routed 42 nets again with no router marker; one net
+(``net3673``) keeps an M2 wire end under 10 DEF units after two reroutes, and
+sign-off's LVS passes with it. The closing ECO's corner sessions found one
+hold miss, ``saved_key_words[5]`` scan input at FF (-2.2 ps, as in run 10),
+and put two delay buffers ahead of it; setup was +15.8 ps, over the 6 ps
+margin, so no cell was swapped. Its timing of the result, one session a
+corner and mode:
+
+.. code-block:: text
+
+   FF func hold worst 5.91 ps        FF scan_shift hold worst 4.96 ps
+   TT func hold worst 13.36 ps       TT scan_shift hold worst 14.31 ps
+   SS func hold worst 22.43 ps       SS func setup worst 15.76 ps
+
+At the final stage, SS: 4,779 registers, insertion 264.3 ps (239.0 to
+303.7), the SRAMs' clocks 46.0 to 59.7 ps ahead of the registers; at FF,
+insertion 156.0 ps (137.5 to 187.5). 17,072 cells, 10,226 um2 (53%), SLVT
+6.8%.

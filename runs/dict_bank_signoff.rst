@@ -363,3 +363,42 @@ own, in the same clone after the whole runs of both levels:
 .. code-block:: text
 
    SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bank route run 12: the uninterrupted clean-checkout run
+-------------------------------------------------------
+
+The bank's whole run inside ``make -j3 signoff SIGNOFF_FLAGS="--record -j 12"``
+in a fresh clone of commit 9b495d8 with an empty build folder, started once
+and not stopped (runs/dict_bank_route.rst, Run 12). The clone's parent folder
+links to the specification folder, so ``lock`` compared the locked files. Its
+figures replaced the bank's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +15.8 ps at SS (run 11: +9.2 ps); hold +5.9 ps at FF,
+                          +13.4 ps at TT, +22.4 ps at SS; both modes
+clocks          pass      port skew 37.1 ps at SS (limit 45.5), at
+                          ``saved_key_words[137]``; clock slew 49.0 ps at TT
+electrical      pass      no pin over a limit; worst data slew 289 ps (limit 320)
+routing         pass      no marker, no short, no open
+lvs, drc        pass      no short or open; no DRC marker (258 rules)
+ir              pass      0.34% (2.41 mV) at the macro clock buffer; limit 0.6%
+power           pass      43.6 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+Release bars on bank route run 12
+---------------------------------
+
+``signoff run signoff/dict_bank.toml --release -j 6`` with an output folder
+of its own, in the same clone after the make's whole runs of both levels,
+beside the make's own-check step and the top's release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -753,3 +753,47 @@ At the final stage, SS: 4,779 registers, insertion 456.3 ps (431.6 to
 489.6, spread 58.1 ps); the banks' registers 13.7 ps before the top's mean;
 the register files' clock pins 57.2 ps ahead of the registers; register clock
 pin slew up to 45.4 ps. 29,150 cells, 86,172 um2 (79%).
+
+Run 14: the uninterrupted clean-checkout run
+--------------------------------------------
+
+The top of the same ``make -j3 signoff`` as bank route run 12
+(runs/dict_bank_route.rst), in a fresh clone of commit 9b495d8 with an empty
+build folder, started once and not stopped, eight threads for every layout
+stage, on bank run 12's views. Against run 13 the ECO and the closing ECO have
+no marker round (Design review F32), and the closing ECO swaps flavors
+wherever sign-off's setup is under 6 ps, aiming at 6 ps (F30). Stage times:
+floorplan 20 s, grid 28 s, global placement 289 s, placement 196 s, clock
+tree 337 s, global route 554 s, route 1,408 s, ECO 1,710 s, closing ECO
+719 s, final 89 s.
+
+Synthesis gave run 13's netlist; the floorplan onwards parted from run 13,
+since the bank views of bank run 12 differ from run 11's. The clock tree stage
+read -12.4 ps of setup (runs 11 and 12 alike), global route -56.2 ps, and the
+route stage -38.3 ps with no router marker.
+
+The ECO put buffers at 17 bare ports and 23 hold buffers, resized 24
+cells, and delayed 23 of 40 input-slice clock leaves (25 delay buffers).
+Its router did not stop this time, routed 237 nets again and reported no
+marker. The wire end check left eight nets with an M2 end under 10 DEF units
+after two reroutes (run 13: five); sign-off's LVS passes with them.
+
+The closing ECO's corner sessions read setup -24.1 ps at SS (77 endpoints
+under 0, 107 under the 6 ps margin) and hold -4.5 ps at FF (37 endpoints
+under the 4 ps target). It swapped 342 cells on those paths to a faster
+flavor, put one delay buffer ahead of the clock pin of ``m_axis_tdata[30]``,
+and 37 delay buffers for hold, and routed 76 nets with no router marker. Its
+timing of the result:
+
+.. code-block:: text
+
+   SS func setup worst 5.99 ps      SS func hold worst 10.93 ps
+   TT func hold worst 9.82 ps       TT scan_shift hold worst 12.55 ps
+   FF func hold worst 4.09 ps       FF scan_shift hold worst 5.57 ps
+
+At the final stage, SS: 4,779 registers, insertion 451.0 ps (421.1 to
+488.0, spread 66.9 ps); the banks' registers 3.3 ps after the top's mean;
+the register files' clock pins 52.2 ps ahead of the registers; register clock
+pin slew up to 59.7 ps at SS (sign-off reads 45.5 ps at TT, where its 60 ps
+limit is set; run 13: 45.4 ps at SS). 29,275 cells, 86,195 um2 (79%), SLVT
+8.3%.

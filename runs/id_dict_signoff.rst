@@ -399,3 +399,48 @@ own, in the same clone, beside the bank's release run (which passed):
 .. code-block:: text
 
    SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Top run 14: the uninterrupted clean-checkout run
+------------------------------------------------
+
+The top's whole run inside the same ``make -j3 signoff SIGNOFF_FLAGS="--record
+-j 12"`` as bank route run 12 (runs/id_dict_route.rst, Run 14), after the
+bank's whole run on the same GDS, in a fresh clone of commit 9b495d8 started
+once and not stopped. Its figures replaced the top's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +6.0 ps at SS (run 13: +0.5 ps), into
+                          ``m_axis_tdata[90]``; hold +4.1 ps at FF, +9.8 ps at TT,
+                          +10.9 ps at SS; both modes
+clocks          pass      port skew 33.0 ps at SS (limit 45.5), at
+                          ``u_power_seq.state[0]``; clock slew 45.5 ps at TT
+levels          pass      the bank's whole run on the same GDS is SIGNOFF PASS
+electrical      pass      no pin over a limit; worst data slew 286 ps (limit 320)
+routing, lvs    pass      no marker, no short or open (eight nets keep M2 wire ends
+                          under 10 DEF units)
+drc             pass      no marker (258 rules)
+ir              pass      VDD 1.64% (run 13: 1.78%), at the clock buffer of bank 1's
+                          bucket buffer key store; VSS 1.32%, VDD_DICT 1.21%; limit 1.8%
+power           pass      249.1 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst VDD drop stays at the same clock buffer as in run 13, on the strip's
+top row beside a register file (runs/id_dict_ir.png); it moved by 1 mV between
+the two runs with no change to the grid.
+
+Release bars on top run 14
+--------------------------
+
+``signoff run signoff/id_dict.toml --release -j 6`` with an output folder of
+its own, in the same clone, beside the bank's release run (which passed) and
+the make's own-check step:
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults

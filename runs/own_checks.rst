@@ -574,3 +574,50 @@ netlists and parasitics, ended later with the same lines: scan (both
 levels), four-state, flat timing (setup +8.2 ps, hold +4.4 ps), targets and
 the power cut pass, the UPF check fails on the same commands, and the make
 ends with ``signoff failed: own-checks``.
+
+Own checks of bank route run 12 and top run 14
+----------------------------------------------
+
+The own-check step of the uninterrupted ``make -j3 signoff`` of commit
+9b495d8 (runs/runs.rst), on the netlists and parasitics of the two sign-off
+runs (``build/signoff/*/layout/final.v``, ``build/signoff/*/parasitics``),
+the checks side by side within make's three job slots, from 10:46 to 11:43
+UTC.
+
+==================  =======  ==================================================================
+Check               Result   Figure
+==================  =======  ==================================================================
+Scan, bank          PASS     2 of 2 chains shift, 4,779 flops
+Scan, top           PASS     10 of 10 chains shift, 23,895 flops
+Four-state RTL      PASS     no control output of the top or a bank unknown in 1,061 cycles
+                             after reset
+Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.3% of 97,563 cells,
+                             clock insertion across levels 12.2 ps (limit 30 ps; run 13:
+                             28.2 ps)
+Flat timing         PASS     setup +6.0 ps, hold +2.0 ps over func and scan_shift at SS and
+                             FF; across a bank boundary setup +47.9 ps and hold +11.2 ps at FF
+Power cut           PASS     2 cuts (build and rewrite pass), no top register or output unknown
+                             in 800 cycles without VDD_DICT, then 12,288 workload results
+                             matched the model in 13,713 cycles (53 min)
+UPF                 FAIL     9 commands of the bank's file and 20 of the top's read by no tool;
+                             what openroad and the check read agrees with the netlists; every
+                             broken case fails as expected
+==================  =======  ==================================================================
+
+.. code-block:: text
+
+   flat timing func SS: setup 6.0 ps, hold 4.7 ps (across a bank boundary 47.9 and 30.6)
+   flat timing func FF: setup 146.0 ps, hold 5.4 ps (across a bank boundary 394.9 and 11.2)
+   flat timing scan_shift SS: setup 4154.4 ps, hold 2.0 ps (across a bank boundary 9138.9 and 30.6)
+   flat timing scan_shift FF: setup 4270.4 ps, hold 5.6 ps (across a bank boundary 9485.9 and 11.2)
+   PASS flat timing: worst setup 6.0 ps, worst hold 2.0 ps over func and scan_shift at SS and FF
+
+   own checks failed: see the FAIL lines and make's errors above
+   signoff failed: own-checks
+
+Flat timing's worst hold, +2.0 ps in ``scan_shift`` at SS, is ``scan_in[0]``
+into the first flop of a chain, ``u_stream_in.spare_data[16]`` (SI): in the
+flat session the input's budget starts the data at 412.4 ps, and the flop's
+clock arrives at 487.6 ps, 36.6 ps after the top's register mean at SS
+(451.0 ps, top run 14's final stage). Sign-off's reading of the same path at
+TT is +9.8 ps; its SS reading of that path was not looked up for this record.

@@ -2,8 +2,10 @@ Runs
 ====
 
 The five trial rows were rebuilt from a clean checkout of commit ea0ecb6 (the
-bank rows are identical to the first run of the same inputs, since runs at
-a fixed thread count repeat exactly). Later rows name their source in their
+bank rows were identical to the first run of the same inputs). Runs at a
+fixed thread count do not always repeat exactly: from bank run 11 on, the
+clock tree stage's mirroring has given two different databases from one
+placement database (Design review F33). Later rows name their source in their
 records.
 
 One row for each run that decided something. Slack is setup at the SS corner
@@ -97,6 +99,16 @@ id_dict_route (13)     id_dict    global route     -23.8       -824         +8.0
 id_dict_route (13)     id_dict    detailed route   -38.4       -1,281       -1.6       n/a       0       29,098       86,166 (79%)
 id_dict_route (13)     id_dict    ECO              -19.9       n/a          +6.1       n/a       674*    29,150       86,172 (79%)
 id_dict_route (13)     id_dict    closing ECO      +0.5        0            +6.0       n/a       0       29,150       86,172 (79%)
+dict_bank_route (12)   dict_bank  clock tree       +0.4        0            +4.2       n/a       n/a     16,743       10,182 (53%)
+dict_bank_route (12)   dict_bank  global route     +23.4       0            +7.9       0         n/a     17,049       10,224 (53%)
+dict_bank_route (12)   dict_bank  detailed route   +15.2       0            +3.5       n/a       0       17,049       10,224 (53%)
+dict_bank_route (12)   dict_bank  ECO              +15.8       0            -2.2       n/a       0       17,070       10,226 (53%)
+dict_bank_route (12)   dict_bank  closing ECO      +15.8       0            +5.0       n/a       0       17,072       10,226 (53%)
+id_dict_route (14)     id_dict    clock tree       -12.4       -81          +9.1       n/a       n/a     28,916       86,149 (79%)
+id_dict_route (14)     id_dict    global route     -56.2       -3,991       +8.1       0         n/a     29,144       86,182 (79%)
+id_dict_route (14)     id_dict    detailed route   -38.3       -1,928       +0.6       n/a       0       29,144       86,182 (79%)
+id_dict_route (14)     id_dict    ECO              -24.1       n/a          -4.5       n/a       0       29,237       86,192 (79%)
+id_dict_route (14)     id_dict    closing ECO      +6.0        0            +4.1       n/a       0       29,275       86,195 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -117,7 +129,10 @@ before repair. Bank run 11 and top run 13 are the clean-checkout run
 (runs/dict_bank_route.rst, runs/id_dict_route.rst); their ECO and closing ECO
 rows are read as for run 12b. The top ECO's marker count (674*) is the router's
 own report in the stage's session; a fresh session's router found no marker
-in the same database (runs/id_dict_route.rst, Run 13). The records of these runs are in this folder:
+in the same database (runs/id_dict_route.rst, Run 13). Bank run 12 and top run 14
+are the uninterrupted clean-checkout run of commit 9b495d8, one ``make -j3
+signoff`` started once (runs/dict_bank_route.rst, Run 12; runs/id_dict_route.rst,
+Run 14); their rows are read as for run 12b. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
 bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst
 (runs 1 to 8) and id_dict_route.rst (run 1, runs 2 and 3 under the

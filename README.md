@@ -12,55 +12,42 @@ VDD_DICT) each hold a 2,048-slot linear-probing table in five 256x128 SRAM
 macros, with a tracker that serializes probes of one row and an eight-entry
 stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level of top run 13: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
+![Routed top level of top run 14: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
 
-The current build is bank route run 11 and top run 13 (runs/runs.rst), made
-by `make -j3 signoff SIGNOFF_FLAGS="--record -j 12"` in a fresh clone with an
-empty build folder. Both levels give **SIGNOFF PASS** in both modes (`func`,
-`scan_shift`). The top passes setup by 0.5 ps and its VDD drop by 0.02
-points, so this build meets the specification with almost no margin there.
+The current build is bank route run 12 and top run 14 (runs/runs.rst), made
+by one `make -j3 signoff SIGNOFF_FLAGS="--record -j 12"` in a fresh clone of
+commit 9b495d8 with an empty build folder, started once and not stopped
+(4 h 7 min from 07:36 to 11:43 UTC: layout and hand-off views of both
+levels 2 h 45 min, the two sign-off runs 25 min, the own checks side by side
+57 min). Both levels give
+**SIGNOFF PASS** in both modes (`func`, `scan_shift`), and every own check
+passes but the UPF check, which stays a `tool:` row (below), so the make
+exits with "signoff failed: own-checks".
 
-How the build was made, plainly:
-
-- The clone was of commit d8cab53. Every bank stage and the top's stages up
-  to the route stage ran there, at eight threads each.
-- The top's ECO router stopped twice on a pin without an access point and
-  then reported 674 markers in its own session. That first try was stopped
-  in its closing ECO. A fresh session found no marker in its database (Design
-  review F32), but before that was known, commit 0dee850 added a marker
-  round to the top's ECO and was pulled into the same clone.
-- `make -j3 signoff` was then run again. It kept every stage whose inputs had
-  not changed and ran the top's ECO, closing ECO, final stage, GDS, hand-off
-  views and both levels' sign-off at 0dee850: bank SIGNOFF PASS with 28
-  checks, top SIGNOFF PASS with 29 (`lock` compared, `levels` passing).
-- The same command's own-check step runs the checks one after another (about
-  80 minutes here). The own checks were also run by hand beside it, on
-  netlists written from the same final databases, each with `make
-  CHECKS=build/checks_hand ...` (runs/own_checks.rst). The make's own step
-  ended at 07:18 with the same results: all pass but the UPF check (a
-  `tool:` row), and the make exits with "signoff failed: own-checks".
-- The bank's clock tree stage did not repeat bank run 10's database with the
-  same inputs and thread count (two cells mirrored differently), so every
-  later stage at both levels parted from runs 10 and 12b
-  (runs/dict_bank_route.rst, Run 11).
-
-- Bank (route run 11): SIGNOFF PASS, 28 checks passing. Setup +9.2 ps at SS,
-  hold +6.4 ps at FF.
-- Top (run 13): SIGNOFF PASS, 29 checks passing. Setup +0.5 ps at SS, hold
-  +6.0 ps at FF; runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
+- Bank (route run 12): SIGNOFF PASS, 28 checks passing. Setup +15.8 ps at
+  SS, hold +5.9 ps at FF.
+- Top (run 14): SIGNOFF PASS, 29 checks passing, `levels` and `lock`
+  included. Setup +6.0 ps at SS, hold +4.1 ps at FF, VDD drop 1.64%;
+  runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
 - `signoff run --release` on the same build, each level into an output
   folder of its own: bank SIGNOFF PASS (29 checks), top SIGNOFF PASS (30
   checks).
-- Own checks: see the table below and runs/own_checks.rst.
+- Own checks, from the same make: scan shift at both levels, four-state,
+  flat timing, targets and the power cut pass; UPF fails (pending `upf`).
+  See the table below and runs/own_checks.rst.
+- Runs do not repeat exactly (Design review F33): the bank's clock tree stage
+  gave run 11's database in one clean run and run 10's in this one from the
+  same placement database, and the top follows. Bank run 11 and top run 13,
+  the previous clean run, had setup +9.2 and +0.5 ps.
 
 ## Targets and measured figures
 
-Layout figures come from the sign-off runs of bank route run 11 and top run
-13, bench figures from their function checks, own-check figures from the
-hand runs on the same build. Figures that rest on the typical-only macro
-views are estimates. `.ci/run` passed on a clean checkout of 0dee850 with an
-empty HOME (7 of 7 steps, about 24 minutes beside the layout runs); later
-commits change documents and run records only.
+Layout figures come from the sign-off runs of bank route run 12 and top run
+14, bench figures from their function checks, own-check figures from the
+same make's own-check step. Figures that rest on the typical-only macro views
+are estimates. `.ci/run` passed on a clean checkout of 9b495d8 with an empty
+HOME (7 of 7 steps, beside the layout run); later commits change documents
+and run records only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -70,28 +57,28 @@ commits change documents and run records only.
 | Rewrite latency | at most 15 cycles | 15 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
-| Bank setup at SS | 0 ps or better | +9.2 ps (run 10: +15.8 ps) | bank sign-off |
-| Bank hold | 0 ps or better | +6.4 ps at FF, +13.9 ps at TT, +23.6 ps at SS | bank sign-off |
+| Bank setup at SS | 0 ps or better | +15.8 ps (run 11: +9.2 ps) | bank sign-off |
+| Bank hold | 0 ps or better | +5.9 ps at FF, +13.4 ps at TT, +22.4 ps at SS | bank sign-off |
 | Bank routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | bank sign-off |
-| Top setup at SS | 0 ps or better | +0.5 ps (run 12b: +4.3 ps; release 1.0: -1.0 ps) | top sign-off |
-| Top hold | 0 ps or better | +6.0 ps at FF, +13.8 ps at TT, +20.4 ps at SS (release 1.0: -5.6 ps at FF) | top sign-off |
+| Top setup at SS | 0 ps or better | +6.0 ps (run 13: +0.5 ps; release 1.0: -1.0 ps) | top sign-off |
+| Top hold | 0 ps or better | +4.1 ps at FF, +9.8 ps at TT, +10.9 ps at SS (release 1.0: -5.6 ps at FF) | top sign-off |
 | Top routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | top sign-off |
-| Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 17,040 placed | bank `size`, `placement` |
-| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,150 placed | top `size`, `placement` |
+| Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 17,072 placed | bank `size`, `placement` |
+| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,275 placed | top `size`, `placement` |
 | Outline | bank at most 20,200 um2, top at most 112,000 um2 | 19,995 and 110,570 um2 | `goals` |
-| SLVT share | at most 32% | bank 6.7%, top 7.8%, whole design 7.0% of 97,310 cells | `make check-targets` |
+| SLVT share | at most 32% | bank 6.8%, top 8.3%, whole design 7.3% of 97,563 cells | `make check-targets` |
 | Bank utilization | 53% | 52.8% | `make check-targets` |
 | Channels between banks | at most 10 um | 9.95 um | `make check-targets` |
-| Clock insertion across levels | at most 30 ps | 28.2 ps (banks 2 and 3 early at SS; run 12b: 15.4 ps) | `make check-targets` |
-| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.35%; top VDD 1.78%, VSS 1.32% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
+| Clock insertion across levels | at most 30 ps | 12.2 ps (run 13: 28.2 ps) | `make check-targets` |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.34%; top VDD 1.64% (run 13: 1.78%), VSS 1.32%, VDD_DICT 1.21% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
-| Flat timing, both netlists | 0 ps or better | setup +8.2 ps, hold +4.4 ps; across a bank boundary setup +60.8 ps (release 1.0: -3.1 ps), hold +5.2 ps | `make check-flat-timing` |
-| Clock port skew | at most 45.5 ps | bank 34.2 ps, top 26.5 ps | sign-off at both levels |
-| Clock slew | at most 60 ps at TT | bank 44.4 ps, top 41.4 ps | sign-off at both levels |
+| Flat timing, both netlists | 0 ps or better | setup +6.0 ps, hold +2.0 ps (scan shift at SS; func +4.7 ps); across a bank boundary setup +47.9 ps (release 1.0: -3.1 ps), hold +11.2 ps | `make check-flat-timing` |
+| Clock port skew | at most 45.5 ps | bank 37.1 ps, top 33.0 ps | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 49.0 ps, top 45.5 ps (59.7 ps at SS in the flow's reading) | sign-off at both levels |
 | Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
-| Top power over the build pass, TT | none (for IR) | 249.0 mW with the banks | top sign-off |
-| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), both modes | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
-| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (58 min) | `make check-power-cut` |
+| Top power over the build pass, TT | none (for IR) | 249.1 mW with the banks | top sign-off |
+| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), both modes, from one make | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (53 min) | `make check-power-cut` |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
 ## What is closed and what is open
@@ -102,9 +89,16 @@ Closed since release 1.0:
   input-slice hold (-5.6 ps to +4.0 ps in run 12b): the closing ECO finds them with sign-off's
   one-corner-a-session timing, which the flow's three-corner session misread
   by up to 8 ps on port paths (F28).
-- Top setup: the closing ECO swaps the cells of each path under 3 ps to a
+- Top setup: the closing ECO swaps the cells of each path under 6 ps to a
   faster flavor in place (F30) and delays a capture register's clock where
-  that is not enough (F31).
+  that is not enough (F31). Run 13 aimed at 3 ps and only where setup missed,
+  and passed by 0.5 ps; run 14, aiming at 6 ps, passed by 6.0 ps.
+- One uninterrupted `make signoff` from a clean checkout: bank route run 12
+  and top run 14 (above).
+- The top ECO's marker round is taken out (Design review F32): it had routed
+  358 nets twice on run 13 on markers that only the stage's session held.
+  Run 14's ECO router reported no marker, and sign-off's routing check and
+  LVS found none.
 - Flat timing: the top's reset reached the banks with 202 ps of slew, which
   the bank's views cannot time; a buffer beside each bank's `rst_n` pin
   (F29) took the boundary's setup from -3.1 to +50.5 ps (run 12b; +60.8 ps
@@ -118,31 +112,27 @@ Open:
 
 - The UPF: supply ports, nets and connections, port states and the power
   state table are read by no tool on this machine, so the own UPF check fails
-  on both files (pending `upf`, a fault of the installed reader). It was tried
-  again in this session with the installed openroad, whose UPF commands
-  include no supply command, and failed on the same lines.
-- The build is not one uninterrupted `make signoff`: the top's ECO onwards
-  ran after a pulled commit, and the own checks' figures are from hand runs
-  on the same build (above). The make's own-check step then ended with the
-  same results: every own check passes except the UPF check, so the make
-  exits with "signoff failed: own-checks".
-- Margins are thin. Top setup passes by 0.5 ps at SS, after the closing ECO
-  swapped 844 cells to faster flavors; the top's VDD drop is 1.78% against
-  1.8%, at the clock buffer of bank 1's bucket buffer key store
-  (runs/id_dict_ir.png); clock insertion across levels is 28.2 ps against
-  30 ps, with banks 2 and 3 early at SS.
-- Runs do not always repeat: the bank's clock tree stage gave a different
-  database from the same inputs at the same thread count (two cells mirrored
-  differently), and the top's setup went from +4.3 ps (run 12b) to +0.5 ps.
-- The top ECO's marker round (flow/common/marker_reroute.tcl) reads the
-  router's report in the stage's own session, which after the router's
-  DRT-1231 stops held 674 markers that a fresh session does not find
-  (Design review F32). On run 13 it routed 358 nets twice for nothing; it is
-  to count markers in a fresh session, or be taken out.
-- Five nets of the top keep an M2 wire end under 10 DEF units after two
-  reroutes. The GDS keeps them, and LVS passes.
+  on both files (pending `upf`, a fault of the installed reader). Run again
+  by the make of runs 12 and 14 with the installed openroad, whose UPF
+  commands include no supply command, it failed on the same lines. Because of
+  this row the make exits with "signoff failed: own-checks".
+- Runs do not repeat exactly (Design review F33): the clock tree stage's
+  `optimize_mirroring`, run after the stage's other edits in one session,
+  mirrored 5,545 cells in one run and 5,543 in another from the same
+  placement database, while on the saved database in fresh sessions it
+  gives the same result each time. Bank setup was +9.2 ps in run 11 and
+  +15.8 ps in run 12, and the top follows the bank's views. The fix (the
+  mirroring in a session of its own) waits for the next rebuild.
+- Margins that remain small: flat timing hold +2.0 ps in scan shift at SS
+  (run 13: +4.4 ps); the top's hold +4.1 ps at FF; the top's register clock
+  pin slew 59.7 ps at SS in the flow's reading (sign-off reads 45.5 ps at
+  TT, where the 60 ps limit is set); VDD drop 1.64% of 1.8%, at the clock
+  buffer of bank 1's bucket buffer key store on the strip's top row.
+- Eight nets of the top and one of the bank keep an M2 wire end under 10 DEF
+  units after two reroutes. The GDS keeps them, and LVS passes.
 - The GDS stream is not byte-repeatable, so a re-stream needs both levels'
-  sign-off again for `levels`.
+  sign-off again for `levels`. The cause is KLayout's time stamps in the GDS
+  (Design review F34); writing without them waits for the next rebuild.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
 
@@ -159,7 +149,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | Function checks (lock, design, bench, coverage, mutants) at both levels, the bank flow to global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order, and a manifest) |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut, the UPF read against the netlists (runs/own_checks.rst, runs/power_cut.rst) |
+| `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut, the UPF read against the netlists, side by side within make's job slots (runs/own_checks.rst, runs/power_cut.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
 
 Build output goes to `build/`, which can be a link to a scratch disk. Each
