@@ -724,8 +724,10 @@ Findings of the closure runs
        command inside the stage (whose own call then mirrored 5,545), and
        ``optimize_mirroring`` on that saved database in four fresh sessions,
        at one and eight threads, mirrored 5,543 each time, with the same
-       orientations. The command's result depends on the session's state
-       after the repair, not only on the database.
+       orientations. A second such trial saved a database byte for byte
+       equal to the first's, and its own in-session call mirrored 5,543.
+       The command's result depends on the session's state after the repair,
+       not only on the database, and everything before it repeats.
      - minor
      - Open. Every stage of both levels that runs ``optimize_mirroring``
        after other edits in the same session (the clock tree stages) is to

@@ -906,6 +906,6 @@ changes:
 * Make: the own checks run side by side within make's job slots, each with
   its own output folder, and each one that fails is named.
 
-Ready for the next rebuild, and not in these runs: the clock tree stages'
+Planned for the next rebuild, and not in these runs: the clock tree stages'
 ``optimize_mirroring`` in a session of its own on the saved database (F33),
 and the GDS written without KLayout's time stamps (F34).

@@ -127,7 +127,10 @@ Open:
   (run 13: +4.4 ps); the top's hold +4.1 ps at FF; the top's register clock
   pin slew 59.7 ps at SS in the flow's reading (sign-off reads 45.5 ps at
   TT, where the 60 ps limit is set); VDD drop 1.64% of 1.8%, at the clock
-  buffer of bank 1's bucket buffer key store on the strip's top row.
+  buffer of bank 1's bucket buffer key store on the strip's top row; the
+  bank's register clock spread 64.7 ps at SS (239.0 to 303.7 ps; bank run 6:
+  45.1 ps), where the aim was well under 50 ps; its port skew passes at
+  37.1 ps of 45.5.
 - Eight nets of the top and one of the bank keep an M2 wire end under 10 DEF
   units after two reroutes. The GDS keeps them, and LVS passes.
 - The GDS stream is not byte-repeatable, so a re-stream needs both levels'
