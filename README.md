@@ -35,19 +35,21 @@ exits with "signoff failed: own-checks".
 - Own checks, from the same make: scan shift at both levels, four-state,
   flat timing, targets and the power cut pass; UPF fails (pending `upf`).
   See the table below and runs/own_checks.rst.
-- Runs do not repeat exactly (Design review F33): the bank's clock tree stage
-  gave run 11's database in one clean run and run 10's in this one from the
-  same placement database, and the top follows. Bank run 11 and top run 13,
-  the previous clean run, had setup +9.2 and +0.5 ps.
+- Runs do not repeat exactly (Design review F33): from the same placement
+  database the bank's clock tree stage mirrored 5,545 cells in run 11 and
+  5,543 in run 12 (as in run 10), every later stage parted, and the top
+  follows the bank's views. Bank run 11 and top run 13, the previous clean
+  run, had setup +9.2 and +0.5 ps.
 
 ## Targets and measured figures
 
 Layout figures come from the sign-off runs of bank route run 12 and top run
 14, bench figures from their function checks, own-check figures from the
 same make's own-check step. Figures that rest on the typical-only macro views
-are estimates. `.ci/run` passed on a clean checkout of 9b495d8 with an empty
-HOME (7 of 7 steps, beside the layout run); later commits change documents
-and run records only.
+are estimates. `.ci/run` passed on clean checkouts of 9b495d8 and 4d2b05a
+with an empty HOME (7 of 7 steps, beside the layout run and the trials);
+commits after 9b495d8 change documents, run records and the pending list
+only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
