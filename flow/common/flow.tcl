@@ -50,7 +50,10 @@ proc read_platform {corners} {
   foreach macro $::macros {
     read_lef [macro_view $macro lef]
   }
+  read_timing_libraries $corners
+}
 
+proc read_timing_libraries {corners} {
   # Cells go first: the SDC takes its units (ps, fF) from the first library read.
   suppress_message STA 1212
   suppress_message STA 1140
@@ -125,6 +128,22 @@ proc load_stage {stage {clock_tree_built 0}} {
 
 proc save_stage {stage} {
   write_db [stage_file $stage]
+}
+
+# Within the session that had placed and repaired, optimize_mirroring flipped a
+# different set of cells from one run to the next, and the same database always gave
+# the same result in a new session (Design review F33). So the stage saves its database
+# unmirrored, and flow/common/mirror.tcl mirrors, reports and saves it in a session of
+# its own.
+proc save_stage_mirrored {stage} {
+  write_db [stage_file ${stage}_unmirrored]
+  set ::env(MIRROR_STAGE) $stage
+  set ::env(MIRROR_CLOCK_TREE_BUILT) $::clock_tree_built
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log [file join $::build_dir logs ${stage}_mirror.log] flow/common/mirror.tcl >@ stdout 2>@ stderr
+  if {![file exists [stage_file $stage]]} {
+    error "the mirroring session wrote no database for $stage"
+  }
 }
 
 proc connect_supplies {} {

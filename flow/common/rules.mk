@@ -2,7 +2,7 @@
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
-FLOW_LIBRARY := flow/common/flow.tcl flow/common/scan.tcl
+FLOW_LIBRARY := flow/common/flow.tcl flow/common/scan.tcl flow/common/mirror.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -39,7 +39,7 @@ $(BUILD)/$(1)/$(2).odb: $(3) $(BUILD)/$(1)/$(2).inputs
 	LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $$(THREADS) -log $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
-	echo "$(1) $(2): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/runtime.txt
+	echo "$(1) $(2): $$$$(( $$$$(date +%s) - start )) s at $$(THREADS) threads" | tee -a $(BUILD)/$(1)/runtime.txt
 endef
 
 # $(call image,LEVEL,STAGE): a PNG of the stage's layout, drawn off screen

@@ -52,6 +52,9 @@ for cell in output.each_cell():
         print(f"[ERROR] orphan cell {cell.name}")
         errors += 1
 
-output.write(out_file)  # noqa: F821
+# Without time stamps, two streams of one layout are equal byte for byte
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out_file, save_options)  # noqa: F821
 print(f"[INFO] wrote {out_file} with {output.cells()} cells")  # noqa: F821
 sys.exit(1 if errors else 0)

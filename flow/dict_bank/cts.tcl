@@ -142,12 +142,8 @@ foreach pin $macro_pins {
 # Timing repair at both corners
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement
-optimize_mirroring
-connect_supplies
 
-require_legal_placement
-require_supplies_connected
+# Skew before mirroring, which the next session does
 estimate_parasitics -placement
-report_stage cts
 report_clock_skew > [file join $report_dir cts.skew.txt]
-save_stage cts
+save_stage_mirrored cts

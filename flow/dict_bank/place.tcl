@@ -8,11 +8,4 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 detailed_placement
-optimize_mirroring
-connect_supplies
-
-require_legal_placement
-require_supplies_connected
-estimate_parasitics -placement
-report_stage place
-save_stage place
+save_stage_mirrored place

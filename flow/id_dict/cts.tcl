@@ -118,13 +118,9 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement
-optimize_mirroring
-connect_supplies
 
-require_legal_placement
-require_supplies_connected
+# Clock reports before mirroring, which the next session does
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_balance cts [bank_clock_pins]
-report_stage cts
-save_stage cts
+save_stage_mirrored cts

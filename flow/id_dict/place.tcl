@@ -14,16 +14,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 detailed_placement
-optimize_mirroring
 connect_supplies
-
-require_legal_placement
-require_supplies_connected
 foreach net [list $power_net $ground_net $bank_power_net] {
   if {[catch {check_power_grid -net $net} message]} {
     error "power grid of $net: $message"
   }
 }
-estimate_parasitics -placement
-report_stage place
-save_stage place
+save_stage_mirrored place
