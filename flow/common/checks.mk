@@ -70,15 +70,36 @@ check-power-cut: $(CHECK_CELLS) $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST)
 	  scripts/checks/power_cut.sh
 
 # Every check runs, and the target fails at the end if any of them failed
-# UPF of each level read against its synthesized netlist. Every file in tests/cases/upf
-# is broken on purpose and must fail with the text on its expect line.
+# UPF of each level read by openroad against its synthesized netlist, and in full by
+# check_upf_layout.tcl against its final layout. A level passes when both pass. Every
+# file in tests/cases/upf is broken on purpose and must fail with the text on its expect
+# line in one of the two.
 CHECK_UPF_BANK_NETLIST ?= $(BUILD)/dict_bank/synth.v
 CHECK_UPF_TOP_NETLIST ?= $(BUILD)/id_dict/synth.v
+CHECK_UPF_BANK_DB ?= $(BUILD)/dict_bank/final.odb
+CHECK_UPF_TOP_DB ?= $(BUILD)/id_dict/final.odb
 CHECK_UPF_CASES := $(wildcard tests/cases/upf/*.upf)
 
 # $(call check_upf,LEVEL,UPF,NETLIST,LOG)
 check_upf = LEVEL=$(1) UPF=$(2) NETLIST=$(3) BANK_ABSTRACT=$(BANK_ABSTRACT) timeout 900 \
   $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/checks/check_upf.tcl > $(4) 2>&1
+
+# $(call check_upf_layout,LEVEL,UPF,DATABASE,LOG)
+check_upf_layout = LEVEL=$(1) UPF=$(2) DATABASE=$(3) timeout 900 \
+  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/checks/check_upf_layout.tcl > $(4) 2>&1
+
+# Shell function: result STATUS LOG NAME prints the log's own lines and its result line,
+# and fails unless the run passed
+check_upf_result = result() { grep '^upf ' $$2; line=$$(grep -m1 -E '^(PASS|FAIL) ' $$2); \
+  echo "$${line:-FAIL $$3: no result, see $$2}"; case "$$1:$$line" in 0:PASS*) ;; *) return 1 ;; esac; }
+
+# $(call check_upf_level,LEVEL,UPF,NETLIST,DATABASE)
+check_upf_level = $(check_upf_result); failed=; \
+  $(call check_upf,$(1),$(2),$(3),$(CHECKS)/upf/$(1).log); \
+  result $$? $(CHECKS)/upf/$(1).log "upf $(1)" || failed=1; \
+  $(call check_upf_layout,$(1),$(2),$(4),$(CHECKS)/upf/$(1)_layout.log); \
+  result $$? $(CHECKS)/upf/$(1)_layout.log "upf layout $(1)" || failed=1; \
+  test -z "$$failed"
 
 .PHONY: check-upf check-upf-bank check-upf-top check-upf-cases
 
@@ -91,37 +112,30 @@ check-upf:
 
 check-upf-bank:
 	@mkdir -p $(CHECKS)/upf
-	@$(call check_upf,dict_bank,upf/dict_bank.upf,$(CHECK_UPF_BANK_NETLIST),$(CHECKS)/upf/dict_bank.log); status=$$?; \
-	grep '^upf ' $(CHECKS)/upf/dict_bank.log; \
-	line=$$(grep -m1 -E '^(PASS|FAIL) ' $(CHECKS)/upf/dict_bank.log); \
-	echo "$${line:-FAIL upf dict_bank: no result, see $(CHECKS)/upf/dict_bank.log}"; \
-	case "$$status:$$line" in 0:PASS*) ;; *) exit 1 ;; esac
+	@$(call check_upf_level,dict_bank,upf/dict_bank.upf,$(CHECK_UPF_BANK_NETLIST),$(CHECK_UPF_BANK_DB))
 
 check-upf-top:
 	@mkdir -p $(CHECKS)/upf
-	@$(call check_upf,id_dict,upf/id_dict.upf,$(CHECK_UPF_TOP_NETLIST),$(CHECKS)/upf/id_dict.log); status=$$?; \
-	grep '^upf ' $(CHECKS)/upf/id_dict.log; \
-	line=$$(grep -m1 -E '^(PASS|FAIL) ' $(CHECKS)/upf/id_dict.log); \
-	echo "$${line:-FAIL upf id_dict: no result, see $(CHECKS)/upf/id_dict.log}"; \
-	case "$$status:$$line" in 0:PASS*) ;; *) exit 1 ;; esac
+	@$(call check_upf_level,id_dict,upf/id_dict.upf,$(CHECK_UPF_TOP_NETLIST),$(CHECK_UPF_TOP_DB))
 
 check-upf-cases:
 	@mkdir -p $(CHECKS)/upf
 	@test -n "$(CHECK_UPF_CASES)" || { echo "FAIL upf cases: none in tests/cases/upf"; exit 1; }; \
+	caught() { line=$$(grep -m1 '^FAIL ' $$2); [ $$1 -ne 0 ] && [ -n "$$expect" ] \
+	  && printf '%s\n' "$$line" | grep -qF -- "$$expect" && ! grep -q '^PASS ' $$2; }; \
 	failed=; for file in $(CHECK_UPF_CASES); do \
-	  name=$$(basename $$file .upf); log=$(CHECKS)/upf/case_$$name.log; \
+	  name=$$(basename $$file .upf); log=$(CHECKS)/upf/case_$$name.log; layout_log=$(CHECKS)/upf/case_$${name}_layout.log; \
 	  case $$name in \
-	    dict_bank_*) level=dict_bank; netlist=$(CHECK_UPF_BANK_NETLIST) ;; \
-	    *) level=id_dict; netlist=$(CHECK_UPF_TOP_NETLIST) ;; \
+	    dict_bank_*) level=dict_bank; netlist=$(CHECK_UPF_BANK_NETLIST); database=$(CHECK_UPF_BANK_DB) ;; \
+	    *) level=id_dict; netlist=$(CHECK_UPF_TOP_NETLIST); database=$(CHECK_UPF_TOP_DB) ;; \
 	  esac; \
 	  expect=$$(sed -n 's/^# expect: //p' $$file); \
 	  $(call check_upf,$$level,$$file,$$netlist,$$log); status=$$?; \
-	  line=$$(grep -m1 '^FAIL ' $$log); \
-	  if [ $$status -ne 0 ] && [ -n "$$expect" ] && printf '%s\n' "$$line" | grep -qF -- "$$expect" \
-	      && ! grep -q '^PASS ' $$log; then \
+	  $(call check_upf_layout,$$level,$$file,$$database,$$layout_log); layout_status=$$?; \
+	  if caught $$status $$log || caught $$layout_status $$layout_log; then \
 	    echo "$$file: $$line"; \
 	  else \
-	    echo "$$file: not caught as expected ($${expect:-no expect line}), see $$log"; failed=1; \
+	    echo "$$file: not caught as expected ($${expect:-no expect line}), see $$log and $$layout_log"; failed=1; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL upf cases: a broken UPF was not caught as expected"; exit 1; fi; \

@@ -64,7 +64,8 @@ if {![dict exists $reader create_power_domain]} {
   fail "openroad has no create_power_domain"
 }
 
-# IEEE 1801 commands. One that OpenROAD does not take as written is read by no tool here.
+# IEEE 1801 commands. One that OpenROAD does not take as written is left to
+# check_upf_layout.tcl, which reads the whole file against the final layout.
 set standard {
   add_domain_elements add_port_state add_power_state add_pst_state add_state_transition
   add_supply_state apply_power_model associate_supply_set bind_checker connect_logic_net
@@ -81,12 +82,12 @@ set standard {
 
 # Sort the commands. OpenROAD gets those that it takes, with every option. This script
 # reads the -elements that a set_isolation -update adds, since the precedence of the
-# strategies depends on them. The rest is read by no tool.
+# strategies depends on them. The rest is left to check_upf_layout.tcl.
 set kept [lrepeat [llength $lines] {}]
 set openroad_count 0
 set own_elements {}
 set own_count 0
-set unread {}
+set left {}
 foreach command $commands {
   lassign $command first last text
   regsub -all {\\\n} $text { } words
@@ -135,8 +136,8 @@ foreach command $commands {
     incr own_count
     report "$upf $where, read by this check: $shown"
   } elseif {$name in $standard} {
-    lappend unread $span
-    report "$upf $where, read by no tool: $shown"
+    lappend left $span
+    report "$upf $where, left to check_upf_layout.tcl: $shown"
   } else {
     fail "$where: $name is no UPF command"
   }
@@ -501,7 +502,7 @@ if {$unloaded} {
 }
 
 set summary "openroad read $openroad_count of the commands and this check $own_count, and they agree with $netlist"
-if {[llength $unread]} {
-  fail "[llength $unread] commands of $upf read by no tool (lines [join $unread {, }]); $summary"
+if {[llength $left]} {
+  append summary "; [llength $left] commands (lines [join $left {, }]) are left to check_upf_layout.tcl"
 }
 puts "PASS upf $level: $summary"
