@@ -100,11 +100,33 @@ foreach pin $macro_pins {
 }
 set trunk [add_clock_buffer clkbuf_macros $clock_root_buffer [expr {$sum_x / $index}] \
   [expr {$sum_y / $index}] $trunk_net]
-detailed_placement
+
+# Feed buffer
+# The trunk is fed by a buffer of its own beside the driver of the chosen node, so that
+# the wire to the macro row does not load the balanced tree. Hung straight on
+# clknet_0_clk, the trunk's 100 um of wire made the gated registers 6 to 15 ps later
+# than the ungated ones at the clock tree stage (bank route run 12).
+set feed_net [odb::dbNet_create $block clk_macro_feed]
+$feed_net setSigType CLOCK
+[$trunk findITerm A] connect $feed_net
+set feed [add_clock_buffer clkbuf_macro_feed $clock_root_buffer 0 0 $feed_net]
+
+proc move_beside_driver {inst net} {
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+      return
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  $inst setLocation [$box xMin] [expr {[$box yMax] + [$block micronsToDbu $::core_margin]}]
+}
 
 lassign [::clock_arrival::measure clk] clock_name sinks means
 set target [expr {[dict get $means SS] - 1e-12 * $macro_clock_lead}]
-set input [$trunk findITerm A]
+set input [$feed findITerm A]
 set root [[$block findBTerm clk] getNet]
 set candidates [list $root]
 foreach node [inner_nodes $root] {
@@ -113,6 +135,7 @@ foreach node [inner_nodes $root] {
 set best ""
 set best_error 1e9
 foreach net $candidates {
+  move_beside_driver $feed $net
   $input connect $net
   estimate_parasitics -placement
   set arrival [macro_clock_arrival $macro_pins]
@@ -129,7 +152,9 @@ foreach net $candidates {
 if {$best eq ""} {
   error "no node of the clock tree can drive the macro branch"
 }
+move_beside_driver $feed $best
 $input connect $best
+detailed_placement
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] clock_name sinks means
 puts [format "Macro clock: branch on net %s, registers at %.0f ps at SS" [$best getName] \

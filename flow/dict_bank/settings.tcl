@@ -93,7 +93,9 @@ set repair_slew_margin 5
 # the macros (address, write data) the same amount.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set macro_leaf_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 takes about 88 ps into a macro's 25 fF clock pin at SS, which leaves too
+# little lead once the trunk has its own feed buffer, so the macro leaves are BUFx12f.
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set macro_clock_lead 80
 set hold_margin 5
