@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable is high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+source [file join [file dirname [info script]] scan_enable.tcl]
+hold_scan_enable scan_en 1
 
 # Port loads and drivers
 set inputs [all_inputs -no_clocks]

@@ -8,7 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Scan enable is high while the chains shift. The flow sets scan_en_free to leave it
 # unconstrained, so that repair also sees the shift paths.
 if {![info exists ::scan_en_free]} {
-  set_case_analysis 1 [get_ports scan_en]
+  source [file join [file dirname [info script]] scan_enable.tcl]
+  hold_scan_enable scan_en 1
 }
 
 # On-chip variation

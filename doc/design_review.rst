@@ -729,13 +729,15 @@ Findings of the closure runs
        The command's result depends on the session's state after the repair,
        not only on the database, and everything before it repeats.
      - minor
-     - Open. Every stage of both levels that runs ``optimize_mirroring``
-       after other edits in the same session (the clock tree stages) is to
-       run it at the start of a session of its own, on the saved database,
-       at the next rebuild; until then two clean runs can part from the
-       clock tree stage on, and the run records name the run that gave each
-       figure.
-     - none yet
+     - The placement and clock tree stages of both levels save their
+       database unmirrored, and ``save_stage_mirrored`` (flow/common/flow.tcl)
+       runs ``optimize_mirroring``, the stage's reports and the save in a new
+       session (flow/common/mirror.tcl). Two runs of each stage from one
+       database at eight threads then gave byte-equal databases at both
+       levels (bank place and clock tree from run 12's global placement; top
+       floorplan to route from run 14's netlist, each stage equal to its
+       twin), and the release build repeats stage by stage (runs/runs.rst).
+     - stage SHA-1 in the release record
    * - F34
      - The GDS stream is not byte-repeatable: two streams of bank route run
        11's final DEF by flow/common/stream.py differ in 356 bytes, all in
@@ -744,7 +746,30 @@ Findings of the closure runs
        inside the top's with the one that the bank's own run judged, so a
        re-stream of an unchanged database needs both sign-off runs again.
      - minor
-     - Open. The stream is to be written with KLayout's GDS time stamps
-       off (a trial rewrite of the same layout twice so gave equal files)
-       at the next rebuild, which re-streams both levels.
-     - none yet
+     - flow/common/stream.py writes the GDS with KLayout's time stamps off.
+       Two streams of bank route run 12's final DEF gave equal files, and
+       sign-off's ``drc`` and ``lvs`` passed on that stream.
+     - stage SHA-1 in the release record
+   * - F35
+     - The bank's register clock spread grew from 45.1 ps at SS in bank
+       route run 6 to 60.8 ps in run 8 and 64.7 ps (239.0 to 303.7 ps) in
+       run 12. Up to global route the only input that changed is the
+       floorplan (the ID macro 2.16 um lower), which changed how the tree
+       builder split the 44 clock gates. In run 12 one branch buffer drives
+       six leaves over 125 um, among them eight tracker entries and the key
+       words of channel A, and global-route parasitics make that branch 21
+       to 35 ps later than at the clock tree stage, against 8 ps for the
+       others. The macro trunk, hung straight on the root net with about
+       100 um of wire, loads the balanced tree in every run: taking it off
+       run 12's clock tree database moves the gated registers from 272.6 and
+       281.8 ps to 265.5 and 266.8 ps, beside the ungated ones at 266.4 ps.
+     - minor
+     - The trunk is fed by a buffer of its own beside the driver of the node
+       that the lead search picks, and the macro leaves are BUFx12f, since a
+       BUFx4 takes about 88 ps into a macro's 25 fF clock pin at SS and left
+       too little lead. From run 12's placement database the spread at global
+       route fell from 63.4 to 35.7 ps at SS (49.7 to 27.9 ps at FF), the
+       latest port-facing register from +35.8 to +20.2 ps after the mean,
+       setup from +23.4 to +24.9 ps and hold stayed at +8 ps at FF. What is
+       left is mostly the channel A key words behind the six-leaf branch.
+     - ``clocks`` at the bank, release build

@@ -41,8 +41,9 @@ File                           Contents
                                ``_TT``, ``_FF``)
 ``dict_bank.lef``              Bank abstract: outline, signal pins on M5, supply pins on M6,
                                obstructions
-``id_dict.func.sdc``           Top constraints in ``func`` (also ``id_dict.scan_shift.sdc`` and
-                               the bank's ``dict_bank.func.sdc``, ``dict_bank.scan_shift.sdc``)
+``id_dict.func.sdc``           Top constraints in ``func``, plain SDC written from the final
+                               database (also ``id_dict.scan_shift.sdc`` and the bank's
+                               ``dict_bank.func.sdc``, ``dict_bank.scan_shift.sdc``)
 ``id_dict.upf``                Top power intent (also ``dict_bank.upf``)
 ``pin_order.txt``              Pin order of the top's south and west edges
 ``MANIFEST``                   Each file's sha1, level, stage and run, the commit and whether
@@ -72,12 +73,89 @@ GDS files come from ``flow/common/stream.py``, which keeps wire ends under
 10 nm that the platform's stream script drops (one bank net and nine top nets
 in the release run; LVS passes at both levels).
 
-The SDC files take ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, a file
-of the sign-off install, which sets each port delay against the mean clock
-arrival at the registers. Outside this machine that line must be replaced
-(see Clock and port timing).
-
 No abstract of ``id_dict`` itself (LEF or Liberty) is made.
+
+SDC files
+~~~~~~~~~
+
+The SDC files are plain SDC in ps and fF, and they read no other file. The
+project's own SDC (``constraints/``) sets every port budget against a
+register clock pin that a procedure of the sign-off install picks on the
+built tree, the one whose arrival is nearest the mean register clock arrival.
+``scripts/handoff/write_sdc.tcl`` reads that SDC as sign-off reads it on the
+level's final database, with the clock tree built, ``scan_en`` held by the
+mode's case analysis and none of the flow's own settings, and with the
+extracted parasitics at SS, TT and FF in one session. It then writes the
+constraints out as the timer holds them, one command per port, so every
+clock, uncertainty, derate, driving cell, load, case analysis and port budget
+is kept. Each port delay carries ``-reference_pin`` with the chosen register's
+clock pin, and a timer that reads the netlist and SPEF then counts from that
+pin's arrival at every corner. The head of each file names the database, the
+pin, the mean at each corner and how far the pin lies from it. On bank route
+run 12 and top run 14 the pins are:
+
+==========  ============  ===============================================  ======================
+Level       Mode          Reference pin                                    From the mean (SS,
+                                                                           TT, FF)
+==========  ============  ===============================================  ======================
+dict_bank   func          ``u_tracker.entry_key[456]$_DFF_P_/CLK``          +2.1, -1.7, -2.2 ps
+dict_bank   scan_shift    ``u_req_queue.port_request[7]$_DFF_P_/CLK``       -0.1, 0.0, +0.1 ps
+id_dict     func          ``beat_key[14]$_DFFE_PP_/CLK``                    -0.1, -0.2, -0.4 ps
+id_dict     scan_shift    ``u_repeat_queue.run_tag[2][4]$_DFFE_PP_/CLK``    +0.1, -0.1, -0.2 ps
+==========  ============  ===============================================  ======================
+
+Sign-off times one corner a session, so at each corner it takes the register
+nearest that corner's own mean. In ``func`` the hand-off's budgets therefore
+differ from sign-off's by the distances in the last column, at most 2.2 ps
+(measured against the pins in sign-off's constraints as read, in OpenSTA on
+the hand-off views). ``scan_shift`` differs more, as described below.
+
+``make handoff`` assembles the folder in ``build/handoff.new`` and replaces
+``build/handoff`` with it only once the SDC check
+(``scripts/handoff/check_sdc.tcl``) has passed on all four files. The check
+reads each file with OpenSTA (``sta``) from the new folder, with the kit's
+Liberty and the folder's netlist, bank Liberty and SPEF. ``check_setup
+-verbose`` must print nothing. Then every port delay as the timer holds it,
+the arrival at every input, the arrival and required time at every output
+and the worst setup and hold slack, at each corner, must lie within 0.05 ps
+of the same figures from the project's SDC on the final database in
+openroad. A file that sources another file fails. MANIFEST ends with the
+check's lines. No timer other than OpenSTA has read the files.
+
+``make check-handoff-sdc-cases`` runs the check on the broken files in
+``tests/cases/handoff`` (an output delay left out, a reference pin that does
+not exist, budgets from the ideal clock edge and a file that sources the
+sign-off install), and each must fail with the text on its ``expect`` line. All four did with the bank views of bank route run 12.
+On bank route run 12 and top run 14 the check itself gave:
+
+==========  ============  ==============================================================
+Level       Mode          Check
+==========  ============  ==============================================================
+dict_bank   func          PASS: 342 port delays on 171 ports and 2,862 timing figures,
+                          largest difference 0.000 ps
+dict_bank   scan_shift    FAIL: ``check_setup`` finds 3,967 unconstrained endpoints
+id_dict     func          PASS: 610 port delays on 305 ports and 5,034 timing figures,
+                          largest difference 0.000 ps
+id_dict     scan_shift    FAIL: ``check_setup`` finds 1,926 unconstrained endpoints
+==========  ============  ==============================================================
+
+In ``scan_shift`` the port figures agree with the project's SDC, and the
+project's SDC on the final databases in openroad leaves the same endpoints
+unconstrained. With ``scan_en`` held at 1 by case analysis, OpenSTA reports
+the unconditional ``CLK`` to ``GCLK`` arc of the ``ICGx1_ASAP7_75t_R`` clock
+gates as disabled by constant, and only the conditional falling arc remains.
+The registers behind a clock gate then get no rising clock edge, so their
+scan inputs and the scan outputs are not timed, and the mean that picks the
+reference pin counts only the ungated registers. In the bank that mean is
+245.7 ps at SS against 264.3 ps in ``func``, and at the top the pin lies 1.9
+to 2.9 ps later than sign-off's. Sign-off's constrained check reports every
+endpoint of both levels constrained in ``scan_shift``, and its reference pins
+there are gated registers that get no rising edge in these sessions. Why its
+sessions differ from these was not established. With the case analysis on
+the SE pins of the registers instead of the ``scan_en`` port, both files
+pass the check, and the reference pins are those of ``func``. That was tried
+on copies of the constraints only. With the constraints as they stand,
+``make handoff`` stops at the check and does not publish the folder.
 
 Supplies and bumps
 ------------------
@@ -234,10 +312,10 @@ For example, an input from a chip register that is clocked at the same moment
 as the block's registers (452.6 ps after the block's ``clk`` pin at SS) may
 arrive up to 410 ps after that edge. The chip's clock tree therefore has to
 bring ``clk`` to the block's pin about one mean insertion ahead of the
-neighbouring registers, or the chip's budgets must carry the difference.
-Outside this machine, ``{*}$outside`` in the SDC files can be replaced by
-``-clock clk`` with the corner's mean insertion added to each delay, which
-should give the same reference. That replacement has not been tried.
+neighbouring registers, or the chip's budgets must carry the difference. In
+the hand-off SDC files each budget counts from one named register clock pin
+(SDC files), so the chip's timer needs the block's netlist and SPEF to place
+that reference.
 
 Pin order
 ---------

@@ -906,6 +906,31 @@ changes:
 * Make: the own checks run side by side within make's job slots, each with
   its own output folder, and each one that fails is named.
 
-Planned for the next rebuild, and not in these runs: the clock tree stages'
-``optimize_mirroring`` in a session of its own on the saved database (F33),
-and the GDS written without KLayout's time stamps (F34).
+These runs still mirrored cells inside the clock tree session (F33) and
+wrote GDS time stamps (F34).
+
+Changes for release 1.1
+-----------------------
+
+Release 1.1 changes no RTL, limit, margin or outline. Its flow is that of run
+12 and run 14 with these changes:
+
+* Placement and clock tree stages at both levels: the stage saves its
+  database unmirrored, and a new openroad session runs ``optimize_mirroring``,
+  the stage's reports and the save (flow/common/mirror.tcl, Design review
+  F33). Two runs of each stage from one database then give byte-equal
+  databases.
+* GDS at both levels: written without KLayout's time stamps (F34).
+* Bank clock tree: the trunk to the macro row is fed by a buffer of its own,
+  placed beside the driver of the tree node that the lead search picks, and
+  the macro leaves are BUFx12f. Hung straight on the root net, the trunk's
+  100 um of wire had loaded the balanced tree and made the gated registers 6
+  to 15 ps later than the ungated ones (Design review F35).
+* Hand-off: the SDC of each level and mode is written by
+  scripts/handoff/write_sdc.tcl with the port budgets' reference pin named,
+  and read back with OpenSTA from the hand-off folder alone.
+* UPF: the supply lines that no installed tool reads are checked by the
+  project's own reader against each level's final layout
+  (scripts/checks/check_upf_layout.tcl).
+* Stage run times in ``runtime.txt`` name their thread count, and
+  ``make stage-hashes`` lists the SHA-1 of every stage file of a build.

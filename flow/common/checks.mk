@@ -141,7 +141,7 @@ check-upf-cases:
 	if [ -n "$$failed" ]; then echo "FAIL upf cases: a broken UPF was not caught as expected"; exit 1; fi; \
 	echo "PASS upf cases: every file in tests/cases/upf failed as expected"
 
-OWN_CHECKS := check-scan-bank check-scan-top check-xprop check-flat-timing check-targets check-power-cut check-upf
+OWN_CHECKS := check-scan-bank check-scan-top check-xprop check-flat-timing check-targets check-power-cut check-upf check-handoff-sdc-cases
 # Side by side within make's job slots (-j), each check's lines kept together; -k runs
 # every check, and make names each one that failed
 own-checks:

@@ -31,7 +31,7 @@ endef
 # $(call stage,LEVEL,STAGE,previous database or netlist)
 define stage
 $(BUILD)/$(1)/$(2).inputs: FORCE
-	$$(call hash_inputs,flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY) $(wildcard constraints/$(1).*.sdc))
+	$$(call hash_inputs,flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(FLOW_LIBRARY) $(wildcard constraints/$(1).*.sdc) constraints/scan_enable.tcl)
 
 $(BUILD)/$(1)/$(2).odb: $(3) $(BUILD)/$(1)/$(2).inputs
 	@mkdir -p $(BUILD)/$(1)/logs

@@ -10,12 +10,17 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
+parser.add_argument("--release", default="", help="the release's name, empty outside a release run")
 parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
                     help="the recorded run of a level's layout, as runs/runs.rst names it")
 parser.add_argument("--database", action="append", default=[], metavar="LEVEL=PATH")
 parser.add_argument("--note", action="append", default=[])
-parser.add_argument("views", nargs="+", metavar="NAME:SOURCE:LEVEL:STAGE")
+parser.add_argument("--stage-only", action="store_true", help="write OUT.new and leave OUT alone")
+parser.add_argument("--publish", metavar="CHECK_LOG",
+                    help="append the check's PASS lines to OUT.new's MANIFEST and make it OUT")
+parser.add_argument("views", nargs="*", metavar="NAME:SOURCE:LEVEL:STAGE")
 arguments = parser.parse_args()
+staging = arguments.out.rstrip("/") + ".new"
 
 
 def fail(message):
@@ -48,6 +53,40 @@ def git(*words):
         fail(f"git {' '.join(words)} failed: {result.stderr.strip()}")
     return result.stdout.rstrip("\n")
 
+
+# Replace the old folder only if this script wrote it
+def replace_folder():
+    if os.path.exists(arguments.out):
+        if not os.path.isfile(os.path.join(arguments.out, "MANIFEST")):
+            fail(f"{arguments.out} exists and holds no MANIFEST, so it is left alone; the views are in {staging}")
+        shutil.rmtree(arguments.out)
+    os.rename(staging, arguments.out)
+
+
+# With --stage-only the folder waits beside the old one until --publish, which takes it only
+# with a PASS line for each SDC file and no other line
+if arguments.publish:
+    manifest = os.path.join(staging, "MANIFEST")
+    if not os.path.isfile(manifest):
+        fail(f"{staging} holds no MANIFEST to publish")
+    if not os.path.isfile(arguments.publish):
+        fail(f"check log {arguments.publish} is missing")
+    with open(arguments.publish) as handle:
+        results = [line.rstrip("\n") for line in handle if line.strip()]
+    if not results or any(not line.startswith("PASS ") for line in results):
+        fail(f"{arguments.publish} holds other lines than PASS, so {staging} is not published")
+    for name in sorted(os.listdir(staging)):
+        level, mode, extension = (name.split(".") + ["", ""])[:3]
+        if extension == "sdc" and not any(line.startswith(f"PASS handoff sdc {level} {mode}:") for line in results):
+            fail(f"{arguments.publish} has no PASS line for {name}, so {staging} is not published")
+    with open(manifest, "a") as handle:
+        handle.write("\nChecks of this folder before it was published:\n")
+        handle.write("".join(f"  {line}\n" for line in results))
+    replace_folder()
+    print(f"handoff: {arguments.out} published with {len(results)} passed checks")
+    sys.exit(0)
+if not arguments.views:
+    fail("no views given")
 
 runs = level_values(arguments.run, "run")
 databases = level_values(arguments.database, "database")
@@ -82,7 +121,6 @@ changed = {line[3:].split(" -> ")[-1]: line[:2] for line in status}
 root = git("rev-parse", "--show-toplevel")
 
 # Copies, in a fresh folder beside the old one
-staging = arguments.out.rstrip("/") + ".new"
 if os.path.exists(staging):
     shutil.rmtree(staging)
 os.makedirs(staging)
@@ -103,6 +141,7 @@ for name, source, level, stage in views:
 # Manifest
 written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 lines = ["Oxted-DICT hand-off views", "",
+         f"release   {arguments.release or 'none named (not a release run)'}",
          f"commit    {commit} ({described}), working tree {tree}",
          f"written   {written}"]
 for level in sorted(set(runs) | set(databases)):
@@ -117,13 +156,12 @@ for row in rows:
 with open(os.path.join(staging, "MANIFEST"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 
-# Replace the old folder only if this script wrote it
-if os.path.exists(arguments.out):
-    if not os.path.isfile(os.path.join(arguments.out, "MANIFEST")):
-        fail(f"{arguments.out} exists and holds no MANIFEST, so it is left alone; the views are in {staging}")
-    shutil.rmtree(arguments.out)
-os.rename(staging, arguments.out)
-print(f"handoff: {len(rows)} views in {arguments.out}, commit {described}, tree {tree}")
+release = f"release {arguments.release}" if arguments.release else "no release named"
+if arguments.stage_only:
+    print(f"handoff: {len(rows)} views in {staging}, {release}, commit {described}, tree {tree}")
+else:
+    replace_folder()
+    print(f"handoff: {len(rows)} views in {arguments.out}, {release}, commit {described}, tree {tree}")
 for level in sorted(runs):
     if not runs[level]:
         print(f"handoff: the run of {level} is not named, and MANIFEST says so")
