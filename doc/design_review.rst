@@ -735,8 +735,12 @@ Findings of the closure runs
        session (flow/common/mirror.tcl). Two runs of each stage from one
        database at eight threads then gave byte-equal databases at both
        levels (bank place and clock tree from run 12's global placement; top
-       floorplan to route from run 14's netlist, each stage equal to its
-       twin), and the release build repeats stage by stage (runs/runs.rst).
+       floorplan to final from run 14's netlist and bank views, each stage
+       equal to its twin). The top's place stage repeated run 14's database
+       exactly even before the change, so the two clean runs of the top
+       parted at its clock tree stage or later, which the change covers. The
+       release build is compared stage by stage with a second build
+       (runs/runs.rst).
      - stage SHA-1 in the release record
    * - F34
      - The GDS stream is not byte-repeatable: two streams of bank route run

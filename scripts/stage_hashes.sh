@@ -5,7 +5,7 @@
 set -euo pipefail
 build=${1:?usage: stage_hashes.sh BUILD}
 cd "$build"
-files=$(find dict_bank id_dict -maxdepth 2 -type f \
+files=$(find dict_bank id_dict -maxdepth 2 -type f -not -path '*/reports/*' \
   \( -name '*.odb' -o -name '*.v' -o -name '*.def' -o -name '*.gds' -o -name '*.lib' \
      -o -name '*.lef' -o -name '*.spef' -o -name '*.latency' \) | LC_ALL=C sort)
 if [ -z "$files" ]; then
