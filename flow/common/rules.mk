@@ -28,6 +28,12 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@grep -m1 -B1 -A0 "cells$$$$" $(BUILD)/$(1)/synth_stat.txt || true
 endef
 
+# Stage sessions run in a fixed environment. The tools' results depend on the heap's
+# layout through containers ordered by address, and that layout follows the size of the
+# environment: two builds of one commit whose make had other variables parted at the
+# top's clock tree stage (Design review F36).
+STAGE_ENV = env -i PATH=$(PATH) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp HOME=/tmp BANK_ABSTRACT=$(BANK_ABSTRACT)
+
 # $(call stage,LEVEL,STAGE,previous database or netlist)
 define stage
 $(BUILD)/$(1)/$(2).inputs: FORCE
@@ -36,7 +42,7 @@ $(BUILD)/$(1)/$(2).inputs: FORCE
 $(BUILD)/$(1)/$(2).odb: $(3) $(BUILD)/$(1)/$(2).inputs
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
+	$$(STAGE_ENV) LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
 	  -threads $$(THREADS) -log $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(1) $(2): $$$$(( $$$$(date +%s) - start )) s at $$(THREADS) threads" | tee -a $(BUILD)/$(1)/runtime.txt

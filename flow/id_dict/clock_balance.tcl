@@ -54,7 +54,7 @@ proc driver_of {iterm} {
 # Delay buffers go in front of the early side's root, one at a time, until the bank
 # registers (pin plus view latency) and the top's registers arrive within the
 # tolerance of each other.
-proc balance_bank_trunk {port_net register_roots bank_pins trunk_root latency corner master tolerance} {
+proc balance_bank_trunk {port_net register_roots bank_pins trunk_root latency corner master tolerance aim} {
   set block [ord::get_db_block]
   set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
   set x [$block dbuToMicrons [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
@@ -64,7 +64,7 @@ proc balance_bank_trunk {port_net register_roots bank_pins trunk_root latency co
   for {set step 0} {$step < 40} {incr step} {
     set registers [mean_clock_arrival clk $corner]
     set banks [expr {[mean_pin_arrival $bank_pins $corner] + $latency}]
-    set lead [expr {$banks - $registers}]
+    set lead [expr {$banks - $registers - $aim}]
     puts [format "Clock balance %d: registers %.1f ps, bank registers %.1f ps" $step $registers $banks]
     if {abs($lead) <= $tolerance} {
       return $step

@@ -98,8 +98,14 @@ estimate_parasitics -placement
 # the bank pins must lead the top's registers by that much. Whichever side is early
 # gets delay buffers at its root, next to the port.
 set bank_latency [bank_register_latency $balance_corner]
+
+# The balance aims the banks' registers this far after the top's. From the balance to
+# the routed database the top's registers moved 13.6 ps later at SS in top run 15
+# (4.6 ps in the rest of this stage, 9.0 ps with routed wires) while the bank pins
+# stayed, and the banks' registers ended 18.8 ps early.
+set balance_aim 13.6
 balance_bank_trunk $port_net $register_roots [bank_clock_pins] \
-  $trunk_root $bank_latency $balance_corner $pad_buffer $balance_tolerance
+  $trunk_root $bank_latency $balance_corner $pad_buffer $balance_tolerance $balance_aim
 
 # Register files ahead of the registers, from their own drivers
 drive_register_files $buffer_pins $port_net $buffer_clock_lead $balance_corner $buffer_clock_buffer 30.0
