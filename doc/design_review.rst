@@ -777,3 +777,52 @@ Findings of the closure runs
        setup from +23.4 to +24.9 ps and hold stayed at +8 ps at FF. What is
        left is mostly the channel A key words behind the six-leaf branch.
      - ``clocks`` at the bank, release build
+   * - F36
+     - Two clean builds of commit 086e37d, side by side at the same thread
+       counts, gave equal files at every bank stage and at the top up to
+       placement, and parted at the top's clock tree stage. The two
+       unmirrored databases hold the same cells, places and nets, with a
+       few of ``repair_timing``'s buffers in other records of the instance
+       table, and the stage logs are equal; from global route on the
+       contents differ. The stage run again from one placement database gave
+       one database four times in one environment (twice with ASLR off),
+       another with one more variable of 40 characters, and a third with 80
+       characters. The builds' make command lines differed, and make passes
+       its variables to every recipe.
+     - minor
+     - Every stage session runs in a fixed environment (``STAGE_ENV`` in
+       flow/common/rules.mk, committed after the release build). Two runs of
+       the top's clock tree stage so, under outer environments of different
+       sizes, gave one database (eb4f9be96421). Not yet in a full build; a
+       checkout at a path of another length may still give other results,
+       which was not tried.
+     - runs/repeatability.rst
+   * - F37
+     - The top's detailed route left one router marker in top run 15 and in
+       its second build, which the ECO and the closing ECO kept and sign-off's
+       ``routing`` check fails on: an M4 end-of-line keep-out between the
+       nets of ``rdata_out[29]`` and ``rdata_out[33]`` at the west edge of bank
+       1's information store register file (113.617, 18.084 um).
+     - serious
+     - Open. Tried on run 15's closing ECO database: one router pass in a
+       fresh session kept it (424 s), and routing both nets again from an
+       incremental global route put it back at the same place (330 s).
+       The pins' access on that edge is to be read next.
+     - ``routing`` at the top (pending)
+   * - F38
+     - The targets check found the banks' registers up to 31.2 ps ahead of
+       the top's at SS in top run 15, over the 30 ps limit. With the bank's
+       new tree (F35) the banks' registers sit 236.4 ps behind the bank pin
+       (run 14: 245.2 ps). The top's balance adds 24 ps delay buffers and
+       stopped 5.8 ps short inside its 10 ps tolerance; the rest of the clock
+       tree stage and routing then moved the top's registers 13.6 ps later
+       while the bank pins stayed (18.8 ps early at the final stage), and
+       the check reads the banks' latency from sign-off's parasitics 9.4 ps
+       under the view's figure.
+     - minor
+     - The balance aims the banks' registers 13.6 ps after the top's at SS
+       (flow/id_dict/cts.tcl, committed after the release build). From run
+       15's placement database the clock tree stage then stopped one buffer
+       earlier, with the banks' registers 14.3 ps after the top's at SS and
+       22.2 ps at FF. Not yet in a full build.
+     - ``make check-targets`` (pending)

@@ -855,3 +855,58 @@ At the final stage, SS: 4,779 registers, insertion 264.3 ps (239.0 to
 303.7), the SRAMs' clocks 46.0 to 59.7 ps ahead of the registers; at FF,
 insertion 156.0 ps (137.5 to 187.5). 17,072 cells, 10,226 um2 (53%), SLVT
 6.8%.
+
+Run 13: the release build
+-------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 12" RELEASE=1.1
+HANDOFF_BANK_RUN="bank route run 13" HANDOFF_TOP_RUN="top run 15"`` in a
+fresh clone of commit 086e37d with an empty build folder, started once at
+17:40 UTC and not stopped. Every layout stage ran at eight threads, the
+bank views at four. The bank's flow differs from run 12 in three ways: the
+placement and clock tree stages mirror their cells in a session of their own
+(Design review F33), the trunk to the macro row has its own feed buffer with
+BUFx12f macro leaves (F35), and the GDS carries no time stamps (F34). Stage
+times: floorplan 13 s, grid 32 s, global placement 170 s, placement 44 s,
+clock tree 218 s, global route 300 s, route 449 s, ECO 435 s, closing ECO
+254 s, final 39 s, 33 minutes in all against 75 in run 12.
+
+Synthesis and every stage up to global placement gave the databases of run
+12 byte for byte. Placement mirrored 5,031 cells in its own session (run
+12: 5,033 inside the stage), and the clock tree stage 5,544. The macro
+branch hangs on ``clknet_0_clk`` through the feed buffer, with the SRAMs 58
+to 67 ps ahead of the registers at SS after the tree. The global router
+needed no extra iterations, and the stage took 5 minutes where run 12's
+took 25.
+
+The ECO put buffers at three scan ports and on six nets at the macro row's
+free end, and routed 128 nets again with no router marker. The wire end
+check routed ten nets again and left none (run 12 kept one). The closing
+ECO's corner sessions read setup +3.6 ps at SS and swapped nine cells to a
+faster flavor, which took setup to +17.8 ps; no hold miss was under its 4 ps
+target. Its timing of the result, one session a corner and mode:
+
+.. code-block:: text
+
+   SS func setup worst 17.82 ps      SS func hold worst 20.24 ps
+   TT func hold worst 12.60 ps       TT scan_shift hold worst 12.60 ps
+   FF func hold worst 4.73 ps        FF scan_shift hold worst 4.73 ps
+
+The register clock tree at the final stage, against run 12:
+
+=================================  ===============  ===============
+Final stage                        Run 12           Run 13
+=================================  ===============  ===============
+Register insertion at SS           264.3 ps         257.0 ps
+Register spread at SS              64.7 ps          45.1 ps
+Register spread at FF              50.0 ps          34.5 ps
+SRAM clock lead at SS              46.0 to 59.7 ps  51.3 to 65.1 ps
+SRAM clock lead at FF              not recorded     18.3 to 30.9 ps
+Sign-off port skew                 37.1 ps          29.0 ps
+Sign-off clock slew (TT)           49.0 ps         47.8 ps
+=================================  ===============  ===============
+
+16,986 cells, 10,220 um2 (53%), SLVT 6.8%. Sign-off gave SIGNOFF PASS with 28
+checks (runs/dict_bank_signoff.rst). A second build of the same commit gave
+every bank stage's database, the views and the GDS byte for byte
+(runs/repeatability.rst).

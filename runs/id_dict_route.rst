@@ -797,3 +797,71 @@ the register files' clock pins 52.2 ps ahead of the registers; register clock
 pin slew up to 59.7 ps at SS (sign-off reads 45.5 ps at TT, where its 60 ps
 limit is set; run 13: 45.4 ps at SS). 29,275 cells, 86,195 um2 (79%), SLVT
 8.3%.
+
+Run 15: the release build
+-------------------------
+
+The top of the same ``make -j3 signoff`` as bank route run 13, on commit
+086e37d (release 1.1), against that run's bank views. Eight threads for every
+layout stage. The flow differs from run 14 in the placement and clock tree
+stages, which mirror their cells in a session of their own (Design review
+F33), and in the GDS, which carries no time stamps (F34). Stage times:
+floorplan 12 s, grid 17 s, global placement 169 s, placement 112 s, clock
+tree 341 s, global route 221 s, route 753 s, ECO 1,103 s, closing ECO 444 s,
+final 60 s, 54 minutes in all.
+
+The bank views are new (F35): the banks' registers now sit 236.4 ps behind
+the bank clock pin at SS, against 245.2 ps in run 14. The balance at the
+clock tree stage added five delay buffers of 24 ps each ahead of the top's
+register tree and stopped with the banks' registers 5.8 ps ahead of the
+top's, inside its 10 ps tolerance. The rest of the stage moved the top's
+registers 4.6 ps later, and routed wires another 9.0 ps, while the bank
+pins stayed:
+
+==============  ===================  ====================  ===================
+Stage           Top registers, SS    Bank registers, SS    Banks after the top
+==============  ===================  ====================  ===================
+clock tree      452.4 ps             442.1 ps              -10.3 ps
+global route    474.0 ps             441.3 ps              -32.7 ps
+route           461.3 ps             442.1 ps              -19.1 ps
+final           461.0 ps             442.3 ps              -18.8 ps
+==============  ===================  ====================  ===================
+
+The targets check reads the banks' own latency from sign-off's parasitics as
+227.0 ps, 9.4 ps under the view's figure, and so finds the banks up to 31.2
+ps early (bank 1 at SS), over its 30 ps limit (runs/own_checks.rst). At FF
+they are 0.2 to 7.0 ps early. Flat timing still passes (setup +5.7 ps, hold
++2.3 ps) and across a bank boundary gives setup +6.1 ps at SS (run 14:
++47.9 ps). The cause and the change for the next build are in the Design
+review (F38).
+
+The ECO delayed six input-slice leaves by one buffer each, put buffers at 17
+output and scan ports and on 14 slow nets, and routed 184 nets again; the wire end check
+routed eight nets and then four again and left four with an M2 end under 10
+DEF units (run 14: eight). The closing ECO's corner sessions read setup +1.1
+ps at SS and hold -0.1 ps at FF on ``u_stream_in.spare_data[78]``; it swapped
+199 cells to a faster flavor and put five delay buffers ahead of five hold
+misses. Its timing of the result:
+
+.. code-block:: text
+
+   SS func setup worst 5.75 ps       SS func hold worst 20.46 ps
+   TT func hold worst 11.83 ps       TT scan_shift hold worst 11.83 ps
+   FF func hold worst 4.07 ps        FF scan_shift hold worst 4.07 ps
+
+One router marker stayed from the detailed route on, through the ECO and the
+closing ECO: an M4 end-of-line keep-out between the nets of
+``rdata_out[29]`` and ``rdata_out[33]`` of bank 1's information store
+(``g_bank[1].u_bucket_buffer.u_info_store.u_macro``) at its west edge
+(113.617, 18.084 um). Sign-off's routing check finds the same marker, and
+the top is SIGNOFF FAIL on it alone (runs/id_dict_signoff.rst). The second
+build of the same commit kept the same marker. Two repairs were tried on this
+run's closing ECO database in scratch folders: one router pass in a fresh
+session kept the marker (424 s), and routing both nets again from an
+incremental global route gave it back at the same place (330 s). It stays
+open (Design review F37, signoff/pending).
+
+At the final stage, SS: 4,779 registers, insertion 461.0 ps (438.8 to 492.7,
+spread 53.9 ps); the register files' clock pins 56.8 ps ahead of the
+registers; register clock pin slew up to 35.9 ps in the flow's reading (run
+14: 59.7 ps). 29,395 cells, 86,198 um2 (79%), SLVT 7.1%.

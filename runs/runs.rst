@@ -109,6 +109,16 @@ id_dict_route (14)     id_dict    global route     -56.2       -3,991       +8.1
 id_dict_route (14)     id_dict    detailed route   -38.3       -1,928       +0.6       n/a       0       29,144       86,182 (79%)
 id_dict_route (14)     id_dict    ECO              -24.1       n/a          -4.5       n/a       0       29,237       86,192 (79%)
 id_dict_route (14)     id_dict    closing ECO      +6.0        0            +4.1       n/a       0       29,275       86,195 (79%)
+dict_bank_route (13)   dict_bank  clock tree       +2.7        0            +4.1       n/a       n/a     16,752       10,184 (53%)
+dict_bank_route (13)   dict_bank  global route     +25.3       0            +8.1       0         n/a     16,920       10,215 (53%)
+dict_bank_route (13)   dict_bank  detailed route   +2.6        0            -20.5      n/a       0       16,920       10,215 (53%)
+dict_bank_route (13)   dict_bank  ECO              +3.6        0            +4.7       n/a       0       16,986       10,220 (53%)
+dict_bank_route (13)   dict_bank  closing ECO      +17.8       0            +4.7       n/a       0       16,986       10,220 (53%)
+id_dict_route (15)     id_dict    clock tree       -42.8       -5,185       +9.4       n/a       n/a     29,043       86,159 (79%)
+id_dict_route (15)     id_dict    global route     -30.1       -657         +8.0       0         n/a     29,326       86,191 (79%)
+id_dict_route (15)     id_dict    detailed route   -27.6       -869         -1.6       n/a       1       29,326       86,191 (79%)
+id_dict_route (15)     id_dict    ECO              +1.1        n/a          -0.1       n/a       1       29,390       86,198 (79%)
+id_dict_route (15)     id_dict    closing ECO      +5.8        0            +4.1       n/a       1       29,395       86,198 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -132,7 +142,14 @@ own report in the stage's session; a fresh session's router found no marker
 in the same database (runs/id_dict_route.rst, Run 13). Bank run 12 and top run 14
 are the uninterrupted clean-checkout run of commit 9b495d8, one ``make -j3
 signoff`` started once (runs/dict_bank_route.rst, Run 12; runs/id_dict_route.rst,
-Run 14); their rows are read as for run 12b. The records of these runs are in this folder:
+Run 14); their rows are read as for run 12b. Bank run 13 and top run 15 are
+the release build of commit 086e37d (release 1.1), one ``make -j3 signoff``
+from a fresh clone with an empty build folder, and their rows are read as for
+run 12b; from these runs on, the clock tree stage's row is read in the
+session that mirrors the cells (flow/common/mirror.tcl), and the top's ECO and
+closing ECO rows keep the one router marker that sign-off's routing check
+also finds (runs/id_dict_route.rst, Run 15). A second build of the same
+commit and its comparison with the first are in runs/repeatability.rst. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
 bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst
 (runs 1 to 8) and id_dict_route.rst (run 1, runs 2 and 3 under the

@@ -1,0 +1,116 @@
+Repeatability
+=============
+
+Two builds of one commit at the same thread counts should give the same
+databases stage by stage. We compare them by the SHA-1 of every stage
+database, netlist, DEF, GDS, Liberty view, LEF, SPEF (without its date line)
+and latency file, which ``make stage-hashes`` lists for a build folder
+(scripts/stage_hashes.sh). Layout stages run at eight threads, the bank views
+at four, and ``runtime.txt`` names the thread count of each stage.
+
+Trials of the mirroring change
+------------------------------
+
+With ``optimize_mirroring`` in a session of its own (Design review F33),
+each stage was run twice from the same database, side by side in two scratch
+build folders, from the working tree of commit bff74a4. The bank's
+placement and clock tree stages started from bank route run 12's global
+placement database, and the top's stages from floorplan to final from top
+run 14's netlist and bank views. Every database was equal to its twin:
+
+.. code-block:: text
+
+   dict_bank/place.odb    95eabf8b9c647add3f3a2186c118530e2cd4ad8e  (5,031 cells mirrored)
+   dict_bank/cts.odb      9eb8a727872306fbd68335369db8b50140f6b820  (5,543 cells mirrored)
+   id_dict/place.odb      8f5724e28c45d0462b8df78e98229521114baf43  (12,370 cells mirrored)
+   id_dict/cts.odb        7d1bad38decbb688cf8ec26e37d76c84f4ee3710  (13,107 cells mirrored)
+   id_dict/grt.odb        1ea1fd677fbb768f18f9c4a6fdbcbd92847bee73
+   id_dict/route.odb      7a01cca497f2d1e3c14019db05a78941895b084b
+   id_dict/eco.odb        3a789338cc56398660c3a43fb71f8bb8bec5d584
+   id_dict/final.odb      c7fb7156c748c9ba3be87d69ef4c93898d567a40
+
+The top's placement database was also the one that top run 14 had saved
+with the mirroring inside the stage, so the two clean builds of commit
+fbbd97b, whose tops differed, parted at the clock tree stage or later. Two
+streams of bank route run 12's final DEF by flow/common/stream.py, with
+KLayout's time stamps off (F34), gave one GDS
+(4371a9b29a2437b5a56e3f5f02ee8e95a8ddb6ef).
+
+The release build and its second build
+--------------------------------------
+
+Build A is the release build of commit 086e37d (bank route run 13, top run
+15): ``make -j3 signoff SIGNOFF_FLAGS="--record -j 12" RELEASE=1.1``
+with the run names on the command line. Build B is ``make -j3 handoff
+RELEASE=1.1`` of the same commit with the run names "bank route run 13
+(second build)" and "top run 15 (second build)". Each ran in a fresh clone
+with an empty build folder, and the two ran side by side from 17:40 UTC; B
+ended at 19:11. The SHA-1 of build A, and of build B where it differs:
+
+.. code-block:: text
+
+   dict_bank/synth.v              d5ac61e1c965f210d69a61ccdd7aa702ce50369f  same
+   dict_bank/floorplan.odb        90dc8b89e01fb58e5a071dc0364d74f56347313e  same
+   dict_bank/grid.odb             1a6860b4a8b12a5f4380ec0bbd0597316f6203ad  same
+   dict_bank/gplace.odb           0cf550054e4db7224dc972b2a418a332f781350f  same
+   dict_bank/place_unmirrored.odb 68657f938ef044ed9952b30d5a233a34138a2bef  same
+   dict_bank/place.odb            95eabf8b9c647add3f3a2186c118530e2cd4ad8e  same
+   dict_bank/cts_unmirrored.odb   ebb5c4ddb22fc1571a846620475d48fcb8958fe7  same
+   dict_bank/cts.odb              4920e74073992d38481c5fd7999cca85d655441c  same
+   dict_bank/grt.odb              c6dcd1237c5f8c6f5d39d99971538ecd198ec364  same
+   dict_bank/route.odb            220255485c859fb19e25e43d2fbfbb25385de9f3  same
+   dict_bank/eco.odb              9a8dd736bfb501185d38bb64bcefa252fede1cab  same
+   dict_bank/close.odb            139a57a8efa5ac098b2c4b927741ae42b3c2e674  same
+   dict_bank/final.odb            139a57a8efa5ac098b2c4b927741ae42b3c2e674  same
+   dict_bank/final.gds            ce635003b124b569ff5391db97672b788bc9a377  same
+   dict_bank/final/dict_bank.lef  8a87d90b5310e53070828ffeac9f346c2ceeda3b  same
+   dict_bank/final/dict_bank_SS.lib 29f837df96933ef365f7a002eb73246d2c7ac87c  same
+   dict_bank/final/dict_bank_TT.lib 58c01f0720eddcc093c9bbbe365624fc0994666c  same
+   dict_bank/final/dict_bank_FF.lib feabbf8f19408ff35a3dab2803ff839738f7ac6b  same
+   id_dict/synth.v                e89dd4a974338c9651dab27d859de5877b1398e8  same
+   id_dict/floorplan.odb          c4806ad1cc9977ea10f3d5be33db3622c1065f2c  same
+   id_dict/grid.odb               a3040848cb52acf519290b9c18a0e1ffb4f173f3  same
+   id_dict/gplace.odb             877ec46048a8c98649eaccbbf3c7c06234d39ac3  same
+   id_dict/place_unmirrored.odb   d4b0b3d74cf276f143bfde97a967d131e330faa7  same
+   id_dict/place.odb              ad5a3e49a75c42d03e8aa54ae60cc15d74d0990e  same
+   id_dict/cts_unmirrored.odb     11e5c92f334a18af8855a29e6acccad9155dfe80  b150bb6ee8f6088e78aefe517c9345cbc3f345b3
+   id_dict/cts.odb                62a48a751ac16120f67465b9ae2c41605a56c0c7  9f7f20e902aedd9095ac0bb46299616683117ee5
+   id_dict/grt.odb                3c719b990add057e1d5ab134b012cca9b3120b29  535fc13a0f21633371014f50746630eb8bcd3883
+   id_dict/route.odb              9128a215ace7fe26129eddbbc27c8bd64fac9048  6265c7f7d07bb4fee3e794ce26379ea3adb39a1c
+   id_dict/eco.odb                72416a400106d1f40646dba9f7cc4deaf96d16a4  06adfb153e43c95aa1c745609b8e7418ff618a07
+   id_dict/close.odb              74b16966e4152d397f01f0530077ae2cc071ac5f  8bc5e1f428462d276df98d16fe51b934ac014731
+   id_dict/final.odb              74b16966e4152d397f01f0530077ae2cc071ac5f  8bc5e1f428462d276df98d16fe51b934ac014731
+   id_dict/final.gds              464394bb55de0eda94bf2cc51c50fea8b32a42f2  71bb9b29dfbd42f1454bb30776a2ca8d3f4ef36c
+
+Every bank file is equal, and so is every top stage up to placement. The
+top's clock tree stage parted before its mirroring session. Its two
+unmirrored databases hold the same instances with the same masters,
+locations and orientations and the same nets with the same pins (a sorted
+listing of both is equal), but a few buffers that ``repair_timing`` created
+(for example ``rebuffer11141`` and ``hold11150``) sit in other records of
+the instance table. The two logs are equal line for line. The mirrored
+databases again hold equal contents in a different order, and from global
+route on the contents differ too, so the later stages depend on that order. Build B's top ended with setup +7.5 ps and hold +4.2 ps at FF
+in its closing ECO's reading (A: +5.8 and +4.1 ps) and kept the same router
+marker as A.
+
+The top's clock tree stage was then run again from build A's placement
+database in scratch folders, eight threads each:
+
+=============================================  ===================================
+Environment of the stage                       Unmirrored database
+=============================================  ===================================
+as A's shell, twice, and twice with ASLR off    f4c447026b72... (all four)
+one more variable of 40 characters, twice      7ba0ba057a82... (both)
+one more variable of 80 characters             d9a72227ac7f...
+=============================================  ===================================
+
+The result follows the size of the process environment. That points to
+containers ordered by address inside the tools: the heap's layout shifts
+with the environment that the process starts with, while a shift of the
+whole address space (ASLR) keeps the order of addresses and changed nothing. Builds A and B had different make variables on
+their command lines, and make passes those to every recipe. The trials of
+commit bff74a4 repeated because both copies ran from one script with
+environments of equal size. The fix, committed after the release build and
+not yet in a full build, runs every stage session in a fixed environment
+(``STAGE_ENV`` in flow/common/rules.mk, Design review F36).
