@@ -929,8 +929,30 @@ Release 1.1 changes no RTL, limit, margin or outline. Its flow is that of run
 * Hand-off: the SDC of each level and mode is written by
   scripts/handoff/write_sdc.tcl with the port budgets' reference pin named,
   and read back with OpenSTA from the hand-off folder alone.
+* Scan shift SDC: ``scan_en`` is held by case analysis on the pins that its
+  buffer tree reaches, not on the port, leaving out the clock gates' SE pins.
+  OpenSTA passes no rising clock edge through an ICG whose SE is held at 1,
+  which had left 3,967 bank and 1,926 top endpoints unclocked in the flow's
+  and the hand-off's shift timing. Sign-off's timing checks gave the same
+  figures on run 12 and run 14 before and after.
 * UPF: the supply lines that no installed tool reads are checked by the
   project's own reader against each level's final layout
   (scripts/checks/check_upf_layout.tcl).
 * Stage run times in ``runtime.txt`` name their thread count, and
   ``make stage-hashes`` lists the SHA-1 of every stage file of a build.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 086e37d: bank route run 13 and top run 15, one ``make
+-j3 signoff`` from a fresh clone with an empty build folder, started once and
+not stopped (runs/runs.rst). It is not signed off. The bank gives SIGNOFF
+PASS. The top gives SIGNOFF FAIL on one router marker alone, an M4
+end-of-line keep-out at the west edge of one register file (Design review
+F37), and the own targets check finds the banks' registers 31.2 ps ahead of
+the top's at SS, over its 30 ps limit (F38). A second build of the commit
+repeats every bank file and the top up to placement, and parts at the top's
+clock tree stage (F36, runs/repeatability.rst). The commits after it change
+the documents and run records, the IR map's drawing and the stage hash
+listing, and, for the next build, the stage environment (F36) and the top's
+clock balance aim (F38); the routing marker has no fix yet.

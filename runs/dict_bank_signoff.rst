@@ -402,3 +402,44 @@ beside the make's own-check step and the top's release run:
 .. code-block:: text
 
    SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bank route run 13: the release build
+------------------------------------
+
+The bank's whole run inside release 1.1's ``make -j3 signoff
+SIGNOFF_FLAGS="--record -j 12"`` in a fresh clone of commit 086e37d with an
+empty build folder (runs/dict_bank_route.rst, Run 13), from 19:12 to 19:16
+UTC. ``lock`` compared the locked files, and the run's figures replaced the
+bank's in runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +17.8 ps at SS (run 12: +15.8 ps); hold +4.7 ps at FF on a
+                          scan input, +12.6 ps at TT, +20.2 ps at SS; both modes
+clocks          pass      port skew 29.0 ps at SS (run 12: 37.1 ps; limit 45.5), at
+                          ``saved_key_words[137]``; clock slew 47.8 ps at TT
+electrical      pass      no pin over a limit; worst data slew 260 ps (limit 320)
+routing         pass      no marker, no short, no open
+lvs, drc        pass      no short or open; no DRC marker
+ir              pass      0.41% (2.89 mV) on VDD_DICT at the macro trunk buffer; limit 0.6%
+power           pass      43.6 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+The drop rose from 0.34% to 0.41% with the trunk's new feed buffer and its
+BUFx12f macro leaves, whose peak is at ``clkbuf_macros`` among the SRAMs.
+
+Release bars on bank route run 13
+---------------------------------
+
+``signoff run signoff/dict_bank.toml --release -j 12`` with an output folder
+of its own, in the same clone after the make had ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -444,3 +444,38 @@ the make's own-check step:
 .. code-block:: text
 
    SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Top run 15: the release build
+-----------------------------
+
+The top's whole run inside the same make as bank route run 13, from 19:16 to
+19:30 UTC (runs/id_dict_route.rst, Run 15). ``levels`` read the bank's
+report of the same make.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +5.8 ps at SS, into ``m_axis_tdata[7]``; hold +4.1 ps at FF,
+                          +11.8 ps at TT, +20.5 ps at SS, on ``bank_base[97]``; both modes
+clocks          pass      port skew 24.3 ps at SS (run 14: 33.0 ps; limit 45.5); clock slew
+                          31.8 ps at TT (run 14: 45.5 ps)
+electrical      pass      no pin over a limit; worst data slew 272 ps (limit 320)
+routing         FAIL      one marker: Lef58EolKeepOut on M4 between the nets of
+                          ``rdata_out[29]`` and ``rdata_out[33]`` of
+                          ``g_bank[1].u_bucket_buffer.u_info_store`` at (113.617, 18.084)
+                          um; no short, no open
+lvs, drc        pass      no short or open; no DRC marker
+ir              pass      VDD 1.76% (12.3 mV) at ``clkbuf_leaf_80_clk_regs`` (163.5, 40.8),
+                          VSS 1.40%, VDD_DICT 1.22%; limit 1.8% (runs/id_dict_ir.png)
+levels          pass      the bank's report of the same make says PASS
+power           pass      249.4 mW at TT on the workload run, banks included
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF FAIL id_dict (not signed off): 28 passed; failed: routing; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+The VDD peak is a clock buffer at the place of run 14's peak (1.64% there),
+on the strip's top row beside a register file, now 0.04 points under the
+limit.

@@ -621,3 +621,61 @@ flat session the input's budget starts the data at 412.4 ps, and the flop's
 clock arrives at 487.6 ps, 36.6 ps after the top's register mean at SS
 (451.0 ps, top run 14's final stage). Sign-off's reading of the same path at
 TT is +9.8 ps; its SS reading of that path was not looked up for this record.
+
+The release build of 086e37d
+----------------------------
+
+The own-check step of release 1.1's ``make -j3 signoff`` (bank route run
+13, top run 15; runs/runs.rst), on the netlists and parasitics of its two
+sign-off runs, side by side within make's three job slots, from 19:30 to
+20:07 UTC. The hand-off SDC check ran earlier in the same make, as part of
+``make handoff``.
+
+==================  =======  ==================================================================
+Check               Result   Figure
+==================  =======  ==================================================================
+Scan, bank          PASS     2 of 2 chains shift, 4,779 flops
+Scan, top           PASS     10 of 10 chains shift, 23,895 flops
+Four-state RTL      PASS     no control output of the top or a bank unknown in 1,061 cycles
+                             after reset
+Targets             FAIL     utilization 52.8%, channels 9.95 um, SLVT 6.9% of 97,339 cells
+                             pass; clock insertion across levels 31.2 ps at SS (limit 30 ps;
+                             run 14: 12.2 ps)
+Flat timing         PASS     setup +5.7 ps, hold +2.3 ps over func and scan_shift at SS and
+                             FF; across a bank boundary setup +6.1 ps at SS and hold +13.4 ps
+                             at FF
+Power cut           PASS     2 cuts (build and rewrite pass), no top register or output unknown
+                             in 800 cycles without VDD_DICT, then 12,288 workload results
+                             matched the model in 13,713 cycles (35 min)
+UPF                 PASS     openroad read 1 of the bank file's commands and 4 of the top's,
+                             the check one more; the own reader parsed all 10 and 25 against
+                             the final layouts: 66,218 bank and 115,072 top instances on their
+                             domains' primary supplies, 268 isolated outputs clamped on
+                             always-on supplies, 2 power states; all 42 broken cases fail
+Hand-off SDC        PASS     both levels and modes, port delays within 0.05 ps of the
+                             project's SDC, ``check_setup`` clean; all 4 broken cases fail
+==================  =======  ==================================================================
+
+.. code-block:: text
+
+   SS u_bank0: 205.0 + 227.0 - 461.0 = -29.0 ps
+   SS u_bank1: 202.8 + 227.0 - 461.0 = -31.2 ps
+   SS u_bank2: 210.5 + 227.0 - 461.0 = -23.5 ps
+   SS u_bank3: 205.1 + 227.0 - 461.0 = -28.9 ps
+   FF u_bank0: 127.1 + 133.1 - 265.1 = -5.0 ps
+   FAIL clock insertion across levels: largest difference 31.2 ps (at most 30 ps; ...)
+   flat timing func SS: setup 5.7 ps, hold 3.8 ps (across a bank boundary 6.1 and 25.8)
+   flat timing func FF: setup 155.6 ps, hold 2.3 ps (across a bank boundary 308.6 and 13.4)
+   flat timing scan_shift SS: setup 2504.1 ps, hold 15.2 ps (across a bank boundary 9097.1 and 25.8)
+   flat timing scan_shift FF: setup 3621.9 ps, hold 2.8 ps (across a bank boundary 9399.6 and 13.4)
+   own checks failed: see the FAIL lines and make's errors above
+   signoff failed: id_dict own-checks
+
+The targets miss comes from the top's clock balance, which left the banks'
+registers early by the drift that routing added (runs/id_dict_route.rst,
+Run 15; Design review F38). The setup across a bank boundary fell from
++47.9 ps (run 14) to +6.1 ps at SS with the same skew. The scan shift
+figures are the first with the gated registers clocked in the flow's timing
+(constraints/scan_enable.tcl). Flat timing's shift hold at SS is +15.2 ps
+(run 14: +2.0 ps on ``scan_in[0]``), and its worst hold is now +2.3 ps in
+``func`` at FF.

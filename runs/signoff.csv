@@ -6,18 +6,18 @@ dict_bank,bench_build_tail_ids_per_cycle,1.8998
 dict_bank,bench_cycles,13713
 dict_bank,bench_rewrite_ids_per_cycle,1.87
 dict_bank,bench_rewrite_latency_cycles,15
-dict_bank,cell_area_um2,3131.35
+dict_bank,cell_area_um2,3125.08
 dict_bank,core_area_um2,19370.7
 dict_bank,die_area_um2,19995.1
 dict_bank,excepted_endpoints,0
 dict_bank,exceptions,2
-dict_bank,hold_slack_ns,0.005909
+dict_bank,hold_slack_ns,0.00473
 dict_bank,period_ns,0.909
-dict_bank,power_mw,43.5973
-dict_bank,setup_slack_ns,0.01576
+dict_bank,power_mw,43.6337
+dict_bank,setup_slack_ns,0.017822
 dict_bank,synth_cells,14687
-dict_bank,timed_endpoints,20718
-dict_bank,wire_length_um,194760
+dict_bank,timed_endpoints,20762
+dict_bank,wire_length_um,194287
 id_dict,bench_build_end_ns,6426.88
 id_dict,bench_build_ids_per_cycle,1.8153
 id_dict,bench_build_start_ns,267.995
@@ -25,15 +25,15 @@ id_dict,bench_build_tail_ids_per_cycle,1.8998
 id_dict,bench_cycles,13713
 id_dict,bench_rewrite_ids_per_cycle,1.87
 id_dict,bench_rewrite_latency_cycles,15
-id_dict,cell_area_um2,4240.9
+id_dict,cell_area_um2,4243.8
 id_dict,core_area_um2,109045
 id_dict,die_area_um2,110570
 id_dict,excepted_endpoints,0
 id_dict,exceptions,2
-id_dict,hold_slack_ns,0.004086
+id_dict,hold_slack_ns,0.004075
 id_dict,period_ns,0.909
-id_dict,power_mw,249.078
-id_dict,setup_slack_ns,0.005994
+id_dict,power_mw,249.37
+id_dict,setup_slack_ns,0.00575
 id_dict,synth_cells,24762
-id_dict,timed_endpoints,21290
-id_dict,wire_length_um,308816
+id_dict,timed_endpoints,21328
+id_dict,wire_length_um,306093
