@@ -9,23 +9,34 @@ macros fill a strip about 50 um tall along the south edge, where both stream
 ports come in. The banks run on VDD_DICT, which the board switches off between
 ingest jobs, and everything else runs on VDD. There is one clock, ``clk``.
 
-The views described here are those of release 1.0: bank route run 9 and top
-run 11, built by the release run's ``make signoff`` (runs/runs.rst). Neither
-level is signed off. The bank's whole sign-off run ended SIGNOFF OPEN with 26
-checks passing and one hold miss at FF (-2.2 ps on ``scan_in[0]``); the top's
-passes 25 checks and misses setup by 1.0 ps on one path and hold by 5.6 ps at
-FF on seven input paths, and ``levels`` stays open with the bank. Every open
-item is listed in signoff/pending.
+The views described here are those of release 1.1, commit 086e37d: bank
+route run 13 and top run 15, built by one ``make -j3 signoff`` from a fresh
+clone with an empty build folder (runs/runs.rst). Every figure below comes
+from that build unless another run is named. The release is not signed off.
+The bank gives SIGNOFF PASS with 28 checks passing. The top gives SIGNOFF
+FAIL on one router marker alone, and its other 28 checks pass, ``levels``
+included. Sign-off's routing check finds an M4 end-of-line keep-out between
+the nets of ``rdata_out[29]`` and ``rdata_out[33]`` at the west edge of bank
+1's information store register file, at (113.617, 18.084) um (Design review
+F37, pending row ``id_dict:routing``). The own checks pass except the targets
+check, which finds the banks' registers clocked up to 31.2 ps ahead of the
+top's at SS against at most 30 ps (F38), so the make ends with "signoff
+failed: id_dict own-checks". Every open item is listed in signoff/pending.
+
+A second build of the same commit gave every bank file and the bank GDS byte
+for byte, but a different top from its clock tree stage on (Design review
+F36, runs/repeatability.rst). The SHA-1 sums in ``MANIFEST`` therefore name
+these views, and a rebuild of 086e37d may give another top.
 
 Views
 -----
 
 ``make handoff`` collects the views into ``build/handoff`` from the final
-stage of each level, after building whatever is out of date. The recorded
-runs are named on the command line, for example ``make handoff
-HANDOFF_BANK_RUN="bank route run 9 (release run)"
-HANDOFF_TOP_RUN="top run 11 (release run)"``. It stops
-if the top was built against other bank views than the routed bank's.
+stage of each level, after building whatever is out of date. The release and
+the recorded runs are named on the command line. For release 1.1 they were
+``RELEASE=1.1 HANDOFF_BANK_RUN="bank route run 13"`` and
+``HANDOFF_TOP_RUN="top run 15"``. ``make handoff`` stops if the top was
+built against other bank views than the routed bank's.
 
 =============================  ==================================================================
 File                           Contents
@@ -46,9 +57,9 @@ File                           Contents
                                ``dict_bank.func.sdc``, ``dict_bank.scan_shift.sdc``)
 ``id_dict.upf``                Top power intent (also ``dict_bank.upf``)
 ``pin_order.txt``              Pin order of the top's south and west edges
-``MANIFEST``                   Each file's sha1, level, stage and run, the commit and whether
-                               the working tree differed from it, and the sha1 of each final
-                               database
+``MANIFEST``                   The release, the commit and whether the working tree differed
+                               from it, the sha1 of each final database, each file's sha1,
+                               level, stage and run, and the result lines of the SDC check
 =============================  ==================================================================
 
 The two netlists together are the whole design: ``id_dict.v`` instantiates
@@ -68,10 +79,12 @@ files (``fakeregfile_64x64``, eight in the top) have no layout in the kit.
 They are empty cells in both GDS files and must be replaced by the real
 macros' layout. The top's GDS rule stops if any other cell is empty. In top
 run 9 the merged ``dict_bank`` cell held the same 10,021,215 shapes as
-``dict_bank.gds``; that count was not made again for the release run. Both
-GDS files come from ``flow/common/stream.py``, which keeps wire ends under
-10 nm that the platform's stream script drops (one bank net and nine top nets
-in the release run; LVS passes at both levels).
+``dict_bank.gds``, a count that was not made again for release 1.1. Both GDS
+files come from ``flow/common/stream.py``. It keeps the wire ends under 10 nm
+that the platform's stream script drops, and it writes no time stamps, so
+two streams of one DEF give the same file (Design review F34). Top run 15
+keeps four nets with such wire ends and bank route run 13 none, and LVS
+passes at both levels.
 
 No abstract of ``id_dict`` itself (LEF or Liberty) is made.
 
@@ -91,24 +104,33 @@ clock, uncertainty, derate, driving cell, load, case analysis and port budget
 is kept. Each port delay carries ``-reference_pin`` with the chosen register's
 clock pin, and a timer that reads the netlist and SPEF then counts from that
 pin's arrival at every corner. The head of each file names the database, the
-pin, the mean at each corner and how far the pin lies from it. On bank route
-run 12 and top run 14 the pins are:
+pin, the mean at each corner and how far the pin lies from it. In release 1.1
+the pins are:
 
-==========  ============  ===============================================  ======================
-Level       Mode          Reference pin                                    From the mean (SS,
-                                                                           TT, FF)
-==========  ============  ===============================================  ======================
-dict_bank   func          ``u_tracker.entry_key[456]$_DFF_P_/CLK``          +2.1, -1.7, -2.2 ps
-dict_bank   scan_shift    ``u_req_queue.port_request[7]$_DFF_P_/CLK``       -0.1, 0.0, +0.1 ps
-id_dict     func          ``beat_key[14]$_DFFE_PP_/CLK``                    -0.1, -0.2, -0.4 ps
-id_dict     scan_shift    ``u_repeat_queue.run_tag[2][4]$_DFFE_PP_/CLK``    +0.1, -0.1, -0.2 ps
-==========  ============  ===============================================  ======================
+==========  ============  ================================================  ======================
+Level       Mode          Reference pin                                     From the mean (SS,
+                                                                            TT, FF)
+==========  ============  ================================================  ======================
+dict_bank   func          ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
+dict_bank   scan_shift    ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
+id_dict     func          ``g_bank[0].u_bank_port.req_key[1]$_DFF_P_/CLK``  +0.2, -0.1, -0.1 ps
+id_dict     scan_shift    ``g_bank[0].u_bank_port.req_key[1]$_DFF_P_/CLK``  +0.2, -0.1, -0.1 ps
+==========  ============  ================================================  ======================
 
-Sign-off times one corner a session, so at each corner it takes the register
-nearest that corner's own mean. In ``func`` the hand-off's budgets therefore
-differ from sign-off's by the distances in the last column, at most 2.2 ps
-(measured against the pins in sign-off's constraints as read, in OpenSTA on
-the hand-off views). ``scan_shift`` differs more, as described below.
+The means at SS, TT and FF are 257.0, 187.8 and 150.4 ps in the bank and
+461.0, 339.5 and 270.0 ps at the top. Sign-off times one corner a session, so
+at each corner it takes the register nearest that corner's own mean. With the
+pins this close to the mean, the hand-off's budgets and sign-off's should
+differ by less than a picosecond, but that difference was not measured on the
+release views.
+
+Both modes of a level count from the same pin. In ``scan_shift`` the case
+analysis holds ``scan_en`` at 1 on the pins that its buffer tree reaches and
+leaves out the SE pins of the clock gates (``constraints/scan_enable.tcl``).
+We do this because OpenSTA passes no rising clock edge through an
+``ICGx1_ASAP7_75t_R`` whose SE is held at 1, so a case analysis on the
+``scan_en`` port would leave every register behind a clock gate unclocked.
+A chip-level shift SDC that OpenSTA reads needs the same treatment.
 
 ``make handoff`` assembles the folder in ``build/handoff.new`` and replaces
 ``build/handoff`` with it only once the SDC check
@@ -120,42 +142,31 @@ the arrival at every input, the arrival and required time at every output
 and the worst setup and hold slack, at each corner, must lie within 0.05 ps
 of the same figures from the project's SDC on the final database in
 openroad. A file that sources another file fails. MANIFEST ends with the
-check's lines. No timer other than OpenSTA has read the files.
-
-``make check-handoff-sdc-cases`` runs the check on the broken files in
-``tests/cases/handoff`` (an output delay left out, a reference pin that does
-not exist, budgets from the ideal clock edge and a file that sources the
-sign-off install), and each must fail with the text on its ``expect`` line. All four did with the bank views of bank route run 12.
-On bank route run 12 and top run 14 the check itself gave:
+check's lines. No timer other than OpenSTA has read the files. In release
+1.1 the check gave:
 
 ==========  ============  ==============================================================
 Level       Mode          Check
 ==========  ============  ==============================================================
 dict_bank   func          PASS: 342 port delays on 171 ports and 2,862 timing figures,
                           largest difference 0.000 ps
-dict_bank   scan_shift    FAIL: ``check_setup`` finds 3,967 unconstrained endpoints
+dict_bank   scan_shift    PASS: 342 port delays on 171 ports and 2,862 timing figures,
+                          largest difference 0.000 ps
 id_dict     func          PASS: 610 port delays on 305 ports and 5,034 timing figures,
                           largest difference 0.000 ps
-id_dict     scan_shift    FAIL: ``check_setup`` finds 1,926 unconstrained endpoints
+id_dict     scan_shift    PASS: 610 port delays on 305 ports and 5,226 timing figures,
+                          largest difference 0.000 ps
 ==========  ============  ==============================================================
 
-In ``scan_shift`` the port figures agree with the project's SDC, and the
-project's SDC on the final databases in openroad leaves the same endpoints
-unconstrained. With ``scan_en`` held at 1 by case analysis, OpenSTA reports
-the unconditional ``CLK`` to ``GCLK`` arc of the ``ICGx1_ASAP7_75t_R`` clock
-gates as disabled by constant, and only the conditional falling arc remains.
-The registers behind a clock gate then get no rising clock edge, so their
-scan inputs and the scan outputs are not timed, and the mean that picks the
-reference pin counts only the ungated registers. In the bank that mean is
-245.7 ps at SS against 264.3 ps in ``func``, and at the top the pin lies 1.9
-to 2.9 ps later than sign-off's. Sign-off's constrained check reports every
-endpoint of both levels constrained in ``scan_shift``, and its reference pins
-there are gated registers that get no rising edge in these sessions. Why its
-sessions differ from these was not established. With the case analysis on
-the SE pins of the registers instead of the ``scan_en`` port, both files
-pass the check, and the reference pins are those of ``func``. That was tried
-on copies of the constraints only. With the constraints as they stand,
-``make handoff`` stops at the check and does not publish the folder.
+``check_setup`` was clean on all four files, and ``make handoff`` published
+the folder.
+
+``make check-handoff-sdc-cases`` runs the check on the broken files in
+``tests/cases/handoff`` (an output delay left out, a reference pin that does
+not exist, budgets from the ideal clock edge and a file that sources the
+sign-off install), and each must fail with the text on its ``expect`` line.
+In the own checks of release 1.1, with the views of bank route run 13, all
+four did.
 
 Supplies and bumps
 ------------------
@@ -170,9 +181,9 @@ VSS          Both domains                                       30     180
 
 Both supplies are nominally 0.70 V (0.63 V at SS, 0.77 V at FF). The
 supply pins of ``id_dict`` are its M9 straps, 1.6 um wide and running north
-to south over the die: 24 of VDD, 24 of VDD_DICT and 58 of VSS. Under every bump site
-there are straps of all three nets, so the bump map below sets only which
-net each bump feeds.
+to south over the die: 24 of VDD, 24 of VDD_DICT and 58 of VSS. Under every
+bump site there are straps of all three nets, so the bump map below sets only
+which net each bump feeds.
 
 The bumps are 16 um pads on a 40 um pitch (``flow/id_dict/bumps.tcl``). The 12
 columns sit at x = 17.816 + 40k um and the five rows at y = 30.49, 70.49,
@@ -191,9 +202,10 @@ Row (y, um)  Over                                     Bumps, west to east
 
 For static IR drop each bump feeds the two M9 straps of its own net under its
 pad, at the pad's centre row and 6 um above and below it, which gives six feed
-points a bump (``flow/id_dict/power_sources.toml``, written from top run 9's
-grid stage). The chip's bumps or redistribution layer must reach these straps
-at these sites for the figures below to hold.
+points a bump (``flow/id_dict/power_sources.toml``, which the grid stage
+writes, and which top run 15's grid stage wrote again unchanged).
+The chip's bumps or redistribution layer must reach these straps at these
+sites for the figures below to hold.
 
 The IR figures are estimates, because the macros count with the
 specification's figures (4 mW for a 256x128 macro, 1.5 mW for a register
@@ -204,19 +216,22 @@ drop).
 ==========  =====================  ========================================================
 Supply      Worst drop (estimate)  Where, and the limit
 ==========  =====================  ========================================================
-VDD         1.65%                  The driver of bank 1's east register file's clock, top
-                                   limit 1.8%
-VSS         1.32%                  At ``u_bank2``'s supply pins, top limit 1.8%
-VDD_DICT    1.21%                  At ``u_bank1``'s supply pins, top limit 1.8%
-VDD_DICT    0.34%                  Inside a bank, bank limit 0.6%
-VSS         0.31%                  Inside a bank, bank limit 0.6%
+VDD         1.76% (12.3 mV)        A clock leaf buffer on the strip's top row beside a
+                                   register file (``clkbuf_leaf_80_clk_regs``, 163.5, 40.8
+                                   um), top limit 1.8%
+VSS         1.40% (9.8 mV)         A clock buffer in the strip (``clkbuf_3_2_0_clk_regs``,
+                                   123.6, 32.4 um), top limit 1.8%
+VDD_DICT    1.22% (8.5 mV)         At ``u_bank1``'s supply pins, top limit 1.8%
+VDD_DICT    0.41% (2.9 mV)         Inside a bank, at the macro clock buffer
+                                   (``clkbuf_macros``), bank limit 0.6%
+VSS         0.37% (2.6 mV)         Inside a bank, at the same buffer, bank limit 0.6%
 ==========  =====================  ========================================================
 
-The figures are from the whole sign-off runs of the release run at both
-levels, over the bench's build pass (the peak workload); runs/id_dict_ir.png
-maps the strip's drop. Sign-off counts 249.0 mW for the whole block and
-43.6 mW for each bank on the ``workload`` run at TT, both estimates for the
-same reason.
+The figures are from the sign-off runs of top run 15 and bank route run 13,
+over the bench's build pass (the peak workload). runs/id_dict_ir.png maps
+the strip's drop in top run 15.
+Sign-off counts 249.4 mW for the whole block and 43.6 mW for each bank on the
+``workload`` run at TT, both estimates for the same reason.
 
 Power-down and power-up
 -----------------------
@@ -263,11 +278,14 @@ still holds when the block returns are accepted and discarded in the
 no-window state.
 
 The gate-level power cut of the own checks runs this sequence on the routed
-netlists of top run 9 and bank run 5 (runs/own_checks.rst). Every bank output
-is forced unknown just after the edge that follows E0 and stays so for 400
-cycles, ``pwr_iso_en`` falls 20 cycles after the supply returns, and the
-replayed workload matches the reference model with no top register or output
-unknown. It is a zero-delay run.
+netlists of top run 15 and bank route run 13 (runs/own_checks.rst,
+runs/power_cut.rst), once in the build pass and once in the rewrite pass.
+Every bank output is forced unknown just after the edge that follows E0 and
+stays so for 400 cycles. The supply then returns with every bank register and
+macro word unknown, and ``pwr_iso_en`` falls two cycles later. Both times
+``pwr_dict_ready`` rose 282 cycles after that, no top register or output went
+unknown, and the workload that followed (12,288 results in 13,713 cycles)
+matched the reference model. It is a zero-delay run.
 
 Clock and port timing
 ---------------------
@@ -278,24 +296,28 @@ constraints assume 27 ps of setup and 8 ps of hold uncertainty, 5% OCV on
 cells and wires, and 10% on the macros, whose views are typical-only.
 
 The insertion delay from the ``clk`` pin to the top's registers, from the
-clocks check of the release run's top sign-off (``report.json``, check
-``clocks``), is:
+clocks check of top run 15's sign-off (``report.json``, figures
+``clock_arrival_clk_func_SS`` to ``_FF`` and the port skew items), is the same
+in both modes:
 
-======  ==========================  ============================  ===================================
+======  ==========================  ============================  ======================================
 Corner  Mean register insertion     Port registers from the mean  Farthest port register
-======  ==========================  ============================  ===================================
-SS      452.6 ps                    up to 26.4 ps (limit 45.5)    ``u_stream_in.spare_data[103]``,
-                                                                  426.2 ps
-TT      334.2 ps                    up to 19.2 ps                 ``u_stream_in.spare_data[103]``,
-                                                                  315.0 ps
-FF      265.9 ps                    up to 15.7 ps                 ``u_repeat_queue.out_read[1]``,
-                                                                  281.6 ps
-======  ==========================  ============================  ===================================
+======  ==========================  ============================  ======================================
+SS      461.0 ps                    up to 24.3 ps (limit 45.5)    ``u_power_seq.wait_count[1]``,
+                                                                  485.4 ps
+TT      339.5 ps                    up to 19.9 ps                 ``u_power_seq.wait_count[1]``,
+                                                                  359.5 ps
+FF      270.0 ps                    up to 17.5 ps                 ``u_result_merge.abort_pending``,
+                                                                  287.5 ps
+======  ==========================  ============================  ======================================
 
-The bank registers are clocked within 17.9 ps of the top's (own checks,
-targets), and the clock slew at the top's registers is at most 32.8 ps at TT
-(limit 60 ps). The leaves of the input slice that the ECO delayed for setup
-are within these figures.
+The banks' registers are clocked up to 31.2 ps ahead of the top's at SS
+(``u_bank1``) and 0.2 to 7.0 ps ahead at FF, which is over the 30 ps that the
+targets check allows at SS (Design review F38). Flat timing passes with this
+skew. The clock slew at the top's registers is at most 31.8 ps at TT in
+sign-off (limit 60 ps) and 35.9 ps in the flow's own reading at the final
+stage. The leaves of the input slice that the ECO delayed for setup are
+within these figures.
 
 Every port delay counts from the mean register clock arrival, with a minimum
 delay of 0, a BUFx4_ASAP7_75t_R driving each input and 4 fF on each output:
@@ -309,7 +331,7 @@ Outputs (stream, ``scan_out``)                             450 ps      4,950 ps
 =========================================================  ==========  ==============
 
 For example, an input from a chip register that is clocked at the same moment
-as the block's registers (452.6 ps after the block's ``clk`` pin at SS) may
+as the block's registers (461.0 ps after the block's ``clk`` pin at SS) may
 arrive up to 410 ps after that edge. The chip's clock tree therefore has to
 bring ``clk`` to the block's pin about one mean insertion ahead of the
 neighbouring registers, or the chip's budgets must carry the difference. In
@@ -335,7 +357,7 @@ The west edge holds, south to north, ``pwr_iso_en``, ``pwr_dict_ready``,
 ``pwr_dict_idle``, ``rst_n``, ``scan_en`` and then ``scan_in[i]`` and
 ``scan_out[i]`` in pairs for i = 0 to 9: 25 pins on M4 at a 1.44 um pitch, from
 y = 8.22 to 42.78 um. The committed file is what its script writes, and the
-placed pins of top run 9 follow it exactly on both edges (checked against the
+placed pins of top run 15 follow it exactly on both edges (compared with the
 run's final DEF).
 
 Scan chains
@@ -361,18 +383,23 @@ Chain  Domain    Logic        Flops  Output
 9      VDD_DICT  ``u_bank3``  2,390  Not inverted
 =====  ========  ===========  =====  ============
 
-The chains were traced and shifted by the scan check on the routed netlists
-of the release run (top run 11 and bank run 9; runs/own_checks.rst, 23,895
-flops, 256 bits through each chain). The lengths and inversions are from that
-check's log (``build/checks/scan/id_dict.log``).
+The scan check traced and shifted the chains on the routed netlists of top
+run 15 and bank route run 13 (runs/own_checks.rst), 23,895 flops in all, with
+256 bits through each chain and none wrong or unknown. The lengths and
+inversions are from that check's output (``build/checks/scan/id_dict.log``
+and ``id_dict.trace.txt``), and the domain of each chain follows from its
+flops, which lie in the top for chains 0 and 1 and in one bank for each of
+the others. The bank's own check shifted its two chains (4,779 flops) through
+the bank netlist alone.
 
-``scan_en`` is held at 1 for the whole shift, at 100 MHz. It is also the test
-enable of every clock gate. The top ANDs the bank chains' inputs and outputs
-with ``scan_en``, so ``scan_out[9:2]`` read low in ``func`` whether or not the
-banks are powered, and ``scan_out[1:0]`` carry no information there. Scan
-therefore needs VDD_DICT on, and ``scan_en`` must be low in function. Only
-the shift has been simulated (zero delay). No test patterns were generated,
-and capture has no mode of its own in the constraints.
+``scan_en`` is held at 1 for the whole shift, at 100 MHz, as in the check's
+testbench. It is also the test enable of every clock gate. The top ANDs the
+bank chains' inputs and outputs with ``scan_en``, so ``scan_out[9:2]`` read
+low in ``func`` whether or not the banks are powered, and ``scan_out[1:0]``
+carry no information there. Scan therefore needs VDD_DICT on, and
+``scan_en`` must be low in function. Only the shift has been simulated (zero
+delay). No test patterns were generated, and capture has no mode of its own
+in the constraints.
 
 Power intent
 ------------
@@ -387,38 +414,74 @@ scan outputs while ``scan_en`` is low. No cell is to be inserted from these
 files. ``dict_bank.upf`` has the bank's single domain. Both give the port
 states, and the top a power state table with VDD_DICT on and off.
 
-The UPF is written for the top-level owner's tools. Nothing in this
-project's flow reads it: the flow connects the supplies by name, the clamps
-come from the RTL, sign-off does not read it, and the gate-level power cut
-forces the bank outputs instead. The project's UPF check (``make check-upf``)
-reads each file with OpenROAD's ``read_upf`` against its synthesized netlist,
-and OpenROAD takes only a subset of UPF. What no tool on this machine reads
-is listed under ``upf`` in signoff/pending.
+The UPF is written for the top-level owner's tools. Neither the flow nor
+sign-off reads it. The flow connects the supplies by name, the clamps come
+from the RTL, and the gate-level power cut forces the bank outputs instead.
+The project's UPF check (``make check-upf``) reads each file in two parts.
+OpenROAD's ``read_upf`` takes only a subset of UPF (``create_power_domain``
+with its elements, and ``set_isolation`` without supplies or elements), so
+it reads 1 of the bank file's 10 commands and 4 of the top's 25 against the
+synthesized netlist. ``scripts/checks/check_upf.tcl`` reads one more of the
+top's (the elements of ``iso_dict_scan``) and traces the clamps' logic in
+that netlist. The project's own reader, ``scripts/checks/check_upf_layout.tcl``,
+parses every command of both files, fails on any command or option outside
+the nine commands that it takes, and checks the rest against each level's
+final layout. It checks the supply ports and nets, every instance's supply
+pins against its domain's primary supplies, the isolation supplies as always
+on together with the clamps and the buffers ahead of them, and the port
+states and power state table against the power sequence of the Interface
+specification.
+
+In release 1.1 the UPF check passed at both levels on the final layouts of
+bank route run 13 and top run 15. It found the bank's 66,218 instances on
+VDD_DICT and VSS, the top's 115,072 on VDD and VSS with its four banks on
+VDD_DICT, and 268 bank outputs (260 under ``iso_dict_outputs`` and 8 under
+``iso_dict_scan``) reaching 268 clamps on VDD and VSS. All 42 broken cases
+in ``tests/cases/upf`` failed as expected.
+
+The reader does not check UPF semantics beyond its nine commands (a level
+shifter, retention, a power switch or a supply set makes it fail), the port
+state voltages against the libraries, the power state transitions and their
+timing, or the wiring of each supply net. The clamps' logic is traced on the
+synthesized netlist only, not in the layout. These limits are listed under
+``upf`` in signoff/pending.
 
 What was checked
 ----------------
 
 ===========================  ====================================================================
-Check                        Result on the release run (bank route run 9, top run 11)
+Check                        Result in release 1.1 (bank route run 13, top run 15)
 ===========================  ====================================================================
+Sign-off                     Bank SIGNOFF PASS (28 checks). Top SIGNOFF FAIL on ``routing``
+                             alone, 28 checks passing, ``levels`` included
 Equivalence                  The final netlist equals the synthesized one at both levels, with
                              ``scan_en`` at 0
-Setup at SS                  Bank +15.8 ps; top -1.0 ps on one endpoint (open); estimates on
+Setup at SS                  Bank +17.8 ps and top +5.8 ps in ``func`` (+2,836 and +2,488 ps in
+                             ``scan_shift``), estimates on paths through a macro
+Hold                         Bank +4.7 ps and top +4.1 ps at FF in both modes, estimates on
                              paths through a macro
-Hold                         Bank -2.2 ps at FF on ``scan_in[0]`` (open); top -5.6 ps at FF on
-                             seven input paths into the input slice (open); estimates on paths
-                             through a macro
+Clocks                       Port skew at SS 29.0 ps (bank) and 24.3 ps (top), limit 45.5 ps.
+                             Clock slew at TT 47.8 and 31.8 ps, limit 60 ps
 Slew and capacitance         No pin over its limit at either level
-Flat timing                  Across a bank boundary: hold +10.9 ps at FF, setup -3.1 ps at SS
-                             from the top's ``bank_rst_n`` register into bank 0's synchronous
-                             resets (open); the top's input hold misses as above
-Routing                      No marker at either level
+Flat timing                  Setup +5.7 ps at SS and hold +2.3 ps at FF, both in ``func``.
+                             Across a bank boundary setup +6.1 ps at SS and hold +13.4 ps
+                             at FF
+Clock insertion across       Banks' registers up to 31.2 ps ahead of the top's at SS, limit
+levels                       30 ps (open, Design review F38)
+Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 6.9% of 97,339
+                             cells (limit 32%)
+Routing                      No marker in the bank. One M4 end-of-line keep-out in the top at
+                             the west edge of bank 1's information store (open, F37)
 LVS                          No short or open at either level
 DRC                          No marker on 46 sampled windows of 228 (bank) and 231 of 1,152 (top)
 Static IR drop               Within the limits at both levels, an estimate (see Supplies and
                              bumps)
 Gate-level simulation        22 of 22 runs at each level, and the power cut above
-Scan shift                   10 of 10 chains
+Scan shift                   10 of 10 chains at the top, 2 of 2 in the bank alone
+Four-state RTL               No control output of the top or a bank unknown in 1,061 cycles
+                             after reset
+UPF                          Passes at both levels (see Power intent)
+Hand-off SDC                 4 of 4 files pass, and the 4 broken cases fail
 ===========================  ====================================================================
 
 Sign-off's figures are in runs/id_dict_signoff.rst and runs/dict_bank_signoff.rst,
@@ -434,6 +497,8 @@ These were not checked, or only in part:
   on typical-only views and the specification's macro power, so it is an
   estimate.
 * The gate-level and scan simulations are zero-delay, without SDF.
-* No tool on this machine reads the UPF in full.
+* OpenROAD reads a subset of the UPF, and the project's reader checks the rest
+  against the final layout within the limits given under Power intent.
+* The hand-off SDC files were read back by OpenSTA only.
 * The bump map is the block's assumption. IR drop was not analysed with the
   chip's package or redistribution layer.

@@ -77,7 +77,7 @@ with an empty HOME (7 of 7 steps).
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
 | Flat timing, both netlists | 0 ps or better | setup +5.7 ps, hold +2.3 ps (func at FF); across a bank boundary setup +6.1 ps at SS, hold +13.4 ps | `make check-flat-timing` |
 | Clock port skew | at most 45.5 ps | bank 29.0 ps, top 24.3 ps | sign-off at both levels |
-| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 31.8 ps (35.9 ps at SS in the flow's reading) | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 31.8 ps (35.9 ps in the flow's reading, worst over its corners) | sign-off at both levels |
 | Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
 | Top power over the build pass, TT | none (for IR) | 249.4 mW with the banks | top sign-off |
 | Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); top **SIGNOFF FAIL** on `routing` (28 checks passing) | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
