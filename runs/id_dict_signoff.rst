@@ -479,3 +479,15 @@ power           pass      249.4 mW at TT on the workload run, banks included
 The VDD peak is a clock buffer at the place of run 14's peak (1.64% there),
 on the strip's top row beside a register file, now 0.04 points under the
 limit.
+
+Release bars on top run 15
+--------------------------
+
+``signoff run signoff/id_dict.toml --release -j 12`` with an output folder
+of its own, in the same clone after the bank's release run:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 396 s
+   SIGNOFF FAIL id_dict (not signed off): 29 passed; failed: routing; not applicable:
+   frozen, antenna, rebuilt, faults

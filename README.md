@@ -27,8 +27,9 @@ checks side by side 37 min). **Release 1.1 is not signed off.**
 - Top (run 15): SIGNOFF FAIL on one check alone, `routing`: one router
   marker, an M4 end-of-line keep-out at the west edge of one register file
   (Design review F37, pending `id_dict:routing`). Every other check passes,
-  `levels` and `lock` included. Setup +5.8 ps at SS, hold +4.1 ps at FF,
-  VDD drop 1.76%; runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
+  `levels` and `lock` included, and `--release` fails on the same check
+  alone (29 passing). Setup +5.8 ps at SS, hold +4.1 ps at FF, VDD drop
+  1.76%; runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
 - Own checks, from the same make: scan shift at both levels, four-state,
   flat timing, UPF (the project's own reader of the supply lines stands in
   for the tool), the hand-off SDC check and its broken cases and the power
