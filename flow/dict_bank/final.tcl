@@ -2,11 +2,13 @@
 source flow/common/flow.tcl
 source flow/common/route.tcl
 source flow/common/stub_wires.tcl
+source flow/common/markers.tcl
 load_stage close 1
 
 require_legal_placement
 require_supplies_connected
 require_routed
+reroute_markers close $eco_route_end_iteration
 
 # The n-wells reach their taps only through the fill, so the rows must hold it
 set fill [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] FILLER*]

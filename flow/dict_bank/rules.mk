@@ -106,4 +106,4 @@ bank-check-floorplan: $(BANK)/ci_placed.odb
 # The final stage also reads the wire end check
 $(BANK)/final.odb: $(BANK)/final.extra
 $(BANK)/final.extra: FORCE
-	$(call hash_inputs,flow/common/stub_wires.tcl)
+	$(call hash_inputs,flow/common/stub_wires.tcl flow/common/markers.tcl)

@@ -121,4 +121,4 @@ top-power-sources: $(TOP)/grid.odb
 # The final stage also reads the wire end check
 $(TOP)/final.odb: $(TOP)/final.extra
 $(TOP)/final.extra: FORCE
-	$(call hash_inputs,flow/common/stub_wires.tcl)
+	$(call hash_inputs,flow/common/stub_wires.tcl flow/common/markers.tcl)
