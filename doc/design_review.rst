@@ -804,10 +804,13 @@ Findings of the closure runs
        nets of ``rdata_out[29]`` and ``rdata_out[33]`` at the west edge of bank
        1's information store register file (113.617, 18.084 um).
      - serious
-     - Open. Tried on run 15's closing ECO database: one router pass in a
-       fresh session kept it (424 s), and routing both nets again from an
+     - Tried on run 15's closing ECO database: one router pass in a fresh
+       session kept it (424 s), and routing both nets again from an
        incremental global route put it back at the same place (330 s).
-       The pins' access on that edge is to be read next.
+       Routing again all 42 signal nets on the register file's pins within
+       2 um of the marker left none (387 s). The final stage of both levels
+       now does that for every marker that the closing ECO leaves, at most
+       twice (flow/common/markers.tcl, committed after the release build).
      - ``routing`` at the top (pending)
    * - F38
      - The targets check found the banks' registers up to 31.2 ps ahead of
