@@ -811,7 +811,9 @@ Findings of the closure runs
        2 um of the marker left none (387 s). The final stage of both levels
        now does that for every marker that the closing ECO leaves, at most
        twice (flow/common/markers.tcl, committed after the release build).
-     - ``routing`` at the top (pending)
+       Top run 16 had no marker from its detailed route on, so the reroute
+       has not yet acted inside a build.
+     - ``routing`` at the top, top run 16
    * - F38
      - The targets check found the banks' registers up to 31.2 ps ahead of
        the top's at SS in top run 15, over the 30 ps limit. With the bank's
@@ -827,5 +829,8 @@ Findings of the closure runs
        (flow/id_dict/cts.tcl, committed after the release build). From run
        15's placement database the clock tree stage then stopped one buffer
        earlier, with the banks' registers 14.3 ps after the top's at SS and
-       22.2 ps at FF. Not yet in a full build.
-     - ``make check-targets`` (pending)
+       22.2 ps at FF. In top run 16, a trial on the release build's bank,
+       the check passed at 13.2 ps, and flat timing then failed on hold
+       across a bank boundary (-3.7 ps at SS, pending ``flat-timing``). Not
+       yet in a clean build.
+     - ``make check-targets``, top run 16

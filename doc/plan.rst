@@ -954,5 +954,8 @@ the top's at SS, over its 30 ps limit (F38). A second build of the commit
 repeats every bank file and the top up to placement, and parts at the top's
 clock tree stage (F36, runs/repeatability.rst). The commits after it change
 the documents and run records, the IR map's drawing and the stage hash
-listing, and, for the next build, the stage environment (F36) and the top's
-clock balance aim (F38); the routing marker has no fix yet.
+listing, and, for the next build, the stage environment (F36), the top's
+clock balance aim (F38) and the final stage's reroute of router markers
+(F37). Top run 16 tried these on a copy of the release build with its bank
+kept: the top's routing was clean and the targets check passed, and flat
+timing failed on hold across a bank boundary (-3.7 ps at SS).

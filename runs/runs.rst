@@ -119,6 +119,11 @@ id_dict_route (15)     id_dict    global route     -30.1       -657         +8.0
 id_dict_route (15)     id_dict    detailed route   -27.6       -869         -1.6       n/a       1       29,326       86,191 (79%)
 id_dict_route (15)     id_dict    ECO              +1.1        n/a          -0.1       n/a       1       29,390       86,198 (79%)
 id_dict_route (15)     id_dict    closing ECO      +5.8        0            +4.1       n/a       1       29,395       86,198 (79%)
+id_dict_route (16)     id_dict    clock tree       -40.0       -4,420       +9.4       n/a       n/a     29,005       86,156 (79%)
+id_dict_route (16)     id_dict    global route     -25.3       -380         +8.0       0         n/a     29,147       86,176 (79%)
+id_dict_route (16)     id_dict    detailed route   -24.9       -741         -1.0       n/a       0       29,147       86,176 (79%)
+id_dict_route (16)     id_dict    ECO              -11.4       n/a          -1.9       n/a       0       29,225       86,185 (79%)
+id_dict_route (16)     id_dict    closing ECO      +8.1        0            +2.9       n/a       0       29,236       86,186 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -148,7 +153,9 @@ from a fresh clone with an empty build folder, and their rows are read as for
 run 12b; from these runs on, the clock tree stage's row is read in the
 session that mirrors the cells (flow/common/mirror.tcl), and the top's ECO and
 closing ECO rows keep the one router marker that sign-off's routing check
-also finds (runs/id_dict_route.rst, Run 15). A second build of the same
+also finds (runs/id_dict_route.rst, Run 15). Top run 16 is a trial of the
+changes made after the release build, on a copy of its build folder with the
+bank kept (runs/id_dict_route.rst, Run 16). A second build of the same
 commit and its comparison with the first are in runs/repeatability.rst. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
 bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst

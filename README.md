@@ -42,8 +42,10 @@ checks side by side 37 min). **Release 1.1 is not signed off.**
 
 The commits after 086e37d change documents, run records and the pending
 list, the IR map's drawing (scripts/ir_map.py) and the stage hash listing,
-and for the next build the stage sessions' environment (F36) and the top's
-clock balance aim (F38). Neither of those two is yet in a full build.
+and for the next build the stage sessions' environment (F36), the top's
+clock balance aim (F38) and the final stage's reroute of router markers
+(F37). Top run 16 tried those three on the release build's bank (below); no
+clean build has them yet.
 
 ## Targets and measured figures
 
@@ -107,12 +109,19 @@ Closed since the run of 9b495d8 (bank route run 12, top run 14):
 
 Open:
 
-- The top's routing marker (F37): both builds of 086e37d keep one M4
-  end-of-line keep-out between two register file outputs. A router pass in
-  a fresh session and a reroute of both nets each put it back.
-- Clock insertion across levels, 31.2 ps (F38). The top's balance now aims
-  the banks' registers 13.6 ps after its own; tried on the clock tree stage
-  alone.
+- Top run 16 tried the three changes made after the release build on a copy
+  of its build folder, with the bank kept (runs/id_dict_route.rst, Run 16):
+  the top's sign-off passes every check, routing clean, and targets passes
+  (13.2 ps), but flat timing fails on hold across a bank boundary, -3.7 ps at
+  SS (pending `flat-timing`). It is not a clean build.
+- The top's routing marker in the release build (F37): both builds of
+  086e37d keep one M4 end-of-line keep-out between two register file
+  outputs. Routing the 42 nets on that macro edge again removed it on a copy
+  of the release database, and the final stage now does so; run 16 had no
+  marker to repair.
+- Clock insertion across levels, 31.2 ps in the release build (F38). The
+  top's balance now aims the banks' registers 13.6 ps after its own (13.2 ps
+  in run 16).
 - Repeatability of the top (F36). The stage sessions now run in a fixed
   environment; two runs of the top's clock tree stage under different outer
   environments then gave one database, but no full build has run so, and a
