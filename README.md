@@ -52,8 +52,8 @@ clean build has them yet.
 Layout figures come from the sign-off runs of bank route run 13 and top run
 15, bench figures from their function checks, own-check figures from the
 same make's own-check step. Figures that rest on the typical-only macro views
-are estimates. `.ci/run` passed on clean checkouts of 086e37d and 0124820
-with an empty HOME (7 of 7 steps).
+are estimates. `.ci/run` passed on clean checkouts of 086e37d, 0124820 and
+487767d with an empty HOME (7 of 7 steps).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
