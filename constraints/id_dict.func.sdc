@@ -22,6 +22,19 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
+# The banks' Liberty views give each output one clock-to-output arc, the bank's latest
+# path without derate (write_timing_model keeps the longest). The earliest path to the
+# same output is shorter, by the minimum capacitances and by other registers behind it,
+# and then takes the 5% early derate: over the outputs of bank route run 13's final
+# database, that earliest arrival was 0.884 to 0.910 of the arc at SS and 0.897 to 0.912
+# at FF. The views therefore take 0.88 early, so that hold across a bank boundary is not
+# read better here than in flat timing (Design review F39). The flat timing check reads
+# the banks' own cells, which match nothing here.
+set bank_views [get_lib_cells -quiet */dict_bank]
+if {[llength $bank_views]} {
+  set_timing_derate -early 0.88 -cell_delay $bank_views
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -834,3 +834,25 @@ Findings of the closure runs
        across a bank boundary (-3.7 ps at SS, pending ``flat-timing``). Not
        yet in a clean build.
      - ``make check-targets``, top run 16
+   * - F39
+     - Flat timing failed on hold in top run 16 from bank 2's ``req_credit``
+       register into the top's ``g_bank[2].u_bank_port.credit_back`` (-3.7 ps
+       at SS, -0.4 ps at FF), where the top's sign-off through the bank's
+       Liberty view read +9.1 ps at SS. The view gives each output one
+       clock-to-output arc, and ``write_timing_model`` writes it from the
+       bank's latest path without derate: 322.5 ps at that pin's load, which
+       the top's 5% early derate takes to 306.3 ps, against 293.4 ps from the
+       bank's cells in flat timing. The earliest path is shorter than the
+       latest by the minimum pin and wire capacitances (314.3 against
+       331.0 ps at 4 fF without derate on run 13's final database) and, on
+       some outputs, by another register behind it. Over the bank's outputs
+       on that database, the earliest derated arrival was 0.884 to 0.910 of
+       the arc at SS and 0.897 to 0.912 at FF.
+     - serious
+     - Both top SDCs give the bank views an early cell derate of 0.88 (the
+       late derate stays 1.05), so that the top's own repair and sign-off see
+       the boundary's hold at least as badly as flat timing does. On top run
+       16's final database this leaves one hold miss at the top, the path
+       above (-13.5 ps at SS, -6.4 ps at FF), and no other endpoint under
+       0 ps. Not yet in a build.
+     - ``make check-flat-timing``
