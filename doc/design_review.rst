@@ -793,7 +793,9 @@ Findings of the closure runs
      - Every stage session runs in a fixed environment (``STAGE_ENV`` in
        flow/common/rules.mk, committed after the release build). Two runs of
        the top's clock tree stage so, under outer environments of different
-       sizes, gave one database (eb4f9be96421). Not yet in a full build; a
+       sizes, gave one database (eb4f9be96421). In the release build of
+       commit 4161f76 and its second build, whose make command lines differed
+       as A's and B's had, all 51 stage files of both levels were equal. A
        checkout at a path of another length may still give other results,
        which was not tried.
      - runs/repeatability.rst
@@ -811,8 +813,8 @@ Findings of the closure runs
        2 um of the marker left none (387 s). The final stage of both levels
        now does that for every marker that the closing ECO leaves, at most
        twice (flow/common/markers.tcl, committed after the release build).
-       Top run 16 had no marker from its detailed route on, so the reroute
-       has not yet acted inside a build.
+       Top runs 16 and 17 had no marker from their detailed route on, so the
+       reroute has not yet acted inside a build.
      - ``routing`` at the top, top run 16
    * - F38
      - The targets check found the banks' registers up to 31.2 ps ahead of
@@ -831,9 +833,9 @@ Findings of the closure runs
        earlier, with the banks' registers 14.3 ps after the top's at SS and
        22.2 ps at FF. In top run 16, a trial on the release build's bank,
        the check passed at 13.2 ps, and flat timing then failed on hold
-       across a bank boundary (-3.7 ps at SS, pending ``flat-timing``). Not
-       yet in a clean build.
-     - ``make check-targets``, top run 16
+       across a bank boundary (-3.7 ps at SS, F39). In the release build
+       (top run 17) the check passed at 15.0 ps.
+     - ``make check-targets``, top runs 16 and 17
    * - F39
      - Flat timing failed on hold in top run 16 from bank 2's ``req_credit``
        register into the top's ``g_bank[2].u_bank_port.credit_back`` (-3.7 ps
@@ -854,5 +856,7 @@ Findings of the closure runs
        the boundary's hold at least as badly as flat timing does. On top run
        16's final database this leaves one hold miss at the top, the path
        above (-13.5 ps at SS, -6.4 ps at FF), and no other endpoint under
-       0 ps. Not yet in a build.
-     - ``make check-flat-timing``
+       0 ps. In the release build (top run 17) sign-off read that path at
+       +10.0 ps at SS, and flat timing passed with
+       hold +9.5 ps across a bank boundary (+19.7 ps at SS).
+     - ``make check-flat-timing``, top run 17

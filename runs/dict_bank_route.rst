@@ -910,3 +910,19 @@ Sign-off clock slew (TT)           49.0 ps         47.8 ps
 checks (runs/dict_bank_signoff.rst). A second build of the same commit gave
 every bank stage's database, the views and the GDS byte for byte
 (runs/repeatability.rst).
+
+Run 14: the release build of commit 4161f76
+-------------------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 12" RELEASE=1.1
+HANDOFF_BANK_RUN="bank route run 14" HANDOFF_TOP_RUN="top run 17"`` in a
+fresh clone of commit 4161f76 with an empty build folder, started once at
+23:04 UTC and not stopped. Every layout stage ran at eight threads, the
+bank views at four, and every stage session in the fixed environment of
+Design review F36. No input of the bank's flow differs from run 13, and
+every bank database, view and the GDS came out byte for byte as in run 13
+(cts.odb 4920e740..., final.odb 139a57a8..., runs/repeatability.rst), so
+run 13's rows, figures and tree table stand for this run. Stage times:
+floorplan 14 s, grid 37 s, global placement 147 s, placement 62 s, clock
+tree 285 s, global route 415 s, route 722 s, ECO 558 s, closing ECO 348 s,
+final 48 s (two builds and CI ran side by side, against one pair in run 13).

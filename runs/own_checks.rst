@@ -679,3 +679,60 @@ figures are the first with the gated registers clocked in the flow's timing
 (constraints/scan_enable.tcl). Flat timing's shift hold at SS is +15.2 ps
 (run 14: +2.0 ps on ``scan_in[0]``), and its worst hold is now +2.3 ps in
 ``func`` at FF.
+
+The release build of 4161f76
+----------------------------
+
+The own-check step of release 1.1's ``make -j3 signoff`` of commit 4161f76
+(bank route run 14, top run 17; runs/runs.rst), on the netlists and
+parasitics of its two sign-off runs, side by side within make's three job
+slots, from 01:16 to 01:57 UTC. The hand-off SDC check ran earlier in the
+same make, as part of ``make handoff``. The make ended with "own checks:
+all passed".
+
+==================  =======  ==================================================================
+Check               Result   Figure
+==================  =======  ==================================================================
+Scan, bank          PASS     2 of 2 chains shift, 4,779 flops
+Scan, top           PASS     10 of 10 chains shift, 23,895 flops
+Four-state RTL      PASS     no control output of the top or a bank unknown in 1,061 cycles
+                             after reset
+Targets             PASS     utilization 52.8%, channels 9.95 um, SLVT 7.0% of 97,154 cells;
+                             clock insertion across levels 15.0 ps at SS (limit 30 ps; run
+                             15: 31.2 ps)
+Flat timing         PASS     setup +9.2 ps, hold +4.3 ps over func and scan_shift at SS and
+                             FF; across a bank boundary setup +42.4 ps at SS and hold +9.5 ps
+                             at FF (run 16: -3.7 ps at SS)
+Power cut           PASS     2 cuts (build and rewrite pass), no top register or output unknown
+                             in 800 cycles without VDD_DICT, pwr_dict_ready 282 cycles after
+                             pwr_iso_en fell both times, then 12,288 workload results matched
+                             the model in 13,713 cycles
+UPF                 PASS     openroad read 1 of the bank file's commands and 4 of the top's,
+                             the check one more; the own reader parsed all 10 and 25 against
+                             the final layouts: 66,218 bank and 114,791 top instances on their
+                             domains' primary supplies, 268 isolated outputs clamped on
+                             always-on supplies, 2 power states; all 42 broken cases fail
+Hand-off SDC        PASS     both levels and modes, port delays within 0.05 ps of the
+                             project's SDC (largest difference 0.000 ps), ``check_setup``
+                             clean; all 4 broken cases fail
+==================  =======  ==================================================================
+
+.. code-block:: text
+
+   SS u_bank0: 209.7 + 227.0 - 440.2 = -3.6 ps
+   SS u_bank1: 207.8 + 227.0 - 440.2 = -5.5 ps
+   SS u_bank2: 199.1 + 227.0 - 440.2 = -14.1 ps
+   SS u_bank3: 198.3 + 227.0 - 440.2 = -15.0 ps
+   FF u_bank0: 131.2 + 133.1 - 252.5 = +11.9 ps
+   FF u_bank3: 121.2 + 133.1 - 252.5 = +1.8 ps
+   pass clock insertion across levels: largest difference 15.0 ps (at most 30 ps; ...)
+   flat timing func SS: setup 9.2 ps, hold 10.8 ps (across a bank boundary 42.4 and 19.7)
+   flat timing func FF: setup 147.1 ps, hold 4.5 ps (across a bank boundary 321.4 and 9.5)
+   flat timing scan_shift SS: setup 2509.8 ps, hold 13.7 ps (across a bank boundary 9133.4 and 19.7)
+   flat timing scan_shift FF: setup 3623.6 ps, hold 4.3 ps (across a bank boundary 9412.4 and 9.5)
+   PASS flat timing: worst setup 9.2 ps, worst hold 4.3 ps over func and scan_shift at SS and FF
+
+The boundary's hold rose from -3.7 ps in top run 16 to +19.7 ps at SS and
++9.5 ps at FF, with the top SDCs' early derate on the bank views (Design
+review F39). The worst flat hold, +4.3 ps at FF in shift, lies inside the
+top's input slice.

@@ -114,3 +114,78 @@ commit bff74a4 repeated because both copies ran from one script with
 environments of equal size. The fix, committed after the release build and
 not yet in a full build, runs every stage session in a fixed environment
 (``STAGE_ENV`` in flow/common/rules.mk, Design review F36).
+
+The release build of commit 4161f76 and its second build
+--------------------------------------------------------
+
+Build C is the release build of commit 4161f76 (bank route run 14, top run
+17): ``make -j3 signoff SIGNOFF_FLAGS="--record -j 12" RELEASE=1.1`` with
+the run names on the command line. Build D is ``make -j3 handoff
+RELEASE=1.1`` of the same commit with the run names "bank route run 14
+(second build)" and "top run 17 (second build)", so that make's command
+lines differ in size as those of builds A and B did. Each ran in a fresh
+clone with an empty build folder, at clone paths of equal length, side by
+side from 23:04 UTC; D ended at 00:56. With every stage session in the fixed
+environment (Design review F36), ``make stage-hashes`` of the two folders
+gave one listing, all 51 files equal:
+
+.. code-block:: text
+
+   dict_bank/close.odb                  139a57a8efa5ac098b2c4b927741ae42b3c2e674
+   dict_bank/close.spef                 d8de94b1749196766d5160fae99e6a01e9a2edc3
+   dict_bank/cts.odb                    4920e74073992d38481c5fd7999cca85d655441c
+   dict_bank/cts_unmirrored.odb         ebb5c4ddb22fc1571a846620475d48fcb8958fe7
+   dict_bank/eco.odb                    9a8dd736bfb501185d38bb64bcefa252fede1cab
+   dict_bank/eco.spef                   e47c51090dd0fa0dc9d9ba90b53ea49f20d39b41
+   dict_bank/final.def                  1c8100dcdfd8576eaf038aeefbb6c2b3e379b0aa
+   dict_bank/final.gds                  ce635003b124b569ff5391db97672b788bc9a377
+   dict_bank/final.odb                  139a57a8efa5ac098b2c4b927741ae42b3c2e674
+   dict_bank/final.spef                 d8de94b1749196766d5160fae99e6a01e9a2edc3
+   dict_bank/final.v                    9c851bf4d777a99f003f4a463b4527bbdbaefbf2
+   dict_bank/final/dict_bank.lef        8a87d90b5310e53070828ffeac9f346c2ceeda3b
+   dict_bank/final/dict_bank.v          9c851bf4d777a99f003f4a463b4527bbdbaefbf2
+   dict_bank/final/dict_bank_FF.latency fa7c66b7b0114e528a8bd0b271468fb41e333ff5
+   dict_bank/final/dict_bank_FF.lib     feabbf8f19408ff35a3dab2803ff839738f7ac6b
+   dict_bank/final/dict_bank_FF.spef    d8de94b1749196766d5160fae99e6a01e9a2edc3
+   dict_bank/final/dict_bank_SS.latency abb94d711c1bf9480ae44a3cfc968072ee3904c5
+   dict_bank/final/dict_bank_SS.lib     29f837df96933ef365f7a002eb73246d2c7ac87c
+   dict_bank/final/dict_bank_SS.spef    d8de94b1749196766d5160fae99e6a01e9a2edc3
+   dict_bank/final/dict_bank_TT.latency 6877aed3493acfe6723551c9f0fffb702b340a9d
+   dict_bank/final/dict_bank_TT.lib     58c01f0720eddcc093c9bbbe365624fc0994666c
+   dict_bank/final/dict_bank_TT.spef    d8de94b1749196766d5160fae99e6a01e9a2edc3
+   dict_bank/floorplan.odb              90dc8b89e01fb58e5a071dc0364d74f56347313e
+   dict_bank/gplace.odb                 0cf550054e4db7224dc972b2a418a332f781350f
+   dict_bank/grid.odb                   1a6860b4a8b12a5f4380ec0bbd0597316f6203ad
+   dict_bank/grt.odb                    c6dcd1237c5f8c6f5d39d99971538ecd198ec364
+   dict_bank/place.odb                  95eabf8b9c647add3f3a2186c118530e2cd4ad8e
+   dict_bank/place_unmirrored.odb       68657f938ef044ed9952b30d5a233a34138a2bef
+   dict_bank/route.odb                  220255485c859fb19e25e43d2fbfbb25385de9f3
+   dict_bank/route.spef                 1c4b6b6a459da804da3e55c08903332acf759ab2
+   dict_bank/synth.v                    d5ac61e1c965f210d69a61ccdd7aa702ce50369f
+   id_dict/close.odb                    ea8946ed4fbed162a21a07a25df8b3c7e5cf5e77
+   id_dict/close.spef                   3441da463bc72f5d7029d05ab2c78271a30b3f62
+   id_dict/cts.odb                      69769ec5076150df0a1537e57ccff0ee0814bdcf
+   id_dict/cts_unmirrored.odb           708ecc0ea4e3b451247da4842b3b6aa41bd652e7
+   id_dict/eco.odb                      c3711c748a951ff35e7168256c0afe62bc08015c
+   id_dict/eco.spef                     4fc86ca4a06009c77a585e4da1f09513a3d709b6
+   id_dict/final.def                    1bef7a0adbb287a6e1c310ae64515266f95cf4d0
+   id_dict/final.gds                    b824a139f517278b3dd8cfc9cb9dce80159a8f37
+   id_dict/final.odb                    ea8946ed4fbed162a21a07a25df8b3c7e5cf5e77
+   id_dict/final.spef                   3441da463bc72f5d7029d05ab2c78271a30b3f62
+   id_dict/final.v                      2ad5c052d3ce2518a02ab0848a35458efc58848b
+   id_dict/floorplan.odb                c4806ad1cc9977ea10f3d5be33db3622c1065f2c
+   id_dict/gplace.odb                   877ec46048a8c98649eaccbbf3c7c06234d39ac3
+   id_dict/grid.odb                     a3040848cb52acf519290b9c18a0e1ffb4f173f3
+   id_dict/grt.odb                      7d8d654c0681707aec1cce852705d803802ff44b
+   id_dict/place.odb                    ad5a3e49a75c42d03e8aa54ae60cc15d74d0990e
+   id_dict/place_unmirrored.odb         d4b0b3d74cf276f143bfde97a967d131e330faa7
+   id_dict/route.odb                    1f3998f848e07822c35781a9f2bb9f500b7b5f43
+   id_dict/route.spef                   59830973b79cee8d2d3eed0695e6017d44fe7e65
+   id_dict/synth.v                      e89dd4a974338c9651dab27d859de5877b1398e8
+
+Every bank file is also build A's (commit 086e37d), as no input of the
+bank's flow changed, and the top's files are build A's up to placement.
+From the clock tree stage on, the top differs from A by design: the balance
+aim (F38) and the bank views' early derate (F39) are new inputs there. The
+fixed environment thus held for a whole build of both levels; a checkout at
+a clone path of another length was not tried.

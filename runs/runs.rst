@@ -124,6 +124,16 @@ id_dict_route (16)     id_dict    global route     -25.3       -380         +8.0
 id_dict_route (16)     id_dict    detailed route   -24.9       -741         -1.0       n/a       0       29,147       86,176 (79%)
 id_dict_route (16)     id_dict    ECO              -11.4       n/a          -1.9       n/a       0       29,225       86,185 (79%)
 id_dict_route (16)     id_dict    closing ECO      +8.1        0            +2.9       n/a       0       29,236       86,186 (79%)
+dict_bank_route (14)   dict_bank  clock tree       +2.7        0            +4.1       n/a       n/a     16,752       10,184 (53%)
+dict_bank_route (14)   dict_bank  global route     +25.3       0            +8.1       0         n/a     16,920       10,215 (53%)
+dict_bank_route (14)   dict_bank  detailed route   +2.6        0            -20.5      n/a       0       16,920       10,215 (53%)
+dict_bank_route (14)   dict_bank  ECO              +3.6        0            +4.7       n/a       0       16,986       10,220 (53%)
+dict_bank_route (14)   dict_bank  closing ECO      +17.8       0            +4.7       n/a       0       16,986       10,220 (53%)
+id_dict_route (17)     id_dict    clock tree       -40.0       -4,420       +9.4       n/a       n/a     29,005       86,156 (79%)
+id_dict_route (17)     id_dict    global route     -25.3       -329         +8.0       0         n/a     29,132       86,175 (79%)
+id_dict_route (17)     id_dict    detailed route   -27.1       -920         -0.0       n/a       0       29,132       86,175 (79%)
+id_dict_route (17)     id_dict    ECO              -19.9       n/a          -1.6       n/a       0       29,204       86,183 (79%)
+id_dict_route (17)     id_dict    closing ECO      +7.1        0            +2.6       n/a       0       29,210       86,183 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -155,8 +165,11 @@ session that mirrors the cells (flow/common/mirror.tcl), and the top's ECO and
 closing ECO rows keep the one router marker that sign-off's routing check
 also finds (runs/id_dict_route.rst, Run 15). Top run 16 is a trial of the
 changes made after the release build, on a copy of its build folder with the
-bank kept (runs/id_dict_route.rst, Run 16). A second build of the same
-commit and its comparison with the first are in runs/repeatability.rst. The records of these runs are in this folder:
+bank kept (runs/id_dict_route.rst, Run 16). Bank run 14 and top run 17 are the
+release build of commit 4161f76 (release 1.1), made as runs 13 and 15; the
+bank's databases are byte for byte run 13's, so its rows repeat. Second
+builds of both commits and their comparison with the first are in
+runs/repeatability.rst. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
 bench_and_mutants.rst, coverage.rst, own_checks.rst, dict_bank_route.rst
 (runs 1 to 8) and id_dict_route.rst (run 1, runs 2 and 3 under the
