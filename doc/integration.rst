@@ -9,24 +9,22 @@ macros fill a strip about 50 um tall along the south edge, where both stream
 ports come in. The banks run on VDD_DICT, which the board switches off between
 ingest jobs, and everything else runs on VDD. There is one clock, ``clk``.
 
-The views described here are those of release 1.1, commit 086e37d: bank
-route run 13 and top run 15, built by one ``make -j3 signoff`` from a fresh
+The views described here are those of release 1.1, commit 4161f76: bank
+route run 14 and top run 17, built by one ``make -j3 signoff`` from a fresh
 clone with an empty build folder (runs/runs.rst). Every figure below comes
-from that build unless another run is named. The release is not signed off.
-The bank gives SIGNOFF PASS with 28 checks passing. The top gives SIGNOFF
-FAIL on one router marker alone, and its other 28 checks pass, ``levels``
-included. Sign-off's routing check finds an M4 end-of-line keep-out between
-the nets of ``rdata_out[29]`` and ``rdata_out[33]`` at the west edge of bank
-1's information store register file, at (113.617, 18.084) um (Design review
-F37, pending row ``id_dict:routing``). The own checks pass except the targets
-check, which finds the banks' registers clocked up to 31.2 ps ahead of the
-top's at SS against at most 30 ps (F38), so the make ends with "signoff
-failed: id_dict own-checks". Every open item is listed in signoff/pending.
+from that build unless another run is named. The release is signed off: the
+bank gives SIGNOFF PASS with 28 checks passing and the top with 29,
+``levels`` included, and both give SIGNOFF PASS with ``--release``. Every own
+check passes. Every open item is listed in signoff/pending.
 
-A second build of the same commit gave every bank file and the bank GDS byte
-for byte, but a different top from its clock tree stage on (Design review
-F36, runs/repeatability.rst). The SHA-1 sums in ``MANIFEST`` therefore name
-these views, and a rebuild of 086e37d may give another top.
+A second build of the same commit, side by side with the first, gave all 51
+stage files of both levels byte for byte, the views and both GDS files
+included (Design review F36, runs/repeatability.rst). The SHA-1 sums in
+``MANIFEST`` name these views.
+
+An earlier commit, 086e37d, was first named release 1.1 and was not signed
+off; its views (bank route run 13, top run 15) are superseded. Its bank's
+databases and views are byte for byte those of bank route run 14.
 
 Views
 -----
@@ -34,8 +32,8 @@ Views
 ``make handoff`` collects the views into ``build/handoff`` from the final
 stage of each level, after building whatever is out of date. The release and
 the recorded runs are named on the command line. For release 1.1 they were
-``RELEASE=1.1 HANDOFF_BANK_RUN="bank route run 13"`` and
-``HANDOFF_TOP_RUN="top run 15"``. ``make handoff`` stops if the top was
+``RELEASE=1.1 HANDOFF_BANK_RUN="bank route run 14"`` and
+``HANDOFF_TOP_RUN="top run 17"``. ``make handoff`` stops if the top was
 built against other bank views than the routed bank's.
 
 =============================  ==================================================================
@@ -68,7 +66,13 @@ leave out the tap, fill and decap cells, which carry no logic. To time the
 whole design flat, read ``id_dict.spef`` for the top and a bank SPEF file for
 each instance with ``read_spef -path u_bank0`` and so on. To time the top
 alone, the bank Liberty files stand in for the banks, as they did in the
-top's flow and sign-off.
+top's flow and sign-off. Each gives one clock-to-output arc for each bank
+output, written by OpenSTA's ``write_timing_model`` from the bank's latest
+path without derate; the earliest path to the same output, with the 5% early
+derate, was 0.884 to 0.912 of that arc. The top SDCs (and so the hand-off
+SDC) therefore give the bank views an early cell derate of 0.88, with the
+late derate at 1.05 (Design review F39). A chip timer that reads the bank
+views must keep that derate, or time the banks from their netlist and SPEF.
 
 The kit has one set of RC extraction rules, so the three bank SPEF files
 carry the same parasitics and differ only in their date line. The top's flow
@@ -82,8 +86,8 @@ run 9 the merged ``dict_bank`` cell held the same 10,021,215 shapes as
 ``dict_bank.gds``, a count that was not made again for release 1.1. Both GDS
 files come from ``flow/common/stream.py``. It keeps the wire ends under 10 nm
 that the platform's stream script drops, and it writes no time stamps, so
-two streams of one DEF give the same file (Design review F34). Top run 15
-keeps four nets with such wire ends and bank route run 13 none, and LVS
+two streams of one DEF give the same file (Design review F34). Top run 17
+keeps three nets with such wire ends and bank route run 14 none, and LVS
 passes at both levels.
 
 No abstract of ``id_dict`` itself (LEF or Liberty) is made.
@@ -113,12 +117,12 @@ Level       Mode          Reference pin                                     From
 ==========  ============  ================================================  ======================
 dict_bank   func          ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
 dict_bank   scan_shift    ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
-id_dict     func          ``g_bank[0].u_bank_port.req_key[1]$_DFF_P_/CLK``  +0.2, -0.1, -0.1 ps
-id_dict     scan_shift    ``g_bank[0].u_bank_port.req_key[1]$_DFF_P_/CLK``  +0.2, -0.1, -0.1 ps
+id_dict     func          ``g_bank[0].u_bank_port.req_key[51]$_DFF_P_/CLK`` +0.3, -0.4, -0.5 ps
+id_dict     scan_shift    ``g_bank[0].u_bank_port.req_key[51]$_DFF_P_/CLK`` +0.3, -0.4, -0.5 ps
 ==========  ============  ================================================  ======================
 
 The means at SS, TT and FF are 257.0, 187.8 and 150.4 ps in the bank and
-461.0, 339.5 and 270.0 ps at the top. Sign-off times one corner a session, so
+440.2, 323.6 and 257.2 ps at the top. Sign-off times one corner a session, so
 at each corner it takes the register nearest that corner's own mean. With the
 pins this close to the mean, the hand-off's budgets and sign-off's should
 differ by less than a picosecond, but that difference was not measured on the
@@ -165,7 +169,7 @@ the folder.
 ``tests/cases/handoff`` (an output delay left out, a reference pin that does
 not exist, budgets from the ideal clock edge and a file that sources the
 sign-off install), and each must fail with the text on its ``expect`` line.
-In the own checks of release 1.1, with the views of bank route run 13, all
+In the own checks of release 1.1, with the views of bank route run 14, all
 four did.
 
 Supplies and bumps
@@ -203,7 +207,7 @@ Row (y, um)  Over                                     Bumps, west to east
 For static IR drop each bump feeds the two M9 straps of its own net under its
 pad, at the pad's centre row and 6 um above and below it, which gives six feed
 points a bump (``flow/id_dict/power_sources.toml``, which the grid stage
-writes, and which top run 15's grid stage wrote again unchanged).
+writes, and which top run 17's grid stage wrote again unchanged).
 The chip's bumps or redistribution layer must reach these straps at these
 sites for the figures below to hold.
 
@@ -219,7 +223,7 @@ Supply      Worst drop (estimate)  Where, and the limit
 VDD         1.76% (12.3 mV)        A clock leaf buffer on the strip's top row beside a
                                    register file (``clkbuf_leaf_80_clk_regs``, 163.5, 40.8
                                    um), top limit 1.8%
-VSS         1.40% (9.8 mV)         A clock buffer in the strip (``clkbuf_3_2_0_clk_regs``,
+VSS         1.41% (9.9 mV)         A clock buffer in the strip (``clkbuf_3_2_0_clk_regs``,
                                    123.6, 32.4 um), top limit 1.8%
 VDD_DICT    1.22% (8.5 mV)         At ``u_bank1``'s supply pins, top limit 1.8%
 VDD_DICT    0.41% (2.9 mV)         Inside a bank, at the macro clock buffer
@@ -227,9 +231,9 @@ VDD_DICT    0.41% (2.9 mV)         Inside a bank, at the macro clock buffer
 VSS         0.37% (2.6 mV)         Inside a bank, at the same buffer, bank limit 0.6%
 ==========  =====================  ========================================================
 
-The figures are from the sign-off runs of top run 15 and bank route run 13,
+The figures are from the sign-off runs of top run 17 and bank route run 14,
 over the bench's build pass (the peak workload). runs/id_dict_ir.png maps
-the strip's drop in top run 15.
+the strip's drop in top run 17.
 Sign-off counts 249.4 mW for the whole block and 43.6 mW for each bank on the
 ``workload`` run at TT, both estimates for the same reason.
 
@@ -278,7 +282,7 @@ still holds when the block returns are accepted and discarded in the
 no-window state.
 
 The gate-level power cut of the own checks runs this sequence on the routed
-netlists of top run 15 and bank route run 13 (runs/own_checks.rst,
+netlists of top run 17 and bank route run 14 (runs/own_checks.rst,
 runs/power_cut.rst), once in the build pass and once in the rewrite pass.
 Every bank output is forced unknown just after the edge that follows E0 and
 stays so for 400 cycles. The supply then returns with every bank register and
@@ -296,26 +300,26 @@ constraints assume 27 ps of setup and 8 ps of hold uncertainty, 5% OCV on
 cells and wires, and 10% on the macros, whose views are typical-only.
 
 The insertion delay from the ``clk`` pin to the top's registers, from the
-clocks check of top run 15's sign-off (``report.json``, figures
+clocks check of top run 17's sign-off (``report.json``, figures
 ``clock_arrival_clk_func_SS`` to ``_FF`` and the port skew items), is the same
 in both modes:
 
 ======  ==========================  ============================  ======================================
 Corner  Mean register insertion     Port registers from the mean  Farthest port register
 ======  ==========================  ============================  ======================================
-SS      461.0 ps                    up to 24.3 ps (limit 45.5)    ``u_power_seq.wait_count[1]``,
-                                                                  485.4 ps
-TT      339.5 ps                    up to 19.9 ps                 ``u_power_seq.wait_count[1]``,
-                                                                  359.5 ps
-FF      270.0 ps                    up to 17.5 ps                 ``u_result_merge.abort_pending``,
-                                                                  287.5 ps
+SS      440.2 ps                    up to 25.8 ps (limit 45.5)    ``u_power_seq.wait_count[1]``,
+                                                                  466.1 ps
+TT      323.6 ps                    up to 21.2 ps                 ``u_power_seq.wait_count[1]``,
+                                                                  344.8 ps
+FF      257.2 ps                    up to 18.4 ps                 ``u_power_seq.wait_count[3]``,
+                                                                  275.6 ps
 ======  ==========================  ============================  ======================================
 
-The banks' registers are clocked up to 31.2 ps ahead of the top's at SS
-(``u_bank1``) and 0.2 to 7.0 ps ahead at FF, which is over the 30 ps that the
-targets check allows at SS (Design review F38). Flat timing passes with this
-skew. The clock slew at the top's registers is at most 31.8 ps at TT in
-sign-off (limit 60 ps) and 35.9 ps in the flow's own reading at the final
+The banks' registers are clocked 3.6 to 15.0 ps ahead of the top's at SS
+(``u_bank3`` the most) and 1.8 to 11.9 ps after them at FF, within the 30 ps
+that the targets check allows (Design review F38). Flat timing passes with
+this skew. The clock slew at the top's registers is at most 33.6 ps at TT in
+sign-off (limit 60 ps) and 38.1 ps in the flow's own reading at the final
 stage. The leaves of the input slice that the ECO delayed for setup are
 within these figures.
 
@@ -358,7 +362,8 @@ The west edge holds, south to north, ``pwr_iso_en``, ``pwr_dict_ready``,
 ``scan_out[i]`` in pairs for i = 0 to 9: 25 pins on M4 at a 1.44 um pitch, from
 y = 8.22 to 42.78 um. The committed file is what its script writes, and the
 placed pins of top run 15 follow it exactly on both edges (compared with the
-run's final DEF).
+run's final DEF). Top run 17's floorplan database is byte for byte run 15's,
+so its pins stand where run 15's did.
 
 Scan chains
 -----------
@@ -384,7 +389,7 @@ Chain  Domain    Logic        Flops  Output
 =====  ========  ===========  =====  ============
 
 The scan check traced and shifted the chains on the routed netlists of top
-run 15 and bank route run 13 (runs/own_checks.rst), 23,895 flops in all, with
+run 17 and bank route run 14 (runs/own_checks.rst), 23,895 flops in all, with
 256 bits through each chain and none wrong or unknown. The lengths and
 inversions are from that check's output (``build/checks/scan/id_dict.log``
 and ``id_dict.trace.txt``), and the domain of each chain follows from its
@@ -433,8 +438,8 @@ states and power state table against the power sequence of the Interface
 specification.
 
 In release 1.1 the UPF check passed at both levels on the final layouts of
-bank route run 13 and top run 15. It found the bank's 66,218 instances on
-VDD_DICT and VSS, the top's 115,072 on VDD and VSS with its four banks on
+bank route run 14 and top run 17. It found the bank's 66,218 instances on
+VDD_DICT and VSS, the top's 114,791 on VDD and VSS with its four banks on
 VDD_DICT, and 268 bank outputs (260 under ``iso_dict_outputs`` and 8 under
 ``iso_dict_scan``) reaching 268 clamps on VDD and VSS. All 42 broken cases
 in ``tests/cases/upf`` failed as expected.
@@ -450,28 +455,27 @@ What was checked
 ----------------
 
 ===========================  ====================================================================
-Check                        Result in release 1.1 (bank route run 13, top run 15)
+Check                        Result in release 1.1 (bank route run 14, top run 17)
 ===========================  ====================================================================
-Sign-off                     Bank SIGNOFF PASS (28 checks). Top SIGNOFF FAIL on ``routing``
-                             alone, 28 checks passing, ``levels`` included
+Sign-off                     SIGNOFF PASS at both levels, 28 checks in the bank and 29 in the
+                             top, ``levels`` included; SIGNOFF PASS with ``--release`` at both
 Equivalence                  The final netlist equals the synthesized one at both levels, with
                              ``scan_en`` at 0
-Setup at SS                  Bank +17.8 ps and top +5.8 ps in ``func`` (+2,836 and +2,488 ps in
+Setup at SS                  Bank +17.8 ps and top +7.1 ps in ``func`` (+2,836 and +2,503 ps in
                              ``scan_shift``), estimates on paths through a macro
-Hold                         Bank +4.7 ps and top +4.1 ps at FF in both modes, estimates on
+Hold                         Bank +4.7 ps and top +2.6 ps at FF in both modes, estimates on
                              paths through a macro
-Clocks                       Port skew at SS 29.0 ps (bank) and 24.3 ps (top), limit 45.5 ps.
-                             Clock slew at TT 47.8 and 31.8 ps, limit 60 ps
+Clocks                       Port skew at SS 29.0 ps (bank) and 25.8 ps (top), limit 45.5 ps.
+                             Clock slew at TT 47.8 and 33.6 ps, limit 60 ps
 Slew and capacitance         No pin over its limit at either level
-Flat timing                  Setup +5.7 ps at SS and hold +2.3 ps at FF, both in ``func``.
-                             Across a bank boundary setup +6.1 ps at SS and hold +13.4 ps
-                             at FF
-Clock insertion across       Banks' registers up to 31.2 ps ahead of the top's at SS, limit
-levels                       30 ps (open, Design review F38)
-Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 6.9% of 97,339
+Flat timing                  Setup +9.2 ps at SS in ``func`` and hold +4.3 ps at FF in
+                             ``scan_shift``. Across a bank boundary setup +42.4 ps at SS and
+                             hold +9.5 ps at FF
+Clock insertion across       Banks' registers 3.6 to 15.0 ps ahead of the top's at SS, limit
+levels                       30 ps
+Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 7.0% of 97,154
                              cells (limit 32%)
-Routing                      No marker in the bank. One M4 end-of-line keep-out in the top at
-                             the west edge of bank 1's information store (open, F37)
+Routing                      No marker at either level
 LVS                          No short or open at either level
 DRC                          No marker on 46 sampled windows of 228 (bank) and 231 of 1,152 (top)
 Static IR drop               Within the limits at both levels, an estimate (see Supplies and
@@ -482,6 +486,7 @@ Four-state RTL               No control output of the top or a bank unknown in 1
                              after reset
 UPF                          Passes at both levels (see Power intent)
 Hand-off SDC                 4 of 4 files pass, and the 4 broken cases fail
+Repeatability                A second build gave all 51 stage files byte for byte
 ===========================  ====================================================================
 
 Sign-off's figures are in runs/id_dict_signoff.rst and runs/dict_bank_signoff.rst,

@@ -940,22 +940,47 @@ Release 1.1 changes no RTL, limit, margin or outline. Its flow is that of run
   (scripts/checks/check_upf_layout.tcl).
 * Stage run times in ``runtime.txt`` name their thread count, and
   ``make stage-hashes`` lists the SHA-1 of every stage file of a build.
+* Stage sessions at both levels run in a fixed environment (``STAGE_ENV`` in
+  flow/common/rules.mk): the tools' results had followed the size of the
+  process environment, which make's command-line variables change (F36).
+* Top clock balance: the banks' registers are aimed 13.6 ps after the top's
+  at SS, for the drift of the top's registers through routing (F38).
+* Final stage at both levels: the nets around each router marker that the
+  closing ECO leaves, and the signal nets on a macro's pins within 2 um of
+  it, are routed again, at most twice (flow/common/markers.tcl, F37).
+* Top SDCs: the bank views take an early cell derate of 0.88. Each view
+  gives one clock-to-output arc, the bank's latest path without derate,
+  where the earliest derated path to the same pin was 0.884 to 0.912 of it;
+  the late derate stays 1.05 (F39).
 
 Release 1.1
 -----------
 
-Release 1.1 is commit 086e37d: bank route run 13 and top run 15, one ``make
+Release 1.1 is commit 4161f76: bank route run 14 and top run 17, one ``make
 -j3 signoff`` from a fresh clone with an empty build folder, started once and
-not stopped (runs/runs.rst). It is not signed off. The bank gives SIGNOFF
-PASS. The top gives SIGNOFF FAIL on one router marker alone, an M4
-end-of-line keep-out at the west edge of one register file (Design review
-F37), and the own targets check finds the banks' registers 31.2 ps ahead of
-the top's at SS, over its 30 ps limit (F38). A second build of the commit
-repeats every bank file and the top up to placement, and parts at the top's
-clock tree stage (F36, runs/repeatability.rst). The commits after it change
-the documents and run records, the IR map's drawing and the stage hash
-listing, and, for the next build, the stage environment (F36), the top's
-clock balance aim (F38) and the final stage's reroute of router markers
-(F37). Top run 16 tried these on a copy of the release build with its bank
-kept: the top's routing was clean and the targets check passed, and flat
-timing failed on hold across a bank boundary (-3.7 ps at SS).
+not stopped (runs/runs.rst). It is signed off: SIGNOFF PASS at both levels,
+and SIGNOFF PASS with ``--release`` at both levels; every own check passes.
+A second build of the commit, side by side, gave all 51 stage files of both
+levels byte for byte (runs/repeatability.rst). Figures of the release build:
+
+* Bank: setup +17.8 ps at SS, hold +4.7 ps at FF, register clock insertion
+  257.0 ps at SS and 150.4 ps at FF (mean), spread 45.1 ps at SS, port skew
+  29.0 ps, IR drop 0.41% on VDD_DICT.
+* Top: setup +7.1 ps at SS, hold +2.6 ps at FF, register clock insertion
+  440.2 ps at SS and 257.2 ps at FF (mean), port skew 25.8 ps, IR drop 1.76%
+  on VDD, 1.41% on VSS and 1.22% on VDD_DICT.
+* Across levels: the banks' registers 3.6 to 15.0 ps ahead of the top's at
+  SS and 1.8 to 11.9 ps after them at FF (targets check, at most 30 ps);
+  flat timing setup +9.2 ps and hold +4.3 ps, +42.4 and +9.5 ps across a bank
+  boundary.
+* Scan: ten chains of 2,389 or 2,390 registers, two in the top and two in
+  each bank, 23,895 registers in all, shift 256 bits each with none wrong or
+  unknown (runs/own_checks.rst).
+
+The first commit named release 1.1, 086e37d (bank route run 13, top run 15),
+was not signed off: the top failed sign-off's routing check on one router
+marker (F37), and the targets check on the clock insertion across levels,
+31.2 ps (F38). Top run 16 tried the fixes for both on a copy of that build
+and then failed flat timing on hold across a bank boundary, -3.7 ps at SS
+(F39), which the top SDCs' derate of the bank views closed in the release
+build.

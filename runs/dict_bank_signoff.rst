@@ -443,3 +443,42 @@ of its own, in the same clone after the make had ended:
 .. code-block:: text
 
    SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bank route run 14: the release build of commit 4161f76
+-------------------------------------------------------
+
+The bank's whole run inside release 1.1's ``make -j3 signoff
+SIGNOFF_FLAGS="--record -j 12"`` in a fresh clone of commit 4161f76 with an
+empty build folder (runs/dict_bank_route.rst, Run 14). The final database
+is byte for byte run 13's, and every figure came out as in run 13. ``lock``
+compared the locked files, and the run's figures replaced the bank's in
+runs/signoff.csv.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +17.8 ps at SS; hold +4.7 ps at FF on a scan input, +12.6 ps
+                          at TT, +20.2 ps at SS; both modes
+clocks          pass      port skew 29.0 ps at SS (limit 45.5), at ``saved_key_words[137]``;
+                          clock slew 47.8 ps at TT
+electrical      pass      no pin over a limit; worst data slew 266 ps at SS (limit 320)
+routing         pass      no marker, no short, no open
+lvs, drc        pass      no short or open; no DRC marker on 46 of 228 windows
+ir              pass      0.41% (2.89 mV) on VDD_DICT at the macro trunk buffer; limit 0.6%
+power           pass      43.6 mW at TT on the workload run
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+Release bars on bank route run 14
+---------------------------------
+
+``signoff run signoff/dict_bank.toml --release -j 12`` with an output folder
+of its own, in the same clone after the make had ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -491,3 +491,47 @@ of its own, in the same clone after the bank's release run:
    FAIL  routing      5 of 6 items passed, 396 s
    SIGNOFF FAIL id_dict (not signed off): 29 passed; failed: routing; not applicable:
    frozen, antenna, rebuilt, faults
+
+Top run 17: the release build of commit 4161f76
+-----------------------------------------------
+
+The top's whole run inside the same make as bank route run 14
+(runs/id_dict_route.rst, Run 17). ``levels`` read the bank's report of the
+same make.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +7.1 ps at SS, into ``beat_key[88]`` (run 15: +5.8 ps); hold
+                          +2.6 ps at FF into ``beat_key[81]``, +6.8 ps at TT, +10.0 ps at SS
+                          on bank 2's ``req_credit`` into ``credit_back`` (F39); both modes
+clocks          pass      port skew 25.8 ps at SS (limit 45.5), at
+                          ``u_power_seq.wait_count[1]``; clock slew 33.6 ps at TT
+electrical      pass      no pin over a limit; worst data slew 286 ps (limit 320)
+routing         pass      no marker, no short, no open (three nets keep M2 wire ends under
+                          10 DEF units)
+lvs, drc        pass      no short or open; no DRC marker on 231 of 1,152 windows
+ir              pass      VDD 1.76% (12.3 mV) at ``clkbuf_leaf_80_clk_regs`` (163.5, 40.8),
+                          VSS 1.41%, VDD_DICT 1.22%; limit 1.8% (runs/id_dict_ir.png)
+levels          pass      the bank's report of the same make says PASS
+power           pass      249.4 mW at TT on the workload run, banks included
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The SS hold figure is the boundary path that flat timing had found short in
+top run 16 (Design review F39). With the bank views derated 0.88 early, the
+top reads it at +10.0 ps, where flat timing reads every path across a bank
+boundary at +19.7 ps or more at SS.
+
+Release bars on top run 17
+--------------------------
+
+``signoff run signoff/id_dict.toml --release -j 12`` with an output folder
+of its own, in the same clone after the bank's release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults

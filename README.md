@@ -12,48 +12,48 @@ VDD_DICT) each hold a 2,048-slot linear-probing table in five 256x128 SRAM
 macros, with a tracker that serializes probes of one row and an eight-entry
 stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level of top run 15, release 1.1: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
+![Routed top level of top run 17, release 1.1: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
 
-Release 1.1 is commit 086e37d: bank route run 13 and top run 15
+Release 1.1 is commit 4161f76: bank route run 14 and top run 17
 (runs/runs.rst), made by one `make -j3 signoff SIGNOFF_FLAGS="--record -j
 12" RELEASE=1.1` in a fresh clone with an empty build folder, started once
-and not stopped (2 h 28 min from 17:40 to 20:07 UTC: layout and views of
-both levels 1 h 28 min, hand-off 5 min, the two sign-off runs 18 min, the own
-checks side by side 37 min). **Release 1.1 is not signed off.**
+and not stopped, every layout stage at eight threads (23:04 to 01:57 UTC,
+2 h 53 min: layout and views of both levels 1 h 48 min, hand-off 2 min,
+the two sign-off runs 22 min, the own checks side by side 41 min), and
+then `signoff run --release` at each level with its own output folder.
+**Release 1.1 is signed off: SIGNOFF PASS at both levels, and SIGNOFF PASS
+with `--release` at both levels.**
 
-- Bank (route run 13): SIGNOFF PASS, 28 checks passing, and SIGNOFF PASS
-  with `--release` (29). Setup +17.8 ps at SS, hold +4.7 ps at FF, port skew
-  29.0 ps, register clock spread 45.1 ps at SS (run 12: 64.7 ps).
-- Top (run 15): SIGNOFF FAIL on one check alone, `routing`: one router
-  marker, an M4 end-of-line keep-out at the west edge of one register file
-  (Design review F37, pending `id_dict:routing`). Every other check passes,
-  `levels` and `lock` included, and `--release` fails on the same check
-  alone (29 passing). Setup +5.8 ps at SS, hold +4.1 ps at FF, VDD drop
-  1.76%; runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
-- Own checks, from the same make: scan shift at both levels, four-state,
-  flat timing, UPF (the project's own reader of the supply lines stands in
-  for the tool), the hand-off SDC check and its broken cases and the power
-  cut pass. Targets fails on the clock insertion across levels, 31.2 ps of
-  30 (F38, pending `targets`). See runs/own_checks.rst.
-- A second build of the same commit, side by side, repeats every bank file
-  and the top up to placement, and parts at the top's clock tree stage,
-  because the tools' results follow the size of the process environment
-  (F36, runs/repeatability.rst, pending `repeatability`).
+- Bank (route run 14): SIGNOFF PASS, 28 checks passing, and SIGNOFF PASS
+  with `--release` (29 checks). Setup +17.8 ps at SS, hold +4.7 ps at FF,
+  port skew 29.0 ps, register clock spread 45.1 ps at SS.
+- Top (run 17): SIGNOFF PASS, 29 checks passing, `levels` and `lock`
+  included, and SIGNOFF PASS with `--release` (30 checks). Setup +7.1 ps at
+  SS, hold +2.6 ps at FF, routing clean, VDD drop 1.76%;
+  runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
+- Own checks, from the same make, all pass: scan shift at both levels,
+  four-state, flat timing (hold +4.3 ps, +9.5 ps across a bank boundary),
+  targets (clock insertion across levels 15.0 ps of 30), UPF (the project's
+  own reader of the supply lines stands in for the tool), the hand-off SDC
+  check and its broken cases, and the power cut. See runs/own_checks.rst.
+- A second build of the same commit, side by side, gave every one of the 51
+  stage files of both levels byte for byte (runs/repeatability.rst).
 
-The commits after 086e37d change documents, run records and the pending
-list, the IR map's drawing (scripts/ir_map.py) and the stage hash listing,
-and for the next build the stage sessions' environment (F36), the top's
-clock balance aim (F38) and the final stage's reroute of router markers
-(F37). Top run 16 tried those three on the release build's bank (below); no
-clean build has them yet.
+The first commit named release 1.1, 086e37d (bank route run 13, top run 15),
+was not signed off: its top failed `routing` on one router marker and the
+targets check on the clock insertion across levels. Commit 4161f76 adds the
+fixed environment of the stage sessions (Design review F36), the top's
+clock balance aim (F38), the final stage's reroute of router markers (F37)
+and the bank views' early derate in the top SDCs (F39). The commits after
+4161f76 change only run records, pictures, documents and the pending list.
 
 ## Targets and measured figures
 
-Layout figures come from the sign-off runs of bank route run 13 and top run
-15, bench figures from their function checks, own-check figures from the
+Layout figures come from the sign-off runs of bank route run 14 and top run
+17, bench figures from their function checks, own-check figures from the
 same make's own-check step. Figures that rest on the typical-only macro views
-are estimates. `.ci/run` passed on clean checkouts of 086e37d, 0124820 and
-487767d with an empty HOME (7 of 7 steps).
+are estimates. `.ci/run` passed on clean checkouts of 086e37d, 0124820,
+487767d and 4161f76 with an empty HOME (7 of 7 steps).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -63,76 +63,72 @@ are estimates. `.ci/run` passed on clean checkouts of 086e37d, 0124820 and
 | Rewrite latency | at most 15 cycles | 15 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
-| Bank setup at SS | 0 ps or better | +17.8 ps (run 12: +15.8 ps) | bank sign-off |
+| Bank setup at SS | 0 ps or better | +17.8 ps (the same database as run 13) | bank sign-off |
 | Bank hold | 0 ps or better | +4.7 ps at FF, +12.6 ps at TT, +20.2 ps at SS | bank sign-off |
 | Bank routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | bank sign-off |
-| Top setup at SS | 0 ps or better | +5.8 ps (run 14: +6.0 ps) | top sign-off |
-| Top hold | 0 ps or better | +4.1 ps at FF, +11.8 ps at TT, +20.5 ps at SS | top sign-off |
-| Top routing, DRC, LVS | clean | **one router marker** (M4 end-of-line keep-out); no DRC marker, no short or open | top sign-off |
+| Top setup at SS | 0 ps or better | +7.1 ps (run 15: +5.8 ps) | top sign-off |
+| Top hold | 0 ps or better | +2.6 ps at FF, +6.8 ps at TT, +10.0 ps at SS (the bank views derated 0.88 early, F39) | top sign-off |
+| Top routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | top sign-off |
 | Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 16,986 placed | bank `size`, `placement` |
-| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,395 placed | top `size`, `placement` |
+| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,210 placed | top `size`, `placement` |
 | Outline | bank at most 20,200 um2, top at most 112,000 um2 | 19,995 and 110,570 um2 | `goals` |
-| SLVT share | at most 32% | bank 6.8%, top 7.1%, whole design 6.9% of 97,339 cells | `make check-targets` |
+| SLVT share | at most 32% | bank 6.8%, top 7.7%, whole design 7.0% of 97,154 cells | `make check-targets` |
 | Bank utilization | 53% | 52.8% | `make check-targets` |
 | Channels between banks | at most 10 um | 9.95 um | `make check-targets` |
-| Clock insertion across levels | at most 30 ps | **31.2 ps** at SS, bank 1 (run 14: 12.2 ps) | `make check-targets` |
-| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.76% (12.3 mV), VSS 1.40%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
+| Clock insertion across levels | at most 30 ps | 15.0 ps at SS, bank 3 (run 15: 31.2 ps) | `make check-targets` |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.76% (12.3 mV), VSS 1.41%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
-| Flat timing, both netlists | 0 ps or better | setup +5.7 ps, hold +2.3 ps (func at FF); across a bank boundary setup +6.1 ps at SS, hold +13.4 ps | `make check-flat-timing` |
-| Clock port skew | at most 45.5 ps | bank 29.0 ps, top 24.3 ps | sign-off at both levels |
-| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 31.8 ps (35.9 ps in the flow's reading, worst over its corners) | sign-off at both levels |
+| Flat timing, both netlists | 0 ps or better | setup +9.2 ps (func at SS), hold +4.3 ps (scan shift at FF); across a bank boundary setup +42.4 ps at SS, hold +9.5 ps at FF | `make check-flat-timing` |
+| Clock port skew | at most 45.5 ps | bank 29.0 ps, top 25.8 ps | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 33.6 ps (38.1 ps in the flow's reading, worst over its corners) | sign-off at both levels |
 | Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
 | Top power over the build pass, TT | none (for IR) | 249.4 mW with the banks | top sign-off |
-| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); top **SIGNOFF FAIL** on `routing` (28 checks passing) | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); both pass `--release` | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
 | Hand-off SDC read alone | every port and register constrained, port delays as the project's | PASS at both levels and modes (within 0.05 ps, `check_setup` clean); 4 broken cases fail | `make handoff`, `make check-handoff-sdc-cases` |
-| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (35 min) | `make check-power-cut` |
+| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (39 min) | `make check-power-cut` |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
 ## What is closed and what is open
 
-Closed since the run of 9b495d8 (bank route run 12, top run 14):
+Closed for release 1.1 (since the run of 9b495d8, bank route run 12 and top
+run 14):
 
-- Repeatable mirroring (Design review F33): placement and clock tree stages
-  mirror in a session of their own; two runs of each gave byte-equal
-  databases, and the second build of 086e37d repeated every bank stage.
-- Repeatable GDS (F34): no time stamps; both builds' bank GDS are equal.
+- Repeatable builds (Design review F33, F34, F36): mirroring runs in a
+  session of its own, the GDS has no time stamps, and every stage session
+  runs in a fixed environment. Two clean builds of 4161f76, side by side
+  with make command lines of different sizes, gave all 51 stage files of
+  both levels byte for byte.
 - The bank's register clock spread (F35): the macro trunk's feed buffer took
   it from 64.7 to 45.1 ps at SS, and port skew from 37.1 to 29.0 ps.
 - The hand-off SDC stands alone: written from the final database with the
   reference pin named, read back by OpenSTA from the hand-off folder alone,
-  and published only on a pass. The scan shift SDC now holds `scan_en` on
-  its tree's pins, so that OpenSTA clocks the registers behind clock gates.
+  and published only on a pass. The scan shift SDC holds `scan_en` on its
+  tree's pins, so that OpenSTA clocks the registers behind clock gates.
 - UPF: the project's own reader checks the supply lines against the final
   layouts, so `check-upf` passes; the `upf` row stays, as no installed tool
   reads those lines, and says what the reader does not check.
-- The IR map names its rails and gives its scale in mV.
+- The top's router marker of 086e37d (F37): the final stage reroutes the
+  nets around any marker that the closing ECO leaves. Top run 17 had none
+  to reroute, so this reroute has still not acted inside a build.
+- Clock insertion across levels (F38): 15.0 ps in the release build, where
+  086e37d had 31.2 ps.
+- Hold across a bank boundary (F39): the bank views' single clock-to-output
+  arc is the bank's latest path, so the top SDCs derate the views 0.88
+  early; flat timing then passes with +9.5 ps across the boundary.
 
 Open:
 
-- Top run 16 tried the three changes made after the release build on a copy
-  of its build folder, with the bank kept (runs/id_dict_route.rst, Run 16):
-  the top's sign-off passes every check, routing clean, and targets passes
-  (13.2 ps), but flat timing fails on hold across a bank boundary, -3.7 ps at
-  SS (pending `flat-timing`). It is not a clean build.
-- The top's routing marker in the release build (F37): both builds of
-  086e37d keep one M4 end-of-line keep-out between two register file
-  outputs. Routing the 42 nets on that macro edge again removed it on a copy
-  of the release database, and the final stage now does so; run 16 had no
-  marker to repair.
-- Clock insertion across levels, 31.2 ps in the release build (F38). The
-  top's balance now aims the banks' registers 13.6 ps after its own (13.2 ps
-  in run 16).
-- Repeatability of the top (F36). The stage sessions now run in a fixed
-  environment; two runs of the top's clock tree stage under different outer
-  environments then gave one database, but no full build has run so, and a
-  checkout at a path of another length was not tried.
-- Margins that remain small: top VDD drop 1.76% of 1.8%; flat timing hold
-  +2.3 ps; the top's hold +4.1 ps at FF; setup across a bank boundary +6.1
-  ps at SS (run 14: +47.9 ps), with the banks' registers early.
-- Four top nets keep an M2 wire end under 10 DEF units after two reroutes
-  (the bank now has none). The GDS keeps them, and LVS passes.
 - The UPF supply lines are read by no installed tool (pending `upf`); the
   project's own reader stands in.
+- Margins that remain small: top VDD drop 1.76% of 1.8%; the top's hold
+  +2.6 ps at FF in sign-off; flat timing hold +4.3 ps; top setup +7.1 ps at
+  SS.
+- Three top nets keep an M2 wire end under 10 DEF units after two reroutes
+  (the bank has none). The GDS keeps them, and LVS passes.
+- The bank views' SPEF files are one extraction for all three corners, as
+  the kit has one set of extraction rules (doc/integration.rst).
+- Repeatability was shown at one clone path length; a checkout at a path of
+  another length was not tried.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
 
