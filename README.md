@@ -53,7 +53,8 @@ Layout figures come from the sign-off runs of bank route run 14 and top run
 17, bench figures from their function checks, own-check figures from the
 same make's own-check step. Figures that rest on the typical-only macro views
 are estimates. `.ci/run` passed on clean checkouts of 086e37d, 0124820,
-487767d and 4161f76 with an empty HOME (7 of 7 steps).
+487767d, 4161f76 (the release commit) and 83c7870 with an empty HOME (7
+of 7 steps).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
