@@ -795,9 +795,9 @@ Findings of the closure runs
        the top's clock tree stage so, under outer environments of different
        sizes, gave one database (eb4f9be96421). In the release build of
        commit 4161f76 and its second build, whose make command lines differed
-       as A's and B's had, all 51 stage files of both levels were equal. A
-       checkout at a path of another length may still give other results,
-       which was not tried.
+       as A's and B's had, all 51 stage files of both levels were equal,
+       and a third build in a clone at a path 17 characters longer gave the
+       same 51 files.
      - runs/repeatability.rst
    * - F37
      - The top's detailed route left one router marker in top run 15 and in

@@ -187,5 +187,12 @@ Every bank file is also build A's (commit 086e37d), as no input of the
 bank's flow changed, and the top's files are build A's up to placement.
 From the clock tree stage on, the top differs from A by design: the balance
 aim (F38) and the bank views' early derate (F39) are new inputs there. The
-fixed environment thus held for a whole build of both levels; a checkout at
-a clone path of another length was not tried.
+fixed environment thus held for a whole build of both levels.
+
+A third build, E, was ``make -j3 handoff RELEASE=1.1`` of the same commit in
+a fresh clone at a path 17 characters longer
+(``/var/cache/oxted-dict/rel11e_at_a_longer_path`` against
+``/var/cache/oxted-dict/rel11c``), with an empty build folder and the run
+names "bank route run 14 (third build)" and "top run 17 (third build)", from
+02:24 to 04:15 UTC beside CI. Its ``make stage-hashes`` listing equals build
+C's in all 51 files.

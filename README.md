@@ -37,7 +37,8 @@ with `--release` at both levels.**
   own reader of the supply lines stands in for the tool), the hand-off SDC
   check and its broken cases, and the power cut. See runs/own_checks.rst.
 - A second build of the same commit, side by side, gave every one of the 51
-  stage files of both levels byte for byte (runs/repeatability.rst).
+  stage files of both levels byte for byte, and so did a third in a clone at
+  a longer path (runs/repeatability.rst).
 
 The first commit named release 1.1, 086e37d (bank route run 13, top run 15),
 was not signed off: its top failed `routing` on one router marker and the
@@ -128,8 +129,6 @@ Open:
   (the bank has none). The GDS keeps them, and LVS passes.
 - The bank views' SPEF files are one extraction for all three corners, as
   the kit has one set of extraction rules (doc/integration.rst).
-- Repeatability was shown at one clone path length; a checkout at a path of
-  another length was not tried.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
 
