@@ -86,14 +86,13 @@ set grt_hold_margin 8
 set eco_hold_target 3
 set eco_hold_margin 6
 
-# The bank's outputs get more hold than the view gives. Flat timing of top run 10 with
-# bank run 8 read hold -1.7 ps at FF from bank 2's outputs to the top's port registers,
-# where the top's sign-off with the bank's view read +3.2 ps. The view's clock-to-output
-# arc at FF is about 206 ps, so an early derate of 0.91 in the flow, against the
-# specification's 0.95 that sign-off applies, asks the top's hold repair for about 8 ps
-# more on those paths and on no others. Sign-off reads constraints/id_dict.func.sdc,
-# which this does not change.
-set block_view_early_derate {dict_bank 0.91}
+# The bank's outputs get more hold than sign-off asks for. The top SDCs derate the bank
+# views 0.88 early (Design review F39), and read_constraints puts this derate in place of
+# theirs in every stage that repairs hold (placement, clock tree, global route and the
+# ECO). At 0.85 the hold repair aims about 3% of the views' clock-to-output arc (about
+# 6 ps at FF) above sign-off on the paths that leave a bank, and on no others. Sign-off
+# reads the SDCs alone, and so does the closing ECO when it finds the endpoints to mend.
+set block_view_early_derate {dict_bank 0.85}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Clock tree

@@ -42,14 +42,17 @@ module power_seq (
   logic       iso_sampled;
   logic       iso_before;
 
-  // Rise of pwr_iso_en. Both registers come out of reset high, so an input
-  // that was already high in reset starts no abort.
+  // Rise of pwr_iso_en. The input is sampled during reset too, and the
+  // earlier sample comes out of reset high, so an input that was already high
+  // in reset starts no abort and a rise at the first edge after it does.
+  always_ff @(posedge clk) begin
+    iso_sampled <= pwr_iso_en;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      iso_sampled <= 1'b1;
       iso_before <= 1'b1;
     end else begin
-      iso_sampled <= pwr_iso_en;
       iso_before <= iso_sampled;
     end
   end

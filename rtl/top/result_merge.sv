@@ -92,6 +92,13 @@ module result_merge (
   logic [1:0]  pending_kind;
   logic        abort_pending;
   logic        abort_zero;
+  logic [7:0]  abort_owed;
+  logic [7:0]  abort_owed_more;
+  logic [7:0]  abort_owed_less;
+  logic        abort_owed_one;
+  logic        abort_owed_full;
+  logic        abort_request;
+  logic        abort_sent;
   logic        send_status;
   logic        send_results;
   logic        twin_ready;
@@ -294,13 +301,24 @@ module result_merge (
     end
   end
 
-  // Status requests: one normal beat and one abort beat can wait together
+  // Status requests: one normal beat and a count of abort beats can wait
+  // together. Each abort request owes one beat of its own. The first beat owed
+  // carries the counts unless its request asked for zero, and every later one
+  // carries zero. The count holds at 255 beats owed.
+  assign abort_request = status_request && status_kind == KIND_ABORT;
+  assign abort_sent = send_status && !status_pending;
+  assign abort_owed_more = abort_owed_full ? abort_owed : abort_owed + 8'd1;
+  assign abort_owed_less = abort_owed - 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_pending <= 1'b0;
       pending_kind <= KIND_REWRITE;
       abort_pending <= 1'b0;
       abort_zero <= 1'b0;
+      abort_owed <= '0;
+      abort_owed_one <= 1'b0;
+      abort_owed_full <= 1'b0;
     end else begin
       if (status_request && status_kind != KIND_ABORT) begin
         status_pending <= 1'b1;
@@ -308,11 +326,22 @@ module result_merge (
       end else if (send_status && status_pending) begin
         status_pending <= 1'b0;
       end
-      if (status_request && status_kind == KIND_ABORT) begin
+      if (abort_request && !abort_sent) begin
         abort_pending <= 1'b1;
-        abort_zero <= status_zero || (abort_pending && abort_zero);
-      end else if (send_status && !status_pending) begin
-        abort_pending <= 1'b0;
+        abort_owed <= abort_owed_more;
+        abort_owed_one <= !abort_pending;
+        abort_owed_full <= abort_owed_more == 8'hFF;
+        if (!abort_pending) begin
+          abort_zero <= status_zero;
+        end
+      end else if (abort_sent) begin
+        if (!abort_request) begin
+          abort_pending <= !abort_owed_one;
+          abort_owed <= abort_owed_less;
+          abort_owed_one <= abort_owed_less == 8'd1;
+          abort_owed_full <= 1'b0;
+        end
+        abort_zero <= abort_owed_one ? status_zero : 1'b1;
       end
     end
   end
