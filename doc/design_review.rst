@@ -589,9 +589,10 @@ Findings of the closure runs
        206 ps clock-to-output arc carries the specification's 5% derate as
        one arc.
      - moderate
-     - The flow, and not sign-off, applies an early derate of 0.91 to the
-       bank views' arcs (0.95 in the SDC), so that the top's hold repair
-       asks about 8 ps more on the bank's outputs and nowhere else.
+     - The flow, and not sign-off, applies an early derate to the bank
+       views' arcs below the SDC's (0.85 against the 0.88 of F39), so that
+       the top's hold repair asks about 6 ps more at FF on the bank's
+       outputs and nowhere else.
      - flat timing (own check)
    * - F26
      - The input slice misses setup: the input budget counts from the

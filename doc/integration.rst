@@ -255,22 +255,22 @@ Step  What happens
 2     At E0 the block aborts the window, and ``iso_hold`` closes the clamps from the next
       edge. Bank outputs are still taken at E0. ``s_axis_tready`` and ``pwr_dict_ready`` fall
       within two cycles.
-3     ``pwr_dict_idle`` is high from the second edge at which ``pwr_iso_en`` is high. The
-      results already on their way leave, followed by an abort status beat (kind 3, counts
-      zero), which the block sends on every rise of ``pwr_iso_en``, also between windows.
+3     ``pwr_dict_idle`` is set at the edge after E0. The results already on their way leave,
+      followed by an abort status beat (kind 3, counts zero), which the block sends on every
+      rise of ``pwr_iso_en``, also between windows.
 4     VDD_DICT may be cut at any time after E0.
 5     VDD_DICT comes back. It must be up for at least one cycle before ``pwr_iso_en`` falls,
       because the block cannot see the supply.
 6     ``pwr_iso_en`` falls. The banks stay in reset for 16 more cycles, settle for 4, and then
       the clamps open and the tables are cleared (256 cycles).
 7     ``pwr_dict_ready`` rises once the clear has finished and the output has taken the abort
-      beat, about 280 cycles after step 6. The testbench requires 274 to 300 cycles, counted
-      from the abort beat if that leaves later. The block is then in the no-window state.
+      beats, at the time that the Interface specification (Reset and power sequence) gives.
+      The block is then in the no-window state.
 ====  =======================================================================================
 
 ``pwr_dict_idle`` is also high outside isolation whenever every bank is
-drained and no clear runs, so a controller can wait for it before it raises
-``pwr_iso_en`` at the end of a job.
+drained and no clear runs. ``pwr_dict_idle`` covers the banks only. A job has
+ended when its last status beat has been taken at the output.
 
 The power-up clears the tables. The host must therefore replay the window
 that was open when ``pwr_iso_en`` rose, from its window start packet through

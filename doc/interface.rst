@@ -33,7 +33,7 @@ Port                 Dir   Width  Description
 ``m_axis_tkeep``     out   16     Byte enables: 16'h00FF for one result, 16'hFFFF otherwise
 ``m_axis_tuser``     out   1      Beat is a status beat
 ``pwr_iso_en``       in    1      Isolation enable from the power controller, active high
-``pwr_dict_ready``   out   1      Banks are out of reset and their tables are clear
+``pwr_dict_ready``   out   1      The power sequence has finished (a window start's clear leaves it high)
 ``pwr_dict_idle``    out   1      No request, result or clear is in flight in any bank
 ``scan_en``          in    1      Scan shift enable, also the clock gates' test enable
 ``scan_in``          in    10     Scan chain inputs
@@ -78,13 +78,14 @@ The block keeps one window state:
 ================  ==================================================================
 State             Meaning
 ================  ==================================================================
-no window         After reset or an abort. Data beats are accepted and discarded.
-                  Pass starts are ignored.
+no window         After reset or an abort. Pass starts are ignored.
 ready             Tables cleared by a window start. No pass has run.
 build             A build pass is open.
 built             The build pass has ended and the offsets are summed.
 rewrite           A rewrite pass is open.
 ================  ==================================================================
+
+Data beats outside an open pass are accepted and discarded.
 
 A window start is accepted in any state. If a pass is open, that pass is first
 closed as an abort (see below). The block then lowers ``s_axis_tready`` until
@@ -101,24 +102,29 @@ buffers and the bank port registers, and every bank is drained. It then sends
 the build status beat and enters the built state.
 
 A rewrite pass start is accepted in the built state, and also in the ready
-state, where every lookup misses. A rewrite pass start that arrives while the
-build pass is still being drained is held, with ``s_axis_tready`` low, until the
-offsets are summed. Data beats of the rewrite pass return one result for each
-ID. The beat with ``s_axis_tlast`` ends the pass, and the rewrite status beat
-follows the pass's last result. The window is then in the built state again,
+state, where every lookup misses. A configuration packet that arrives while
+the build pass is still being drained is held, with ``s_axis_tready`` low,
+until the offsets are summed, and then acts as in the built state. Data beats
+of the rewrite pass return one result for each ID. The beat with
+``s_axis_tlast`` ends the pass, and the rewrite status beat follows the pass's
+last result. The window is then in the built state again,
 so the host can run another rewrite pass over the same dictionary.
 
-Any other configuration packet is a sequence error. A build pass start in the
-built or rewrite state, and any pass start while a pass is open, close the
-open pass as an abort and leave the block with no window. A no-operation
-packet does nothing.
+Any other configuration packet is a sequence error: a build pass start in the
+built or rewrite state, and any pass start while a pass is open. A sequence
+error closes an open pass as an abort. Each sequence error sends an abort
+status beat and leaves the block with no window. A no-operation packet does
+nothing.
 
 An abort drops every ID of the open pass that has not yet produced a result,
 sends an abort status beat after the results that were already on their way
-to the output, and leaves the block in the no-window state. Data beats that
-arrive in the no-window state, including those that a DMA engine still holds
-after an abort or a reset, are accepted and discarded and produce no insert
-and no result.
+to the output, and leaves the block in the no-window state. Beats that a DMA
+engine still holds after an abort or a reset therefore arrive outside an open
+pass and produce no insert and no result.
+
+Every abort request sends an abort status beat of its own: each sequence error
+and every rise of ``pwr_iso_en``. Up to 255 abort beats can wait for the
+output, and a further abort request while 255 wait sends no beat.
 
 The output stream
 -----------------
@@ -147,14 +153,18 @@ Bits       Field
 1:0        Kind: 1 build pass done, 2 rewrite pass done, 3 abort
 5:2        Overflow bit of each bank (bit 2 is bank 0)
 7:6        Zero
-31:8       Misses in this rewrite pass (0 for build and abort)
+31:8       Results with the miss bit in this rewrite pass, repeats included,
+           modulo 2^24 (0 for build and abort)
 63:32      Distinct IDs in the window (sum of the four counts)
 79:64      Late keys in the window, over all banks
 127:80     Count of each bank, 12 bits each (bits 91:80 are bank 0)
 =========  ==========================================================
 
-After a reset there is no status beat. After an isolation abort the status
-beat has kind 3 and its counts read zero.
+A reset sends no status beat. A rise of ``pwr_iso_en`` sampled while the reset
+acts sends no status beat, and a reset drops an abort beat that has not been
+taken. The abort beat of a rise of ``pwr_iso_en`` has kind 3 and its overflow
+and count fields read zero. The overflow and count fields of any other abort
+beat are free.
 
 Results of one pass may leave in any order, and every tag leaves exactly
 once. The host matches results to IDs by tag.
@@ -236,7 +246,7 @@ lowers ``m_axis_tvalid`` and ``s_axis_tready``, and starts the power sequence.
 A rising ``pwr_iso_en`` starts the same sequence without resetting the top's
 window registers: it aborts the window (abort status beat after the results
 already on their way), empties the bucket buffers and the repeat queue, and
-waits for the output to take the abort beat. ``pwr_iso_en`` may stay high for
+waits for the output to take the abort beats. ``pwr_iso_en`` may stay high for
 any number of cycles, and a pulse of one cycle is enough to start the
 sequence.
 
@@ -246,12 +256,15 @@ registers, for as long as ``pwr_iso_en`` or ``rst_n`` is active and for 16
 cycles after both are released. It then releases the bank reset, waits 4
 cycles for the bank boundary registers to settle, opens the clamps and clears
 every table (256 cycles). ``s_axis_tready`` and ``pwr_dict_ready`` are low from
-the start of the sequence until the clear has finished. The block is then in
-the no-window state. A top reset therefore always resets and clears the banks,
-also at power-on.
+the start of the sequence until the clear has finished. ``pwr_dict_ready``
+rises 274 to 300 cycles after the later release of ``rst_n`` and
+``pwr_iso_en``, or at the edge after the output has taken the last abort beat,
+if that is later. The block is then in the no-window state. A top reset
+therefore always resets and clears the banks, also at power-on.
 
-``pwr_dict_idle`` is high when every bank is drained and no clear runs, and
-from the second edge at which ``pwr_iso_en`` is high.
+``pwr_dict_idle`` is high when every bank is drained and no clear runs. On
+isolation, ``pwr_dict_idle`` is set at the edge after the first edge at which
+``pwr_iso_en`` is high.
 
 The clamps are driven by ``iso_hold``, a register, so they close one edge after
 the first edge at which ``pwr_iso_en`` is sampled high. Bank outputs are still
@@ -304,6 +317,8 @@ same cycle. ``sts_count``, ``sts_late`` and ``sts_overflow`` are final no
 later than the cycle in which ``sts_busy`` falls.
 
 An insert request produces no result. A lookup produces exactly one result.
+Lookups and inserts may be mixed, and each lookup sees exactly the inserts sent
+before it.
 ``ctl_clear`` is sent only to a drained bank. During the clear the bank takes
 no requests and ``sts_busy`` is high. The clear sets the dense count, the late
 count and the overflow bit to zero and empties the stash.

@@ -550,9 +550,9 @@ registers. These stay in reset while ``pwr_iso_en`` or ``rst_n`` is active and
 for 16 cycles after both are released. The sequence then releases the bank
 reset, waits 4 cycles for the boundary registers to settle, opens the clamps
 and clears the tables. ``s_axis_tready`` and ``pwr_dict_ready`` stay low from
-the start of the sequence until the clear has finished. For example, after a
-2-cycle ``rst_n`` the block is ready about 280 cycles after ``rst_n`` is
-released (16 + 4 + 256 cycles, plus a few register stages).
+the start of the sequence until the clear has finished, 16 + 4 + 256 cycles
+plus a few register stages after the release. The Interface specification
+(Reset and power sequence) gives the rise of ``pwr_dict_ready``.
 
 A bank reset alone leaves the table macros as they are, since macros have no
 reset. The top therefore always follows a bank reset with a clear, and a top
