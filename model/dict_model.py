@@ -75,6 +75,32 @@ def result_lane(tag, global_id, miss):
     return (1 << 56 if miss else 0) | (tag & 0xFFFFFF) << 32 | (0 if miss else global_id & MASK32)
 
 
+def open_row_depth(homes, home):
+    """Rows after the first that a probe from home reads, in a table without the stash.
+
+    homes gives the number of keys of each home row. Linear probing leaves the
+    same number of keys in every row whatever the order of inserts, and one
+    more key only adds one to one row, so the table of any subset of these
+    keys ends the chain from home no later.
+    """
+    occupied = [0] * ROWS
+    carry = 0
+    for row in range(ROWS):
+        total = homes[row] + carry
+        occupied[row] = min(SLOTS, total)
+        carry = total - occupied[row]
+    row = 0
+    while carry and row < ROWS:
+        total = occupied[row] + carry
+        occupied[row] = min(SLOTS, total)
+        carry = total - occupied[row]
+        row += 1
+    for depth in range(ROWS):
+        if occupied[(home + depth) % ROWS] < SLOTS:
+            return depth
+    return ROWS - 1
+
+
 class Probe:
     """Outcome of one key in a bank: hit, insert, stash, drop or miss."""
 
@@ -175,12 +201,11 @@ class Result:
 
 
 class Status:
-    """A status beat. optional marks an abort that the specification leaves open."""
+    """A status beat. An abort of an isolation has zero overflow and count fields."""
 
-    def __init__(self, kind, word, optional=False, isolation=False):
+    def __init__(self, kind, word, isolation=False):
         self.kind = kind
         self.word = word
-        self.optional = optional
         self.isolation = isolation
 
 
@@ -208,8 +233,8 @@ class Dictionary:
         self._open_pass()
 
     def isolate(self):
-        optional = self.state not in (BUILD, REWRITE)
-        self.outputs.append(Status(ABORT, status_word(ABORT), optional, True))
+        """A rise of pwr_iso_en, which sends an abort beat in every state."""
+        self.outputs.append(Status(ABORT, status_word(ABORT), True))
         self.state = NO_WINDOW
         self._clear_tables()
         self._forget_previous()
@@ -226,8 +251,8 @@ class Dictionary:
         self.misses = 0
         self._forget_previous()
 
-    def _abort(self, optional=False):
-        self.outputs.append(Status(ABORT, self._status(ABORT), optional))
+    def _abort(self):
+        self.outputs.append(Status(ABORT, self._status(ABORT)))
         self.state = NO_WINDOW
         self._forget_previous()
 
@@ -272,7 +297,7 @@ class Dictionary:
                 self.state = BUILD
                 self._open_pass()
             elif self.state != NO_WINDOW:
-                self._abort(optional=self.state == BUILT)
+                self._abort()
         elif opcode == REWRITE_START:
             if self.state in (READY, BUILT):
                 self.state = REWRITE

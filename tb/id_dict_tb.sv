@@ -15,6 +15,7 @@ module id_dict_tb;
   localparam logic [7:0] HOLD = 8'd10;
   localparam logic [7:0] LIMIT = 8'd11;
   localparam logic [7:0] RATE = 8'd12;
+  localparam logic [7:0] REPORT = 8'd13;
 
   localparam int WORDS = 32768;
   localparam int TAGS = 16384;
@@ -29,6 +30,8 @@ module id_dict_tb;
   localparam int SEQUENCE_CYCLES = 16 + 4 + 256;
   localparam int FIRST_ACCESS_LIMIT = SEQUENCE_CYCLES + 24;
   localparam int BUSY_BUILD_BEATS = 32;
+  localparam int ABORTS_WAITING = 255;
+  localparam int LATENCY_TARGET = 15;
 
   localparam logic [1:0] EXPECT_MISS = 2'd2;
   localparam logic [1:0] WINDOW_START = 2'd1;
@@ -46,6 +49,8 @@ module id_dict_tb;
     logic        isolation;
     logic        rewrite;
     logic        complete;
+    logic        late_free;
+    logic [31:0] packet;
     logic [3:0]  overflow;
     logic [15:0] late;
     logic [47:0] counts;
@@ -145,6 +150,7 @@ module id_dict_tb;
   int unsigned  isolation_wait = 0;
   int unsigned  isolation_left = 0;
   int unsigned  latency_limit = 0;
+  logic         latency_measured = 1'b0;
   real          rate_floor = 0.0;
   logic [19:0]  offer_meta0 = '0;
   logic [19:0]  offer_meta1 = '0;
@@ -162,6 +168,8 @@ module id_dict_tb;
   logic [3:0]    info_overflow = '0;
   logic [15:0]   info_late = '0;
   logic          info_complete = 1'b0;
+  logic          info_late_free = 1'b0;
+  int unsigned   accepted_beats = 0;
   status_t       expected [$];
   int unsigned   quiet = 0;
 
@@ -187,6 +195,8 @@ module id_dict_tb;
   int unsigned   pass_misses = 0;
   logic [19:0]   tag_meta [TAGS];
   longint        tag_cycle [TAGS];
+  int unsigned   tag_limit [TAGS];
+  logic          tag_sampled [TAGS];
   logic          tag_seen [TAGS];
 
   // Global IDs of the window, by key class and by bank-local ID
@@ -212,6 +222,13 @@ module id_dict_tb;
   longint        rewrite_first = -1;
   real           build_start_ns = 0.0;
   int unsigned   worst_latency = 0;
+
+  // Latency samples since the last report
+  int unsigned   sample_hits = 0;
+  int unsigned   sample_misses = 0;
+  int unsigned   slow_hits = 0;
+  int unsigned   slow_misses = 0;
+  int unsigned   sample_worst = 0;
 
   task automatic fail(input string message);
     $display("ERROR %s at cycle %0d (%0.3f ns)", message, cycle, $realtime);
@@ -255,6 +272,8 @@ module id_dict_tb;
     entry.isolation = isolation;
     entry.rewrite = rewrite;
     entry.complete = info_complete;
+    entry.late_free = info_late_free;
+    entry.packet = accepted_beats;
     entry.overflow = info_overflow;
     entry.late = info_late;
     entry.counts = info_counts;
@@ -262,10 +281,20 @@ module id_dict_tb;
     expected.push_back(entry);
   endtask
 
-  task automatic abort_pass(input logic optional);
-    expect_status(ABORT, optional, 1'b0, state == REWRITE);
+  task automatic abort_pass();
+    expect_status(ABORT, 1'b0, 1'b0, results_open);
     state = NO_WINDOW;
   endtask
+
+  function automatic int aborts_waiting();
+    int count = 0;
+    foreach (expected[index]) begin
+      if (expected[index].kind == ABORT) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   task automatic open_rewrite_pass();
     pass_in_window = 1'b1;
@@ -290,13 +319,12 @@ module id_dict_tb;
 
   // Accepted input beats
   task automatic take_configuration(input logic [127:0] data);
+    // A packet taken during the build drain acts once the offsets are summed,
+    // after the build status beat, so it acts here as in the built state
     case (data[1:0])
       WINDOW_START: begin
-        if (state == DRAIN) begin
-          fail("case error: window start while a build pass drains");
-        end
         if (state == BUILD || state == REWRITE) begin
-          abort_pass(1'b0);
+          abort_pass();
         end
         // Results of an aborted pass may still come, but no longer belong to this window
         pass_in_window = 1'b0;
@@ -316,9 +344,7 @@ module id_dict_tb;
             build_pass_beats = 0;
             build_busy_seen = 1'b0;
           end
-          BUILT: abort_pass(1'b1);
-          BUILD, REWRITE: abort_pass(1'b0);
-          DRAIN: fail("case error: build start while a build pass drains");
+          BUILT, DRAIN, BUILD, REWRITE: abort_pass();
           default: ;
         endcase
       end
@@ -332,7 +358,7 @@ module id_dict_tb;
             open_rewrite_pass();
             results_open = 1'b1;
           end
-          BUILD, REWRITE: abort_pass(1'b0);
+          BUILD, REWRITE: abort_pass();
           default: ;
         endcase
       end
@@ -369,6 +395,10 @@ module id_dict_tb;
         tag_meta[2 * pass_beats + 1] = offer_meta1;
         tag_cycle[2 * pass_beats] = cycle;
         tag_cycle[2 * pass_beats + 1] = cycle;
+        tag_limit[2 * pass_beats] = latency_limit;
+        tag_limit[2 * pass_beats + 1] = latency_limit;
+        tag_sampled[2 * pass_beats] = offer_marks[2];
+        tag_sampled[2 * pass_beats + 1] = 1'b0;
         if (offer_marks[0]) begin
           rewrite_first = cycle;
         end
@@ -465,15 +495,39 @@ module id_dict_tb;
       end
     end
 
-    if (latency_limit > 0) begin
+    if (tag_limit[tag] > 0) begin
       latency = int'(cycle - tag_cycle[tag]);
-      if (latency > worst_latency) begin
-        worst_latency = latency;
+      worst_latency = latency > worst_latency ? latency : worst_latency;
+      if (latency > tag_limit[tag]) begin
+        fail($sformatf("tag %0d left %0d cycles after its input handshake, over %0d", tag, latency, tag_limit[tag]));
       end
-      if (latency > latency_limit) begin
-        fail($sformatf("tag %0d left %0d cycles after its input handshake, over %0d", tag, latency, latency_limit));
+      if (tag_sampled[tag]) begin
+        sample_worst = latency > sample_worst ? latency : sample_worst;
+        if (lane[56]) begin
+          sample_misses++;
+          slow_misses += latency > LATENCY_TARGET ? 1 : 0;
+        end else begin
+          sample_hits++;
+          slow_hits += latency > LATENCY_TARGET ? 1 : 0;
+        end
       end
     end
+  endtask
+
+  task automatic report_latency(input int unsigned load_permille, input logic crafted);
+    string table_kind;
+    table_kind = "random table";
+    if (crafted) begin
+      table_kind = "crafted chains";
+    end
+    $display("INFO latency, %s at %0d.%0d%% table load: %0d IDs (%0d hits, %0d misses), over %0d cycles %0d hits and %0d misses, worst %0d cycles",
+             table_kind, load_permille / 10, load_permille % 10, sample_hits + sample_misses,
+             sample_hits, sample_misses, LATENCY_TARGET, slow_hits, slow_misses, sample_worst);
+    sample_hits = 0;
+    sample_misses = 0;
+    slow_hits = 0;
+    slow_misses = 0;
+    sample_worst = 0;
   endtask
 
   task automatic check_dense();
@@ -534,8 +588,8 @@ module id_dict_tb;
     // Only the abort beat of an isolation reads zero. A build status beat that
     // was summed by the edge at which pwr_iso_en rose carries the bank counts.
     if (entry.isolation && kind == ABORT) begin
-      if (data[127:8] != '0) begin
-        fail($sformatf("isolation abort beat with counts: %h", data));
+      if (data[127:2] != '0) begin
+        fail($sformatf("isolation abort beat with overflow bits or counts: %h", data));
       end
     end else if (kind == ABORT) begin
       if (data[31:8] != '0) begin
@@ -555,7 +609,7 @@ module id_dict_tb;
       if (data[63:32] != distinct) begin
         fail($sformatf("status distinct count %0d, expected %0d", data[63:32], distinct));
       end
-      if (data[79:64] != entry.late) begin
+      if (!entry.late_free && data[79:64] != entry.late) begin
         fail($sformatf("status late count %0d, expected %0d", data[79:64], entry.late));
       end
       if (data[127:80] != entry.counts) begin
@@ -607,14 +661,32 @@ module id_dict_tb;
   endtask
 
   // Power sequence as the mirror sees it
-  task automatic isolate();
+  task automatic isolate(input logic beat_taken);
+    logic        in_slice = 1'b0;
+    logic        held_abort;
+    int unsigned slice_first;
+
+    // Every rise of pwr_iso_en owes an abort beat, up to 255 waiting behind
+    // the output register. A pass status beat not yet taken may already be at
+    // the output, or never come. The isolation drops the input slice, which
+    // holds at most the beat taken at this edge and the one before it. An
+    // abort packet there may never act, so the isolation's beat may stand in
+    // for its beat, and its own is then optional.
+    held_abort = m_axis_tvalid && !m_axis_tready && m_axis_tuser && m_axis_tdata[1:0] == ABORT;
+    slice_first = beat_taken ? accepted_beats - 1 : accepted_beats;
     foreach (expected[index]) begin
-      if (expected[index].kind == BUILD_DONE) begin
+      if (expected[index].kind == BUILD_DONE || expected[index].kind == REWRITE_DONE) begin
         expected[index].optional = 1'b1;
         expected[index].isolation = 1'b1;
       end
+      if (expected[index].kind == ABORT && !expected[index].isolation
+          && expected[index].packet >= slice_first) begin
+        in_slice = 1'b1;
+      end
     end
-    expect_status(ABORT, !(state == BUILD || state == REWRITE), 1'b1, state == REWRITE);
+    if (aborts_waiting() - int'(held_abort) < ABORTS_WAITING) begin
+      expect_status(ABORT, in_slice, 1'b1, results_open);
+    end
     draining = 1'b0;
     state = NO_WINDOW;
     clear_watch = 1'b0;
@@ -635,8 +707,8 @@ module id_dict_tb;
   task automatic expire_optional(input logic ready_rose);
     int index = 0;
     foreach (expected[entry]) begin
-      if (ready_rose && expected[entry].isolation && !expected[entry].optional) begin
-        fail("pwr_dict_ready rose before the output took the isolation abort beat");
+      if (ready_rose && expected[entry].kind == ABORT && !expected[entry].optional) begin
+        fail($sformatf("pwr_dict_ready rose with %0d abort beats not taken", aborts_waiting()));
       end
     end
     while (index < expected.size()) begin
@@ -737,6 +809,7 @@ module id_dict_tb;
         take_output();
       end
       if (s_axis_tvalid && s_axis_tready) begin
+        accepted_beats++;
         if (s_axis_tuser) begin
           take_configuration(s_axis_tdata);
         end else begin
@@ -746,10 +819,12 @@ module id_dict_tb;
       // An earlier sequence's ready may rise at the edge where a new isolation starts,
       // so the old optional beats lapse before the new one is added
       expire_optional(pwr_dict_ready && !ready_before);
+      // The reset acts up to the first edge at which rst_n is high, and a rise
+      // of pwr_iso_en sampled then starts no abort
       if (!rst_n) begin
         reset_mirror();
-      end else if (pwr_iso_en && !isolation_before) begin
-        isolate();
+      end else if (pwr_iso_en && !isolation_before && reset_before) begin
+        isolate(s_axis_tvalid && s_axis_tready);
       end
 
       quiet = (m_axis_tvalid && m_axis_tready) || (s_axis_tvalid && s_axis_tready) ? 0 : quiet + 1;
@@ -866,7 +941,7 @@ module id_dict_tb;
     if (!pwr_dict_idle || !pwr_dict_ready) begin
       fail("pwr_dict_idle or pwr_dict_ready low at the end of the run");
     end
-    if (latency_limit > 0) begin
+    if (latency_measured) begin
       $display("FIGURE rewrite_latency_cycles %0d", worst_latency);
     end
     $display("Resets released %0d times, %0d with a beat waiting, taken %0d to %0d cycles after the release", releases,
@@ -914,6 +989,7 @@ module id_dict_tb;
           info_overflow = word[51:48];
           info_late = word[67:52];
           info_complete = word[68];
+          info_late_free = word[69];
         end
         MODE: begin
           ready_percent = argument[0];
@@ -926,7 +1002,11 @@ module id_dict_tb;
           end
         end
         HOLD: hold_left = argument[0];
-        LIMIT: latency_limit = argument[0];
+        LIMIT: begin
+          latency_limit = argument[0];
+          latency_measured = latency_measured || argument[0] > 0;
+        end
+        REPORT: report_latency(argument[0], argument[1][0]);
         RATE: rate_floor = real'(argument[0]) / 1000.0;
         default: fail($sformatf("case file word %0d has no known command", counter - 1));
       endcase

@@ -13,9 +13,10 @@ sys.path.insert(0, str(ROOT / "model"))
 import dict_model as dm  # noqa: E402
 
 # Command word: beat data or arguments in bits 127:0, opcode in bits 135:128
-END, BEAT, IDLE, WAIT_OUTPUT, WAIT_IDLE, PULSE, WAIT_PULSE, WINDOW_INFO, MODE, REPLAY, HOLD, LIMIT, RATE = range(13)
+(END, BEAT, IDLE, WAIT_OUTPUT, WAIT_IDLE, PULSE, WAIT_PULSE, WINDOW_INFO, MODE, REPLAY, HOLD, LIMIT, RATE,
+ REPORT) = range(14)
 EXPECT_HIT, EXPECT_MISS = 1, 2
-MARK_START, MARK_TAIL = 1, 2
+MARK_START, MARK_TAIL, MARK_SAMPLE = 1, 2, 4
 MAX_CLASSES = 16384
 MAX_WORDS = 32768
 MASK64 = dm.MASK64
@@ -49,6 +50,7 @@ class Case:
         self.info_at = None
         self.ended = False
         self.order_reason = None
+        self.late_free = None
 
     # keys
     def key(self, bank=None, row=None, avoid=None):
@@ -121,8 +123,12 @@ class Case:
         self._emit(REPLAY << 128 | arguments(start, count))
 
     # configuration packets
-    def configure(self, opcode, base=0, last=False):
-        held = opcode == dm.REWRITE_START and self.ended == dm.BUILD
+    def configure(self, opcode, base=0, last=False, in_drain=False):
+        """Send a configuration packet. With in_drain it follows the last build beat at once, so the
+        block holds it until the offsets are summed."""
+        if in_drain and self.ended != dm.BUILD:
+            raise ValueError(f"{self.name}: no build pass is draining")
+        held = (opcode == dm.REWRITE_START or in_drain) and self.ended == dm.BUILD
         if self.ended and not held:
             self.wait_output()
         self.ended = False
@@ -131,7 +137,8 @@ class Case:
         self.send(dm.config_packet(opcode, base), user=True, last=last)
         if opcode == dm.WINDOW_START:
             self.reference = self.model
-            self.windows.append({"classes": {}, "looked_up": set(), "complete": True, "outputs_from": len(self.model.outputs)})
+            self.windows.append({"classes": {}, "looked_up": set(), "complete": True, "drained": [],
+                                 "outputs_from": len(self.model.outputs)})
             self.info_at = len(self.words)
             self._emit(WINDOW_INFO << 128)
 
@@ -171,15 +178,17 @@ class Case:
         model, window = self.model, self.windows[-1]
         reported = any(isinstance(output, dm.Status) and output.kind in (dm.BUILD_DONE, dm.REWRITE_DONE)
                        for output in model.outputs[window.get("outputs_from", 0):])
-        if reported and not model.order_free() and not self.order_reason:
+        if reported and not model.order_free() and not self.order_reason and not self.late_free:
             raise ValueError(f"{self.name}: the stash or late count depends on the order of inserts")
         counts = model.counts()
         info = sum(count << (12 * bank) for bank, count in enumerate(counts))
         info |= model.overflow_bits() << 48 | model.late() << 52 | window["complete"] << 68
+        info |= bool(self.late_free) << 69
         self.words[self.info_at] = WINDOW_INFO << 128 | info
         window["counts"], window["late"], window["overflow"] = counts, model.late(), model.overflow_bits()
         self.info_at = None
         self.order_reason = None
+        self.late_free = None
 
     # host and bench control
     def idle(self, cycles):
@@ -190,11 +199,19 @@ class Case:
         self._emit(WAIT_OUTPUT << 128 | arguments(extra))
 
     def wait_idle(self, busy_at_least=0):
+        if self.model.state == dm.BUILD:
+            self.windows[-1]["drained"].append(set().union(*(bank.local for bank in self.model.banks)))
         self._emit(WAIT_IDLE << 128 | arguments(busy_at_least))
 
-    def pulse(self, reset=None, isolation=None):
-        """rst_n low and pwr_iso_en high for (delay, cycles) each, while the host goes on."""
-        if isolation and self.ended == dm.REWRITE:
+    def pulse(self, reset=None, isolation=None, settle=True):
+        """rst_n low and pwr_iso_en high for (delay, cycles) each, while the host goes on.
+
+        The reset acts from the edge after the first low one up to the first
+        high one, and a rise of pwr_iso_en in that span starts no abort.
+        Without settle, an isolation may meet a rewrite pass whose results
+        have not all left.
+        """
+        if isolation and settle and self.ended == dm.REWRITE:
             self.wait_output()
         self._finish_window()
         self.reference = copy.deepcopy(self.model)
@@ -202,6 +219,8 @@ class Case:
             self.model.isolate()
         if reset:
             self.model.reset()
+        if reset and isolation and isolation[0] > reset[0] + reset[1]:
+            self.model.isolate()
         self.ended = False
         reset_delay, reset_cycles = reset or (0, 0)
         isolation_delay, isolation_cycles = isolation or (0, 0)
@@ -218,6 +237,36 @@ class Case:
 
     def latency_limit(self, cycles):
         self._emit(LIMIT << 128 | arguments(cycles))
+
+    def latency_report(self, crafted=False):
+        slots = dm.BANKS * dm.TABLE_KEYS
+        load = (sum(self.model.counts()) * 1000 + slots // 2) // slots
+        self._emit(REPORT << 128 | arguments(load, crafted))
+
+    def latency_bound(self, key, stash_fixed=False):
+        """Most cycles a lookup of key may take alone, over every order of inserts.
+
+        A key in the table lands no later than where it would land inserted
+        last among the keys sent before the banks last drained after it, so
+        the bound is the chain end of that table without the key. A miss
+        reads to the chain end of the whole table. The stash only takes keys
+        out of the rows. With stash_fixed the case sent each stash key after
+        its rows were full, so it is in the stash in every order.
+        """
+        bank = self.model.banks[dm.bank_of(key)]
+        home = dm.home_row(key)
+        keys = set(bank.local)
+        if key in keys:
+            if stash_fixed and key in bank.stash:
+                return dm.HOME_ROW_LATENCY
+            keys = next((drained & keys for drained in self.windows[-1]["drained"] if key in drained), keys)
+            keys.discard(key)
+        if stash_fixed:
+            keys.difference_update(bank.stash)
+        homes = [0] * dm.ROWS
+        for other in keys:
+            homes[dm.home_row(other)] += 1
+        return dm.HOME_ROW_LATENCY + dm.open_row_depth(homes, home)
 
     def rate_floor(self, ids_per_cycle):
         self._emit(RATE << 128 | arguments(round(1000 * ids_per_cycle)))
@@ -340,55 +389,81 @@ def case_workload():
     return case
 
 
-# Latency: one lookup at a time over a table at 60% load
-def quiet_background(case, count, bands):
-    """Random keys away from the crafted bands that leave no run of six full rows."""
-    while True:
-        keys = case.keys(count, avoid=bands)
-        banks = [dm.Bank() for _ in range(dm.BANKS)]
-        for key in keys:
-            banks[dm.bank_of(key)].insert(key, dm.home_row(key))
-        if all(bank.placement_is_order_free() for bank in banks):
-            return keys
-        case.used.difference_update(keys)
+# Latency: one ID at a time, over crafted chains and random tables at and above the target load
+def lookup_alone(case, keys, stash_fixed=False):
+    """Each key alone, as both lanes of its beat, under its own latency bound.
+
+    Lane 1 is a repeat, so only lane 0 goes to a bank and both leave together.
+    Only lane 0 counts in the latency report. The pass starts after the
+    build status beat, since a lookup taken while the build pass drains
+    waits behind it.
+    """
+    case.wait_output()
+    case.rewrite()
+    for index, key in enumerate(keys):
+        case.latency_limit(case.latency_bound(key, stash_fixed))
+        case.send(dm.data_beat(key, key), last=index == len(keys) - 1, marks=MARK_SAMPLE)
+        case.wait_output(2)
+
+
+def crafted_chains(case):
+    """Chains whose stash keys arrive after their rows are full, so each sits in the stash in every order.
+
+    Bank 0 fills rows 100 to 105 with keys of home row 100, then its stash,
+    then twelve late keys in rows 106 and 107. Bank 1 fills rows 30 to 34, so
+    a miss of home row 30 reads five rows more. Bank 2 fills rows 200 to 205
+    and three stash entries. In bank 3, nine keys of home row 60 and eight of
+    each of rows 61 to 64 leave one key in row 65, so the last rows of the
+    chain hold keys of several home rows.
+    """
+    rows = {0: 100, 1: 30, 2: 200}
+    full_rows = {0: 6, 1: 5, 2: 6}
+    first = [key for bank, row in rows.items() for key in case.keys(full_rows[bank] * dm.SLOTS, bank=bank, row=row)]
+    first += case.keys(dm.SLOTS + 1, bank=3, row=60)
+    first += [key for row in range(61, 65) for key in case.keys(dm.SLOTS, bank=3, row=row)]
+    stashed = case.keys(dm.STASH_ENTRIES, bank=0, row=100) + case.keys(3, bank=2, row=200)
+    late = case.keys(12, bank=0, row=100)
+    misses = [key for bank, row in rows.items() for key in case.keys(4, bank=bank, row=row)]
+    misses += [key for row in range(60, 66) for key in case.keys(2, bank=3, row=row)] + case.keys(8)
+
+    case.window(0x2000_0000)
+    case.order_reason = ("each chain of more than five full rows holds keys of one home row, and its stash keys "
+                         "and late keys come after the rows are full, so any order gives the same stash and late count")
+    case.build()
+    case.edges(pairs_of(shuffled(case, first)), last=False)
+    case.wait_idle()
+    case.edges(pairs_of(stashed), last=False)
+    case.wait_idle()
+    case.edges(pairs_of(late))
+    lookup_alone(case, shuffled(case, first + stashed + late + misses), stash_fixed=True)
+    case.latency_report(crafted=True)
+
+
+def random_load(case, base, load, hits, misses):
+    """A table of random keys at this share of the 8,192 slots, and a fair draw of its keys and of misses.
+
+    The chains fall as the hash puts them. Where a key met six full rows,
+    the stash and late count depend on the order of inserts, so the bench
+    leaves the late count of the window free.
+    """
+    keys = case.keys(round(load * dm.BANKS * dm.TABLE_KEYS))
+    case.window(base)
+    case.build()
+    case.edges(pairs_of(keys))
+    if not case.model.order_free():
+        case.late_free = "a random table with six full rows in a row"
+    drawn = case.rng.sample(keys, hits) + case.keys(misses)
+    lookup_alone(case, shuffled(case, drawn))
+    case.latency_report()
 
 
 def case_latency():
     case = Case("latency", 2)
     case.power_on(4)
-    crafted = {0: (100, 56), 1: (30, 40), 2: (200, 51)}
-    bands = {bank: set(range(row - 12, row + 13)) for bank, (row, _) in crafted.items()}
-    chain_keys = {bank: case.keys(count, bank=bank, row=row) for bank, (row, count) in crafted.items()}
-    background = quiet_background(case, 4915 - sum(count for _, count in crafted.values()), bands)
-    case.window(0x2000_0000)
-    case.order_reason = "the crafted chains hold only keys of one home row each, so any order fills them alike"
-    case.build()
-    everything = background + [key for keys in chain_keys.values() for key in keys]
-    case.edges(pairs_of(shuffled(case, everything)))
-
-    # Deep and stashed keys first, then a sample of the rest, and a few misses
-    deep = [key for key in background if case.model.find(key)[1].depth >= 2]
-    shallow = case.rng.sample([key for key in background if key not in deep], 40)
-    misses = [key for key in case.keys(40, avoid=bands) if case.model.find(key)[1].depth <= dm.LAST_ROW_BEFORE_STASH][:16]
-    chosen = [key for keys in chain_keys.values() for key in keys] + deep + shallow + misses
-    by_bank = {bank: [key for key in chosen if dm.bank_of(key) == bank] for bank in range(dm.BANKS)}
-    beats = []
-    while any(by_bank.values()):
-        banks = sorted(by_bank, key=lambda bank: -len(by_bank[bank]))
-        first = by_bank[banks[0]].pop()
-        second = by_bank[banks[1]].pop() if by_bank[banks[1]] else first
-        beats.append((first, second))
-    # Repeats: the same key in both lanes, and in lane 0 of the next beat
-    for key in case.rng.sample(deep + shallow, 6):
-        other = case.rng.choice([k for k in shallow if dm.bank_of(k) != dm.bank_of(key)])
-        beats += [(key, key), (key, other), (key, other)]
-
-    case.wait_output()
-    case.latency_limit(dm.HOME_ROW_LATENCY + dm.LAST_ROW_BEFORE_STASH)
-    case.rewrite()
-    for index, (lane0, lane1) in enumerate(beats):
-        case.send(dm.data_beat(lane0, lane1), last=index == len(beats) - 1)
-        case.wait_output()
+    crafted_chains(case)
+    random_load(case, 0x2100_0000, 0.60, 400, 200)
+    random_load(case, 0x2200_0000, 0.75, 500, 250)
+    random_load(case, 0x2300_0000, 0.90, 600, 300)
     case.finish()
     return case
 
@@ -659,8 +734,101 @@ def case_resets():
     for access, kind in zip(FIRST_ACCESSES, ("reset", "both", "isolation")):
         reset_at_ready(case, kind)
         keys = first_access(case, access, keys)
+
+    # pwr_iso_en rising at the last edge at which the reset acts (no abort
+    # beat), at the first edge after it and later (one beat each), for one
+    # cycle and for twenty
+    base = 0x0009_0000
+    for length in (RESET_MINIMUM, RESET_MINIMUM + 1):
+        for delay in range(length, length + 4):
+            for cycles in (ISOLATION_MINIMUM, 20):
+                case.pulse(reset=(0, length), isolation=(delay, cycles))
+                case.wait_pulse()
+                full_window(case, base, 40)
+                base += 0x100
     case.finish()
     return case
+
+
+# Abort beats owed together
+GAPS = range(1, 25)
+SATURATION_RISES = 260
+DRAIN_RISES = 100
+
+
+def double_isolation(case, gap):
+    """pwr_iso_en high at one edge, low for gap edges, then high at one more."""
+    case.pulse(isolation=(0, ISOLATION_MINIMUM), settle=False)
+    case.idle(gap + 1)
+    case.pulse(isolation=(0, ISOLATION_MINIMUM), settle=False)
+
+
+def results_waiting(case, base, count, last, hold):
+    """A window whose rewrite results wait, from the last rewrite beat on, at an output held for hold cycles."""
+    keys = case.keys(count)
+    case.window(base)
+    case.build()
+    case.edges(pairs_of(keys))
+    case.rewrite()
+    beats = pairs_of(shuffled(case, keys))
+    case.edges(beats[:-1], last=False)
+    case.hold_output(hold)
+    case.edges(beats[-1:], last=last)
+
+
+def open_pass(case, base, rewrite_pass):
+    keys = case.keys(16)
+    case.window(base)
+    case.build()
+    if rewrite_pass:
+        case.edges(pairs_of(keys))
+        case.rewrite()
+    case.edges(pairs_of(keys), last=False)
+
+
+def isolation_gaps(case):
+    """Two rises of pwr_iso_en 1 to 24 cycles apart, mid-pass and with no window, with the output held and free.
+
+    Each rise owes its own abort beat. With the output held, the second rise
+    meets the first one's beat still waiting.
+    """
+    for gap in GAPS:
+        case.mode(100, 0, 0)
+        results_waiting(case, 0x0020_0000 + gap, 16, False, gap + 40)
+        case.idle(4)
+        double_isolation(case, gap)
+        case.wait_pulse()
+        case.wait_output()
+
+        open_pass(case, 0x0021_0000 + gap, gap % 2 == 0)
+        double_isolation(case, gap)
+        case.wait_pulse()
+        case.wait_output()
+
+        for hold in (gap + 20, 0):
+            case.noop()
+            if hold:
+                case.hold_output(hold)
+            double_isolation(case, gap)
+            case.wait_pulse()
+            case.wait_output()
+
+
+def slice_sweep(case):
+    """A sequence error in an open pass, with pwr_iso_en rising 0 to 5 cycles after it is offered.
+
+    Either beat may stand for the other only while the packet is in the input
+    slice, so with more than one beat accepted after it both abort beats come.
+    """
+    for delay in range(6):
+        for followers in range(3):
+            open_pass(case, 0x0024_0000 + 4 * delay + followers, (delay + followers) % 2 == 1)
+            case.pulse(isolation=(delay, ISOLATION_MINIMUM), settle=False)
+            case.configure(dm.BUILD_START)
+            for _ in range(followers):
+                case.noop()
+            case.wait_pulse()
+            case.wait_output()
 
 
 # Isolation: pwr_iso_en alone, with rst_n, and the first access after each
@@ -771,6 +939,59 @@ def case_isolation():
     case.pulse(isolation=(100, 5))
     case.wait_pulse()
     full_window(case, 0x001A_0000, 400, extra_lookups=100)
+
+    # Two one-cycle pulses three edges apart while the last results of a
+    # rewrite pass wait at a held output: two abort beats after them
+    results_waiting(case, 0x001D_0000, 40, True, 48)
+    case.idle(4)
+    double_isolation(case, 2)
+    case.wait_pulse()
+    case.wait_output()
+
+    # A sequence error in a rewrite pass whose results wait, then isolation
+    # 20 cycles later. Two no-operation packets follow the error, so that it
+    # has left the input slice before the rise.
+    results_waiting(case, 0x001E_0000, 40, False, 60)
+    case.build()
+    case.noop()
+    case.noop()
+    case.idle(17)
+    case.pulse(isolation=(0, ISOLATION_MINIMUM), settle=False)
+    case.wait_pulse()
+    case.wait_output()
+
+    # More rises than abort beats can wait, with a result beat held at the output
+    results_waiting(case, 0x001F_0000, 40, True, 2 * SATURATION_RISES + 80)
+    case.idle(4)
+    for _ in range(SATURATION_RISES):
+        case.pulse(isolation=(0, ISOLATION_MINIMUM), settle=False)
+        case.idle(2)
+    case.wait_pulse()
+    case.wait_output()
+
+    # The same rises with the output register empty at the first: its beat
+    # loads there and 255 more wait behind it (256 abort beats)
+    case.hold_output(2 * SATURATION_RISES + 80)
+    case.idle(4)
+    for _ in range(SATURATION_RISES):
+        case.pulse(isolation=(0, ISOLATION_MINIMUM), settle=False)
+        case.idle(2)
+    case.wait_pulse()
+    case.wait_output()
+
+    # Rises that go on while the output takes the abort beats owed, so that
+    # a new one arrives as an owed one leaves
+    results_waiting(case, 0x0023_0000, 40, True, DRAIN_RISES)
+    case.idle(4)
+    for _ in range(DRAIN_RISES):
+        case.pulse(isolation=(0, ISOLATION_MINIMUM), settle=False)
+        case.idle(2)
+    case.wait_pulse()
+    case.wait_output()
+
+    isolation_gaps(case)
+    slice_sweep(case)
+    full_window(case, 0x0022_0000, 200)
     case.finish()
     return case
 
@@ -1150,9 +1371,101 @@ def case_misses():
 
 
 # Configuration mid-pass, sequence errors and discarded beats
+def stale_result_repeats(case, base):
+    """Rewrite repeats whose first copy's tag still stands in a bank's result register.
+
+    Each pass restarts the tags at 0, and the result registers keep the last
+    lookup's tag, key outcome and local ID. In bank b the pair of passes
+    first leaves tag 0 in bank b+1 and tag 1 in bank b, then sends a miss of
+    bank b as tag 0 with a twin and two repeats, then a hit of bank b in the
+    same way. The repeats must wait for their own bank's result.
+    """
+    hits = [case.keys(6, bank=bank) for bank in range(4)]
+    misses = [case.key(bank=bank) for bank in range(4)]
+    case.window(base)
+    case.build()
+    case.edges(pairs_of([key for group in hits for key in group]))
+    for bank in range(4):
+        other = (bank + 1) % 4
+        case.rewrite()
+        case.edges([(hits[other][0], hits[bank][1])])
+        for leader in (misses[bank], hits[bank][2]):
+            case.rewrite()
+            case.edges([(leader, leader), (leader, leader)])
+    case.wait_output()
+
+
+def deep_hit_repeats(case, base):
+    """Repeats of keys that hit past their home row, with several first copies in flight.
+
+    A repeat leaves with its first copy's global ID and miss bit, which come
+    only from the last row that the first copy's lookup reads. Two new keys
+    of two banks a beat, each sent again in the next beat, keep several first
+    copies of all four banks waiting at once. A last pass sends each key in
+    both lanes and again in lane 0 of the next beat, beside a key of another
+    bank.
+    """
+    chains = [case.keys(20, bank=bank, row=40 + 16 * bank) for bank in range(4)]
+    keys = [chains[index % 4][index // 4] for index in range(80)]
+    case.window(base)
+    case.build()
+    case.edges(pairs_of(chains[0] + chains[1] + chains[2] + chains[3]))
+    for hold in (0, 40):
+        case.rewrite()
+        if hold:
+            case.hold_output(hold)
+        beats = []
+        for lane0, lane1 in pairs_of(shuffled(case, keys)):
+            beats += [(lane0, lane1), (lane0, lane1)]
+        case.edges(beats)
+    case.rewrite()
+    order = shuffled(case, keys)
+    beats = []
+    for index, key in enumerate(order):
+        other = next(candidate for candidate in order[index + 1:] + order
+                     if dm.bank_of(candidate) != dm.bank_of(key))
+        beats += [(key, key), (key, other)]
+    case.edges(beats)
+    case.wait_output()
+
+
+def drain_packets(case, base):
+    """Each kind of configuration packet right after the last build beat, while the pass drains.
+
+    The block holds the packet until the offsets are summed, and it then acts
+    as in the built state: a no-operation packet does nothing, a window start
+    begins a new window, a rewrite start opens the rewrite pass, and a build
+    start is a sequence error (abort beat, no window).
+    """
+    for opcode in (dm.NO_OPERATION, dm.WINDOW_START, dm.REWRITE_START, dm.BUILD_START):
+        keys = case.keys(300)
+        case.window(base + opcode)
+        case.build()
+        case.edges(pairs_of(keys))
+        case.configure(opcode, base=base + 0x10 + opcode, in_drain=True)
+        if opcode == dm.NO_OPERATION:
+            case.rewrite()
+            case.edges(pairs_of(shuffled(case, keys)))
+        elif opcode == dm.WINDOW_START:
+            case.build()
+            case.edges(pairs_of(keys[:100]))
+            case.rewrite()
+            case.edges(pairs_of(shuffled(case, keys)))
+        elif opcode == dm.REWRITE_START:
+            case.edges(pairs_of(shuffled(case, keys)))
+        else:
+            case.rewrite()
+            case.edges(pairs_of(keys[:40]))
+        case.wait_output(40)
+
+
 def case_sequence():
     case = Case("sequence", 9)
     case.power_on(3)
+
+    # Repeats whose first copy's tag is still in another bank's result register
+    stale_result_repeats(case, 0x08F0_0000)
+    deep_hit_repeats(case, 0x08F8_0000)
 
     # No-operation packets inside both passes, tlast on a configuration packet
     keys = case.keys(200)
@@ -1270,6 +1583,9 @@ def case_sequence():
     # Two window starts back to back: the second base counts
     case.window(0x1300_0000)
     full_window(case, 0x1400_0000, 150)
+
+    # Configuration packets that arrive while the build pass drains
+    drain_packets(case, 0x1500_0000)
 
     # A rewrite pass in the ready state, then a build start in the built state
     case.window(0x1100_0000)
