@@ -103,8 +103,9 @@ the build status beat and enters the built state.
 
 A rewrite pass start is accepted in the built state, and also in the ready
 state, where every lookup misses. A configuration packet that arrives while
-the build pass is still being drained is held, with ``s_axis_tready`` low,
-until the offsets are summed, and then acts as in the built state. Data beats
+the build pass is still being drained is accepted and held, with
+``s_axis_tready`` low behind it, until the offsets are summed, and then acts
+as in the built state. Data beats
 of the rewrite pass return one result for each ID. The beat with
 ``s_axis_tlast`` ends the pass, and the rewrite status beat follows the pass's
 last result. The window is then in the built state again,
@@ -123,8 +124,9 @@ engine still holds after an abort or a reset therefore arrive outside an open
 pass and produce no insert and no result.
 
 Every abort request sends an abort status beat of its own: each sequence error
-and every rise of ``pwr_iso_en``. Up to 255 abort beats can wait for the
-output, and a further abort request while 255 wait sends no beat.
+and every rise of ``pwr_iso_en``. Up to 255 abort beats can wait behind the
+output register, and a further abort request while 255 wait there sends no
+beat.
 
 The output stream
 -----------------
@@ -227,9 +229,23 @@ Local ID order within a bank           Free, dense from 0.
 Rewrite latency
 ---------------
 
-With no other traffic and the key within five rows of its home row or in the
-stash, a rewrite ID leaves at most 15 cycles after its input handshake (10 in
-its home row). A late key takes one more cycle for each further row.
+With no other traffic, a rewrite ID leaves 10 cycles after its input
+handshake, plus one cycle for each row that its lookup reads after the home
+row. The lookup compares the stash with every row read and ends at the row
+that holds the key, at the first row with an empty slot, or after 256 rows:
+
+===========================================  ==============================
+ID                                           Cycles
+===========================================  ==============================
+Key in the stash                             10
+Key in row d of its chain (home row d = 0)   10 + d
+Miss, first row with an empty slot is row d  10 + d
+Miss, every row full                         265
+===========================================  ==============================
+
+Keys within row 5 and misses that reach an empty slot by row 5 therefore
+leave within 15 cycles. A late key (stored past row 5) and a miss along a
+longer run of full rows take more.
 
 Reset and power sequence
 ------------------------
@@ -248,7 +264,9 @@ window registers: it aborts the window (abort status beat after the results
 already on their way), empties the bucket buffers and the repeat queue, and
 waits for the output to take the abort beats. ``pwr_iso_en`` may stay high for
 any number of cycles, and a pulse of one cycle is enough to start the
-sequence.
+sequence. An isolation also drops the beats that wait in the input slice,
+which can hold the beat accepted at the first edge at which ``pwr_iso_en`` is
+high and the one before it. A configuration packet among them does not act.
 
 The sequence sets ``iso_hold``, which closes the clamps on every bank output,
 and holds the banks' reset, with the bank ports' credit counters and boundary

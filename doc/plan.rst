@@ -187,12 +187,13 @@ resolves. Two copies of one new key then never both insert, and a chain never
 reads a row whose write is still pending. When the tracker is full the bank
 stops taking requests, which the top sees as missing credits.
 
-The stash bounds the rewrite latency. A build probe that has found rows 0 to 5
-of its chain full without the key puts the key in the stash instead of
-reading row 6. With the stash full the probe goes on along the chain, which is
-still correct but slower to look up, and the key is counted in ``sts_late``. A
-chain that has read all 256 rows ends. The key is dropped and the overflow bit
-is set, and in the rewrite pass that key is a miss.
+The stash shortens the rewrite latency of keys on long chains. A build probe
+that has found rows 0 to 5 of its chain full without the key puts the key in
+the stash instead of reading row 6. With the stash full the probe goes on
+along the chain, which is still correct but slower to look up, and the key is
+counted in ``sts_late``. A chain that has read all 256 rows ends. The key is
+dropped and the overflow bit is set, and in the rewrite pass that key is a
+miss.
 
 In the rewrite pass nothing is written, so ``probe_issue`` reads the next row
 in the cycle after a row whose eight valid bits are all set, without waiting
@@ -279,10 +280,16 @@ Offset add and output slice                 1
 Total, key in its home row or in the stash  10
 ==========================================  ======
 
-Each row further along the chain adds one cycle. The stash keeps keys within
-rows 0 to 5 of their chain unless it is full, which gives a worst case of
-10 + 5 = 15 cycles, the specification's limit. Only keys counted as late can
-take longer.
+Each row further along the chain adds one cycle, for hits and misses alike
+(Interface specification, Rewrite latency). The stash keeps keys within rows
+0 to 5 of their chain unless it is full, which gives 10 + 5 = 15 cycles, the
+specification's limit, for every key that is not late and every miss whose
+chain has an empty slot by row 5. Late keys, and misses along six or more full
+rows, take longer, and the architecture does not bound them: a lookup
+reads one row a cycle, and at high load the chains run past the stash. The
+requirement of at most 15 cycles for every ID is therefore missed. The
+``latency`` run of the bench measures it over tables at 60%, 75% and 90% load,
+and the README gives its figures.
 
 Floorplan
 ---------
@@ -596,8 +603,9 @@ Run                  Covers
                      edges mixed with source-ordered stretches of several hundred edges, a beat
                      every cycle and the output always ready. Its build pass gives the activity
                      for power.
-``latency``          One ID at a time over a table at 60% load, with chains built to reach
-                     five rows, the stash and late keys
+``latency``          One ID at a time, with idle cycles between: crafted chains through five
+                     rows, the stash and late keys, then random tables at 60%, 75% and 90%
+                     load, with hits, late keys and misses drawn without filtering
 ``resets``           ``rst_n`` at its 2-cycle minimum, alone and together with isolation, from a
                      random state, in mid-traffic in both passes, and an access in the first
                      cycle after each sequence ends
@@ -635,8 +643,8 @@ Figure                          Counted over                                    
                                 to 60%), from the first accepted beat of that third
 ``rewrite_ids_per_cycle``       IDs of the rewrite pass over the cycles from its first      At least 1.6
                                 accepted beat to its last output beat
-``rewrite_latency_cycles``      Worst input-to-output latency with one ID at a time, over   At most 15
-                                a table at 60% load
+``rewrite_latency_cycles``      Worst input-to-output latency over every ID of the          At most 15
+                                ``latency`` run, misses included
 ==============================  ==========================================================  ============
 
 The bank reset cannot be driven directly by the bench. It is exercised
