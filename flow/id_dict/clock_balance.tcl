@@ -120,11 +120,42 @@ proc register_tree_nets {root} {
   return $nets
 }
 
-# Each register file gets a driver of its own beside its clock pins. It is fed from
+# Nearest x of a VDD strap on the given layer that crosses y outside the macro's box,
+# in DBU
+proc supply_strap_x {x y layer box} {
+  set best ""
+  foreach wire [[[ord::get_db_block] findNet VDD] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$shape yMin] > $y || [$shape yMax] < $y} {
+        continue
+      }
+      set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {$centre >= [$box xMin] && $centre <= [$box xMax]} {
+        continue
+      }
+      if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+        set best $centre
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no VDD strap on $layer crosses y $y"
+  }
+  return $best
+}
+
+# Each register file gets a driver of its own near its clock pins. It is fed from
 # the path of the register tree down to the nearest leaf, at the first buffer from the
 # leaf up that reaches the lead ahead of the registers' mean with the driver. The
 # macros need 50 ps of hold on every input, and the early clock gives most of it
 # without hold buffers.
+#
+# The driver stands on the nearest VDD strap column rather than at the pins. The pins
+# lie at a macro's corner, up to 6.6 um along the rail from the nearest strap, and a
+# BUFx12 at that rail's end dropped 13.1 mV on VDD in top run 18 (limit 12.6).
 proc drive_register_files {pins root lead corner master driver_delay} {
   set registers [mean_clock_arrival clk $corner]
   set wanted [expr {$registers - $lead - $driver_delay}]
@@ -175,7 +206,10 @@ proc drive_register_files {pins root lead corner master driver_delay} {
       }
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    set driver [clock_buffer clkbuf_$name $master $pin_x $pin_y]
+    set macro_box [[[lindex $macro_pins 0] getInst] getBBox]
+    set strap_x [supply_strap_x $pin_x $pin_y M5 $macro_box]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set driver [clock_buffer clkbuf_$name $master [expr {$strap_x - $width / 2}] $pin_y]
     [$driver findITerm A] connect $net
     set leaf [clock_net clk_$name]
     [$driver findITerm Y] connect $leaf
