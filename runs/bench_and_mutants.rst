@@ -64,3 +64,62 @@ run fail on a bucket buffer that stops storing, through its rate floor.
 ``scatter.sv:147``, ``dict_bank.sv:368`` and ``rsp_queue.sv:122`` still
 survive, with ``bank_port.sv:82`` (``open`` stuck at 1), which only the
 gate-level power-cut simulation can show.
+
+Abort beats, reset edge and the latency run (commit 906df8d)
+------------------------------------------------------------
+
+Two faults of the top were found by stimulus outside the bench.
+An abort request that came while an abort beat waited was merged into it,
+so two rises of ``pwr_iso_en``, or a sequence error and then a rise, gave
+one abort beat. A rise of ``pwr_iso_en`` at the first edge after a reset
+gave none. The bench now owes one abort beat for every abort request and
+fails when ``pwr_dict_ready`` rises with one owed. On the RTL of 6742d1f,
+before the mends of 3bd72ec, its new cases fail:
+
+.. code-block:: text
+
+   fail run/test=isolation: ERROR pwr_dict_ready rose with 1 abort beats not taken at cycle 11534
+   fail run/test=resets: ERROR pwr_dict_ready rose with 1 abort beats not taken at cycle 119866
+
+Each case alone failed there too (two pulses, a sequence error then a
+pulse, the gap sweep, pulses during the drain, 255 owed beats, and a rise at
+the first and second edge after resets of 2 and 3 cycles); all pass on
+3bd72ec.
+
+The ``latency`` run had filtered its misses to probes that end by row 5 and
+stopped its crafted chains where the stash takes over, so its figure was 15
+by construction. It now draws keys and misses of random tables at 60%, 75%
+and 90% load without filtering, each ID under its own bound from the model.
+Its INFO lines on 906df8d:
+
+==========================  ====================  =====================  =========
+Table                       IDs (hits, misses)    Over 15 (hits, misses)  Worst
+==========================  ====================  =====================  =========
+Crafted chains (2.4% load)  232 (200, 32)         12, 8                  17
+Random, 60% load            600 (400, 200)        0, 0                   13
+Random, 75% load            750 (500, 250)        0, 2                   17
+Random, 90% load            900 (600, 300)        14, 87                 32
+==========================  ====================  =====================  =========
+
+The goal of at most 15 cycles therefore fails (32), and it is listed in
+signoff/pending. The new run no longer sent the repeats that killed
+``repeat_queue.sv:202`` (``bank_match`` stuck at 1), which then survived.
+Repeats of keys that hit past their home row, in the ``sequence`` run, kill
+it again (``ERROR tag 74: miss bit 1, expected 0``).
+
+Sign-off of top run 18 on 906df8d: mutants 29 of 30 (one more proved
+equivalent) and 19 of 20, with ``scatter.sv:147`` and ``bank_port.sv:82``
+surviving as before; coverage 100% of 1,026 lines and 428 branches; bench
+14 of 14. The bank's run gives 30 of 30 and 19 of 20 (``dict_bank.sv:369``,
+the clear's idle term, survives).
+
+Checks seen to fail on bad input: the latency bounds lowered by one cycle
+(``tag 4 left 17 cycles ..., over 16``), an isolation beat with its
+overflow bits set (``isolation abort beat with overflow bits or counts``),
+a count of owed beats one too high (``unexpected status beat``), a build
+start during the drain taken as if it did not act (``unexpected status
+beat``), and the input slice's allowance removed (``pwr_dict_ready rose
+with 1 abort beats not taken``).
+
+Weakness: the bench leaves the late count unchecked in the random tables
+at 75% and 90% load, where it depends on the order of inserts.

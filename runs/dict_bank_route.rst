@@ -926,3 +926,25 @@ run 13's rows, figures and tree table stand for this run. Stage times:
 floorplan 14 s, grid 37 s, global placement 147 s, placement 62 s, clock
 tree 285 s, global route 415 s, route 722 s, ECO 558 s, closing ECO 348 s,
 final 48 s (two builds and CI ran side by side, against one pair in run 13).
+
+Run 15: the bank of release 1.2
+-------------------------------
+
+``make -j3 bank-views`` at commit 6742d1f on a new machine with an empty
+build folder, started at 15:31 UTC and not stopped, then ``make -j3 handoff
+RELEASE=1.2 HANDOFF_BANK_RUN="bank route run 15" HANDOFF_TOP_RUN="top run
+18"`` at commit 3bd72ec, which found every bank file up to date. No input of
+the bank's flow differs between 4161f76 and 3bd72ec (the changes are in the
+top's RTL and settings). ``scripts/stage_hashes.sh`` gave all 31 bank files
+byte for byte as in run 14 (runs/repeatability.rst), so run 13's rows,
+figures and tree table stand for this run. Stage times: floorplan 16 s, grid
+45 s, global placement 189 s, placement 73 s, clock tree 290 s, global route
+512 s, route 634 s, ECO 674 s, closing ECO 347 s, final 51 s, 47 minutes in
+all.
+
+Sign-off of the same database with the bench of commit 906df8d
+(``signoff run signoff/dict_bank.toml --record -j 5``): SIGNOFF PASS with 28
+checks, setup +17.8 ps at SS and hold +4.7 ps at FF as in run 14; mutants 30
+of 30 and 19 of 20 (the survivor is ``dict_bank.sv:369``, the clear's idle
+term, as before), coverage 100% of lines and branches, gate-level runs 22 of
+22.

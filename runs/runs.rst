@@ -134,6 +134,16 @@ id_dict_route (17)     id_dict    global route     -25.3       -329         +8.0
 id_dict_route (17)     id_dict    detailed route   -27.1       -920         -0.0       n/a       0       29,132       86,175 (79%)
 id_dict_route (17)     id_dict    ECO              -19.9       n/a          -1.6       n/a       0       29,204       86,183 (79%)
 id_dict_route (17)     id_dict    closing ECO      +7.1        0            +2.6       n/a       0       29,210       86,183 (79%)
+dict_bank_route (15)   dict_bank  clock tree       +2.7        0            +4.1       n/a       n/a     16,752       10,184 (53%)
+dict_bank_route (15)   dict_bank  global route     +25.3       0            +8.1       0         n/a     16,920       10,215 (53%)
+dict_bank_route (15)   dict_bank  detailed route   +2.6        0            -20.5      n/a       0       16,920       10,215 (53%)
+dict_bank_route (15)   dict_bank  ECO              +3.6        0            +4.7       n/a       0       16,986       10,220 (53%)
+dict_bank_route (15)   dict_bank  closing ECO      +17.8       0            +4.7       n/a       0       16,986       10,220 (53%)
+id_dict_route (18)     id_dict    clock tree       -11.9       -346         +9.0       n/a       n/a     29,406       86,181 (79%)
+id_dict_route (18)     id_dict    global route     -9.5        -99          +8.2       0         n/a     29,598       86,202 (79%)
+id_dict_route (18)     id_dict    detailed route   -13.1       -182         +4.6       n/a       0       29,598       86,202 (79%)
+id_dict_route (18)     id_dict    ECO              -7.8        n/a          +5.6       n/a       0       29,658       86,210 (79%)
+id_dict_route (18)     id_dict    closing ECO      +7.3        0            +5.0       n/a       0       29,676       86,211 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -167,7 +177,12 @@ also finds (runs/id_dict_route.rst, Run 15). Top run 16 is a trial of the
 changes made after the release build, on a copy of its build folder with the
 bank kept (runs/id_dict_route.rst, Run 16). Bank run 14 and top run 17 are the
 release build of commit 4161f76 (release 1.1), made as runs 13 and 15; the
-bank's databases are byte for byte run 13's, so its rows repeat. Second
+bank's databases are byte for byte run 13's, so its rows repeat. Bank run 15
+and top run 18 are the build of release 1.2 on a new machine with an empty
+build folder, the bank at commit 6742d1f and the top at 3bd72ec (the abort
+beat mends and the top flow's derate of 0.85 on the bank views); the bank's
+databases are again byte for byte run 13's (runs/dict_bank_route.rst, Run
+15; runs/id_dict_route.rst, Run 18). Second
 builds of both commits and their comparison with the first are in
 runs/repeatability.rst. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,
