@@ -9,31 +9,31 @@ macros fill a strip about 50 um tall along the south edge, where both stream
 ports come in. The banks run on VDD_DICT, which the board switches off between
 ingest jobs, and everything else runs on VDD. There is one clock, ``clk``.
 
-The views described here are those of release 1.1, commit 4161f76: bank
-route run 14 and top run 17, built by one ``make -j3 signoff`` from a fresh
-clone with an empty build folder (runs/runs.rst). Every figure below comes
-from that build unless another run is named. The release is signed off: the
-bank gives SIGNOFF PASS with 28 checks passing and the top with 29,
-``levels`` included, and both give SIGNOFF PASS with ``--release``. Every own
-check passes. Every open item is listed in signoff/pending.
+The views described here are those of release 1.2, commit 6098088: bank
+route run 15 and top run 19 (runs/runs.rst). Every figure below comes from
+that build unless another run is named. The release is not signed off. The
+bank gives SIGNOFF PASS, also with ``--release``. The top gives SIGNOFF OPEN,
+because the requirement of at most 15 cycles of rewrite latency for every ID
+is missed (Interface specification, Rewrite latency), and every other check
+of the top passes. Every own check passes. Every open item is listed in
+signoff/pending.
 
-A second build of the same commit, side by side with the first, gave all 51
-stage files of both levels byte for byte, the views and both GDS files
-included (Design review F36, runs/repeatability.rst). The SHA-1 sums in
-``MANIFEST`` name these views.
-
-An earlier commit, 086e37d, was first named release 1.1 and was not signed
-off; its views (bank route run 13, top run 15) are superseded. Its bank's
-databases and views are byte for byte those of bank route run 14.
+The bank's databases and views are byte for byte those of release 1.1
+(commit 4161f76, bank route run 14), whose second build gave all 51 stage
+files of both levels byte for byte (Design review F36,
+runs/repeatability.rst). The SHA-1 sums in ``MANIFEST`` name these views.
+Release 1.1 (top run 17) is superseded: its top lacks the RTL mends of
+release 1.2, and its latency run filtered the misses that show the latency
+miss.
 
 Views
 -----
 
 ``make handoff`` collects the views into ``build/handoff`` from the final
 stage of each level, after building whatever is out of date. The release and
-the recorded runs are named on the command line. For release 1.1 they were
-``RELEASE=1.1 HANDOFF_BANK_RUN="bank route run 14"`` and
-``HANDOFF_TOP_RUN="top run 17"``. ``make handoff`` stops if the top was
+the recorded runs are named on the command line. For release 1.2 they were
+``RELEASE=1.2 HANDOFF_BANK_RUN="bank route run 15"`` and
+``HANDOFF_TOP_RUN="top run 19"``. ``make handoff`` stops if the top was
 built against other bank views than the routed bank's.
 
 =============================  ==================================================================
@@ -83,11 +83,11 @@ files (``fakeregfile_64x64``, eight in the top) have no layout in the kit.
 They are empty cells in both GDS files and must be replaced by the real
 macros' layout. The top's GDS rule stops if any other cell is empty. In top
 run 9 the merged ``dict_bank`` cell held the same 10,021,215 shapes as
-``dict_bank.gds``, a count that was not made again for release 1.1. Both GDS
+``dict_bank.gds``, a count that was not made again for release 1.2. Both GDS
 files come from ``flow/common/stream.py``. It keeps the wire ends under 10 nm
 that the platform's stream script drops, and it writes no time stamps, so
-two streams of one DEF give the same file (Design review F34). Top run 17
-keeps three nets with such wire ends and bank route run 14 none, and LVS
+two streams of one DEF give the same file (Design review F34). Top run 19
+keeps four nets with such wire ends and bank route run 15 none, and LVS
 passes at both levels.
 
 No abstract of ``id_dict`` itself (LEF or Liberty) is made.
@@ -108,7 +108,7 @@ clock, uncertainty, derate, driving cell, load, case analysis and port budget
 is kept. Each port delay carries ``-reference_pin`` with the chosen register's
 clock pin, and a timer that reads the netlist and SPEF then counts from that
 pin's arrival at every corner. The head of each file names the database, the
-pin, the mean at each corner and how far the pin lies from it. In release 1.1
+pin, the mean at each corner and how far the pin lies from it. In release 1.2
 the pins are:
 
 ==========  ============  ================================================  ======================
@@ -117,12 +117,12 @@ Level       Mode          Reference pin                                     From
 ==========  ============  ================================================  ======================
 dict_bank   func          ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
 dict_bank   scan_shift    ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
-id_dict     func          ``g_bank[0].u_bank_port.req_key[51]$_DFF_P_/CLK`` +0.3, -0.4, -0.5 ps
-id_dict     scan_shift    ``g_bank[0].u_bank_port.req_key[51]$_DFF_P_/CLK`` +0.3, -0.4, -0.5 ps
+id_dict     func          ``u_repeat_queue.slot_tag[1][0]$_DFFE_PP_/CLK``   -0.8, -0.1, +0.7 ps
+id_dict     scan_shift    ``u_repeat_queue.slot_tag[1][0]$_DFFE_PP_/CLK``   -0.8, -0.1, +0.7 ps
 ==========  ============  ================================================  ======================
 
 The means at SS, TT and FF are 257.0, 187.8 and 150.4 ps in the bank and
-440.2, 323.6 and 257.2 ps at the top. Sign-off times one corner a session, so
+432.6, 318.9 and 254.2 ps at the top. Sign-off times one corner a session, so
 at each corner it takes the register nearest that corner's own mean. With the
 pins this close to the mean, the hand-off's budgets and sign-off's should
 differ by less than a picosecond, but that difference was not measured on the
@@ -147,7 +147,7 @@ and the worst setup and hold slack, at each corner, must lie within 0.05 ps
 of the same figures from the project's SDC on the final database in
 openroad. A file that sources another file fails. MANIFEST ends with the
 check's lines. No timer other than OpenSTA has read the files. In release
-1.1 the check gave:
+1.2 the check gave:
 
 ==========  ============  ==============================================================
 Level       Mode          Check
@@ -169,7 +169,7 @@ the folder.
 ``tests/cases/handoff`` (an output delay left out, a reference pin that does
 not exist, budgets from the ideal clock edge and a file that sources the
 sign-off install), and each must fail with the text on its ``expect`` line.
-In the own checks of release 1.1, with the views of bank route run 14, all
+In the own checks of release 1.2, with the views of bank route run 15, all
 four did.
 
 Supplies and bumps
@@ -207,7 +207,7 @@ Row (y, um)  Over                                     Bumps, west to east
 For static IR drop each bump feeds the two M9 straps of its own net under its
 pad, at the pad's centre row and 6 um above and below it, which gives six feed
 points a bump (``flow/id_dict/power_sources.toml``, which the grid stage
-writes, and which top run 17's grid stage wrote again unchanged).
+writes, and which top run 18's grid stage wrote again unchanged).
 The chip's bumps or redistribution layer must reach these straps at these
 sites for the figures below to hold.
 
@@ -220,21 +220,19 @@ drop).
 ==========  =====================  ========================================================
 Supply      Worst drop (estimate)  Where, and the limit
 ==========  =====================  ========================================================
-VDD         1.76% (12.3 mV)        A clock leaf buffer on the strip's top row beside a
-                                   register file (``clkbuf_leaf_80_clk_regs``, 163.5, 40.8
-                                   um), top limit 1.8%
-VSS         1.41% (9.9 mV)         A clock buffer in the strip (``clkbuf_3_2_0_clk_regs``,
-                                   123.6, 32.4 um), top limit 1.8%
+VDD         1.42% (10.0 mV)        Bank 2's key store register file (277.8, 28.8 um), top
+                                   limit 1.8%
+VSS         1.32% (9.2 mV)         At ``u_bank2``'s supply pins, top limit 1.8%
 VDD_DICT    1.22% (8.5 mV)         At ``u_bank1``'s supply pins, top limit 1.8%
 VDD_DICT    0.41% (2.9 mV)         Inside a bank, at the macro clock buffer
                                    (``clkbuf_macros``), bank limit 0.6%
 VSS         0.37% (2.6 mV)         Inside a bank, at the same buffer, bank limit 0.6%
 ==========  =====================  ========================================================
 
-The figures are from the sign-off runs of top run 17 and bank route run 14,
+The figures are from the sign-off runs of top run 19 and bank route run 15,
 over the bench's build pass (the peak workload). runs/id_dict_ir.png maps
-the strip's drop in top run 17.
-Sign-off counts 249.4 mW for the whole block and 43.6 mW for each bank on the
+the strip's drop in top run 19.
+Sign-off counts 249.3 mW for the whole block and 43.6 mW for each bank on the
 ``workload`` run at TT, both estimates for the same reason.
 
 Power-down and power-up
@@ -282,7 +280,7 @@ still holds when the block returns are accepted and discarded in the
 no-window state.
 
 The gate-level power cut of the own checks runs this sequence on the routed
-netlists of top run 17 and bank route run 14 (runs/own_checks.rst,
+netlists of top run 19 and bank route run 15 (runs/own_checks.rst,
 runs/power_cut.rst), once in the build pass and once in the rewrite pass.
 Every bank output is forced unknown just after the edge that follows E0 and
 stays so for 400 cycles. The supply then returns with every bank register and
@@ -300,26 +298,26 @@ constraints assume 27 ps of setup and 8 ps of hold uncertainty, 5% OCV on
 cells and wires, and 10% on the macros, whose views are typical-only.
 
 The insertion delay from the ``clk`` pin to the top's registers, from the
-clocks check of top run 17's sign-off (``report.json``, figures
+clocks check of top run 19's sign-off (``report.json``, figures
 ``clock_arrival_clk_func_SS`` to ``_FF`` and the port skew items), is the same
 in both modes:
 
 ======  ==========================  ============================  ======================================
 Corner  Mean register insertion     Port registers from the mean  Farthest port register
 ======  ==========================  ============================  ======================================
-SS      440.2 ps                    up to 25.8 ps (limit 45.5)    ``u_power_seq.wait_count[1]``,
-                                                                  466.1 ps
-TT      323.6 ps                    up to 21.2 ps                 ``u_power_seq.wait_count[1]``,
-                                                                  344.8 ps
-FF      257.2 ps                    up to 18.4 ps                 ``u_power_seq.wait_count[3]``,
-                                                                  275.6 ps
+SS      432.6 ps                    up to 24.3 ps (limit 45.5)    ``u_result_merge.queue_count[0][0]``,
+                                                                  456.9 ps
+TT      318.9 ps                    up to 24.0 ps                 ``g_bank[0].u_bank_port.req_key[0]``,
+                                                                  342.9 ps
+FF      254.2 ps                    up to 25.2 ps                 ``g_bank[0].u_bank_port.req_key[0]``,
+                                                                  279.4 ps
 ======  ==========================  ============================  ======================================
 
-The banks' registers are clocked 3.6 to 15.0 ps ahead of the top's at SS
-(``u_bank3`` the most) and 1.8 to 11.9 ps after them at FF, within the 30 ps
+The banks' registers are clocked 8.3 to 20.1 ps after the top's at SS and
+17.0 to 25.8 ps after them at FF (``u_bank1`` the most), within the 30 ps
 that the targets check allows (Design review F38). Flat timing passes with
-this skew. The clock slew at the top's registers is at most 33.6 ps at TT in
-sign-off (limit 60 ps) and 38.1 ps in the flow's own reading at the final
+this skew. The clock slew at the top's registers is at most 38.8 ps at TT in
+sign-off (limit 60 ps) and 42.9 ps in the flow's own reading at the final
 stage. The leaves of the input slice that the ECO delayed for setup are
 within these figures.
 
@@ -362,8 +360,8 @@ The west edge holds, south to north, ``pwr_iso_en``, ``pwr_dict_ready``,
 ``scan_out[i]`` in pairs for i = 0 to 9: 25 pins on M4 at a 1.44 um pitch, from
 y = 8.22 to 42.78 um. The committed file is what its script writes, and the
 placed pins of top run 15 follow it exactly on both edges (compared with the
-run's final DEF). Top run 17's floorplan database is byte for byte run 15's,
-so its pins stand where run 15's did.
+run's final DEF). The pins of top run 19 were not compared with the file
+again.
 
 Scan chains
 -----------
@@ -376,8 +374,8 @@ inverted.
 =====  ========  ===========  =====  ============
 Chain  Domain    Logic        Flops  Output
 =====  ========  ===========  =====  ============
-0      VDD       Top          2,389  Inverted
-1      VDD       Top          2,390  Not inverted
+0      VDD       Top          2,394  Not inverted
+1      VDD       Top          2,395  Inverted
 2      VDD_DICT  ``u_bank0``  2,389  Inverted
 3      VDD_DICT  ``u_bank0``  2,390  Not inverted
 4      VDD_DICT  ``u_bank1``  2,389  Inverted
@@ -389,7 +387,7 @@ Chain  Domain    Logic        Flops  Output
 =====  ========  ===========  =====  ============
 
 The scan check traced and shifted the chains on the routed netlists of top
-run 17 and bank route run 14 (runs/own_checks.rst), 23,895 flops in all, with
+run 19 and bank route run 15 (runs/own_checks.rst), 23,905 flops in all, with
 256 bits through each chain and none wrong or unknown. The lengths and
 inversions are from that check's output (``build/checks/scan/id_dict.log``
 and ``id_dict.trace.txt``), and the domain of each chain follows from its
@@ -437,9 +435,9 @@ on together with the clamps and the buffers ahead of them, and the port
 states and power state table against the power sequence of the Interface
 specification.
 
-In release 1.1 the UPF check passed at both levels on the final layouts of
-bank route run 14 and top run 17. It found the bank's 66,218 instances on
-VDD_DICT and VSS, the top's 114,791 on VDD and VSS with its four banks on
+In release 1.2 the UPF check passed at both levels on the final layouts of
+bank route run 15 and top run 19. It found the bank's 66,218 instances on
+VDD_DICT and VSS, the top's 115,634 on VDD and VSS with its four banks on
 VDD_DICT, and 268 bank outputs (260 under ``iso_dict_outputs`` and 8 under
 ``iso_dict_scan``) reaching 268 clamps on VDD and VSS. All 42 broken cases
 in ``tests/cases/upf`` failed as expected.
@@ -455,25 +453,25 @@ What was checked
 ----------------
 
 ===========================  ====================================================================
-Check                        Result in release 1.1 (bank route run 14, top run 17)
+Check                        Result in release 1.2 (bank route run 15, top run 19)
 ===========================  ====================================================================
-Sign-off                     SIGNOFF PASS at both levels, 28 checks in the bank and 29 in the
-                             top, ``levels`` included; SIGNOFF PASS with ``--release`` at both
+Sign-off                     Bank SIGNOFF PASS (28 checks, and 29 with ``--release``); top
+                             SIGNOFF OPEN, 28 checks passing, ``levels`` included, and
+                             ``goals`` open on the rewrite latency (32 cycles, at most 15)
 Equivalence                  The final netlist equals the synthesized one at both levels, with
                              ``scan_en`` at 0
-Setup at SS                  Bank +17.8 ps and top +7.1 ps in ``func`` (+2,836 and +2,503 ps in
+Setup at SS                  Bank +17.8 ps and top +7.1 ps in ``func`` (+2,836 and +1,736 ps in
                              ``scan_shift``), estimates on paths through a macro
-Hold                         Bank +4.7 ps and top +2.6 ps at FF in both modes, estimates on
+Hold                         Bank +4.7 ps and top +4.3 ps at FF in both modes, estimates on
                              paths through a macro
-Clocks                       Port skew at SS 29.0 ps (bank) and 25.8 ps (top), limit 45.5 ps.
-                             Clock slew at TT 47.8 and 33.6 ps, limit 60 ps
+Clocks                       Port skew 29.0 ps (bank, SS) and 25.2 ps (top, FF), limit 45.5 ps.
+                             Clock slew at TT 47.8 and 38.8 ps, limit 60 ps
 Slew and capacitance         No pin over its limit at either level
-Flat timing                  Setup +9.2 ps at SS in ``func`` and hold +4.3 ps at FF in
-                             ``scan_shift``. Across a bank boundary setup +42.4 ps at SS and
-                             hold +9.5 ps at FF
-Clock insertion across       Banks' registers 3.6 to 15.0 ps ahead of the top's at SS, limit
-levels                       30 ps
-Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 7.0% of 97,154
+Flat timing                  Setup +4.2 ps at SS and hold +4.7 ps at FF, both in ``func``.
+                             Across a bank boundary setup +79.6 ps at SS and hold +9.1 ps at FF
+Clock insertion across       Banks' registers up to 25.8 ps after the top's at FF, limit 30 ps
+levels
+Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 6.9% of 97,615
                              cells (limit 32%)
 Routing                      No marker at either level
 LVS                          No short or open at either level
@@ -486,7 +484,9 @@ Four-state RTL               No control output of the top or a bank unknown in 1
                              after reset
 UPF                          Passes at both levels (see Power intent)
 Hand-off SDC                 4 of 4 files pass, and the 4 broken cases fail
-Repeatability                A second build gave all 51 stage files byte for byte
+Repeatability                The bank's 31 stage files byte for byte those of release 1.1,
+                             whose second build gave all 51 files of both levels byte for
+                             byte; the top of release 1.2 was built once
 ===========================  ====================================================================
 
 Sign-off's figures are in runs/id_dict_signoff.rst and runs/dict_bank_signoff.rst,

@@ -992,3 +992,45 @@ marker (F37), and the targets check on the clock insertion across levels,
 and then failed flat timing on hold across a bank boundary, -3.7 ps at SS
 (F39), which the top SDCs' derate of the bank views closed in the release
 build.
+
+Changes for release 1.2
+-----------------------
+
+Release 1.2 changes two top RTL modules, the top's flow, and the bench. The
+bank is unchanged.
+
+* ``result_merge`` counts the abort beats owed, so every abort request gets
+  a beat of its own, and ``pwr_dict_ready`` waits for the last of them.
+  ``power_seq`` samples ``pwr_iso_en`` during reset too, so a rise at the
+  first edge after a reset sends its abort beat (Interface specification,
+  Window and pass sequence, and Reset and power sequence).
+* Top flow: the early derate on the bank views' arcs is 0.85, below the top
+  SDCs' 0.88 (F39), in every stage that repairs hold. It was 0.91, milder than
+  sign-off.
+* Top clock tree: each register file's clock driver stands on the nearest
+  VDD strap column instead of at the macro's corner, where its rail ran up to
+  6.6 um past the last strap (top run 18 failed sign-off with 1.87% on VDD).
+* Bench: the ``latency`` run draws late keys and misses without filtering,
+  at 60%, 75% and 90% load, so its figure shows the requirement's miss (Rate
+  and latency).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6098088: bank route run 15 and top run 19
+(runs/runs.rst). It is not signed off. The bank gives SIGNOFF PASS, also
+with ``--release``, and its databases are byte for byte release 1.1's. The
+top gives SIGNOFF OPEN: every check passes but ``goals``, which is open on
+the rewrite latency, 32 cycles against the specification's 15 (Rate and
+latency). Every own check passes. Figures of the build:
+
+* Top: setup +7.1 ps at SS, hold +4.3 ps at FF, register clock insertion
+  432.6 ps at SS and 254.2 ps at FF (mean), port skew 25.2 ps, IR drop 1.42%
+  on VDD, 1.32% on VSS and 1.22% on VDD_DICT, 29,671 cells.
+* Across levels: the banks' registers 8.3 to 20.1 ps after the top's at SS
+  and 17.0 to 25.8 ps after them at FF (targets check, at most 30 ps); flat
+  timing setup +4.2 ps and hold +4.7 ps, +79.6 and +9.1 ps across a bank
+  boundary.
+
+Top run 18, at commit 3bd72ec with the register file drivers at the
+macros' corners, failed sign-off on VDD drop (1.87%).

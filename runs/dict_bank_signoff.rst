@@ -482,3 +482,24 @@ of its own, in the same clone after the make had ended:
 .. code-block:: text
 
    SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bank route run 15: the bank of release 1.2
+------------------------------------------
+
+``signoff run signoff/dict_bank.toml --record -j 5`` on bank route run 15,
+whose databases are byte for byte run 14's (runs/dict_bank_route.rst, Run
+15), with the bench of commit 906df8d. Every layout figure came out as in
+run 14. The bench's new latency run gives ``bench_rewrite_latency_cycles``
+32, which the bank's limits do not bound. Mutants 30 of 30 and 19 of 20,
+coverage 100% of lines and branches, gate-level runs 22 of 22.
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/dict_bank.toml --release -j 5`` with an output folder
+of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

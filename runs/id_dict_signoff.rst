@@ -535,3 +535,73 @@ of its own, in the same clone after the bank's release run:
 .. code-block:: text
 
    SIGNOFF PASS id_dict: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Top run 18: VDD drop at a register file clock driver
+----------------------------------------------------
+
+``signoff run signoff/id_dict.toml --record -j 8`` on top run 18 (commit
+3bd72ec's layout, the bench of 906df8d; runs/id_dict_route.rst, Run 18).
+Setup +7.3 ps at SS and hold +5.0 ps at FF; every check passed but two:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 582 s
+           fail drop/VDD: 1.8686 % (at most 1.8), 13.1 mV at
+           clkbuf_g_bank[0].u_bucket_buffer.u_info_store.u_macro (32.022, 40.77)
+   SIGNOFF FAIL id_dict (not signed off): 27 passed; failed: ir; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+``goals`` is open on ``bench_rewrite_latency_cycles`` (32, at most 15),
+which signoff/pending lists. The cause of the drop and its fix are in
+runs/id_dict_route.rst, Run 18.
+
+Top run 19: the top of release 1.2
+----------------------------------
+
+``signoff run signoff/id_dict.toml --record -j 9`` on top run 19 (commit
+6098088; runs/id_dict_route.rst, Run 19). ``levels`` read the report of bank
+route run 15's sign-off.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +7.1 ps at SS, ``counts[0]`` to ``distinct[13]``; hold +4.3 ps
+                          at FF, ``s_axis_tdata[25]`` to ``beat_key[89]``, +12.0 ps at TT,
+                          +12.1 ps at SS; both modes
+clocks          pass      port skew 25.2 ps at FF, 24.3 ps at SS (limit 45.5); clock slew
+                          38.8 ps at TT
+electrical      pass      no pin over a limit; worst data slew 283 ps at SS (limit 320)
+routing         pass      no marker, no short, no open (four nets keep M2 wire ends under
+                          10 DEF units)
+lvs, drc        pass      no short or open; no DRC marker on 231 of 1,152 windows
+ir              pass      VDD 1.42% (9.96 mV) at bank 2's key store register file (277.8,
+                          28.8), VSS 1.32%, VDD_DICT 1.22%; limit 1.8% (runs/id_dict_ir.png)
+levels          pass      the bank's report says PASS
+power           pass      249.3 mW at TT on the workload run, banks included
+goals           open      ``bench_rewrite_latency_cycles`` 32 (at most 15), listed in
+                          signoff/pending; the rates 1.815, 1.900 and 1.870 IDs a cycle
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF OPEN id_dict (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Mutants 29 of 30 (one more proved equivalent) and 19 of 20, coverage 100% of
+lines and branches, bench 14 of 14, gate-level runs 22 of 22. The register
+file drivers took the VDD drop from 1.87% in run 18 to 1.42%; the worst VDD
+point is now inside the strip's field at a register file, not at a rail's
+end.
+
+runs/id_dict_ir.png is this run's IR map (``python3 scripts/ir_map.py --ir
+build/signoff/id_dict/ir --sources flow/id_dict/power_sources.toml --out
+runs/id_dict_ir.png``).
+
+Release bars on top run 19
+--------------------------
+
+``signoff run signoff/id_dict.toml --release -j 8`` with an output folder of
+its own. With ``--release`` nothing may be open, so the pending latency goal
+fails:
+
+.. code-block:: text
+
+   SIGNOFF FAIL id_dict (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults

@@ -144,6 +144,11 @@ id_dict_route (18)     id_dict    global route     -9.5        -99          +8.2
 id_dict_route (18)     id_dict    detailed route   -13.1       -182         +4.6       n/a       0       29,598       86,202 (79%)
 id_dict_route (18)     id_dict    ECO              -7.8        n/a          +5.6       n/a       0       29,658       86,210 (79%)
 id_dict_route (18)     id_dict    closing ECO      +7.3        0            +5.0       n/a       0       29,676       86,211 (79%)
+id_dict_route (19)     id_dict    clock tree       -12.4       -364         +9.1       n/a       n/a     29,401       86,180 (79%)
+id_dict_route (19)     id_dict    global route     -10.0       -122         +8.2       0         n/a     29,598       86,203 (79%)
+id_dict_route (19)     id_dict    detailed route   -19.9       -522         +5.0       n/a       0       29,598       86,203 (79%)
+id_dict_route (19)     id_dict    ECO              -6.2        n/a          +6.3       n/a       1,042*  29,653       86,210 (79%)
+id_dict_route (19)     id_dict    closing ECO      +7.1        0            +4.3       n/a       0       29,671       86,212 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -182,7 +187,12 @@ and top run 18 are the build of release 1.2 on a new machine with an empty
 build folder, the bank at commit 6742d1f and the top at 3bd72ec (the abort
 beat mends and the top flow's derate of 0.85 on the bank views); the bank's
 databases are again byte for byte run 13's (runs/dict_bank_route.rst, Run
-15; runs/id_dict_route.rst, Run 18). Second
+15; runs/id_dict_route.rst, Run 18). Top run 18 failed sign-off on VDD drop.
+Top run 19 is run 18 again from the clock tree stage at commit 6098088, with
+each register file's clock driver on a VDD strap; its ECO row's marker count
+(1,042*) is the router's own report in the stage's session, and the closing
+ECO routed the 36 nets around them again and left none (runs/id_dict_route.rst,
+Run 19). Second
 builds of both commits and their comparison with the first are in
 runs/repeatability.rst. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,

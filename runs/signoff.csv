@@ -5,7 +5,7 @@ dict_bank,bench_build_start_ns,267.995
 dict_bank,bench_build_tail_ids_per_cycle,1.8998
 dict_bank,bench_cycles,13713
 dict_bank,bench_rewrite_ids_per_cycle,1.87
-dict_bank,bench_rewrite_latency_cycles,15
+dict_bank,bench_rewrite_latency_cycles,32
 dict_bank,cell_area_um2,3125.08
 dict_bank,core_area_um2,19370.7
 dict_bank,die_area_um2,19995.1
@@ -24,16 +24,16 @@ id_dict,bench_build_start_ns,267.995
 id_dict,bench_build_tail_ids_per_cycle,1.8998
 id_dict,bench_cycles,13713
 id_dict,bench_rewrite_ids_per_cycle,1.87
-id_dict,bench_rewrite_latency_cycles,15
-id_dict,cell_area_um2,4229.37
+id_dict,bench_rewrite_latency_cycles,32
+id_dict,cell_area_um2,4257.55
 id_dict,core_area_um2,109045
 id_dict,die_area_um2,110570
 id_dict,excepted_endpoints,0
 id_dict,exceptions,2
-id_dict,hold_slack_ns,0.002609
+id_dict,hold_slack_ns,0.004273
 id_dict,period_ns,0.909
-id_dict,power_mw,249.375
-id_dict,setup_slack_ns,0.007068
-id_dict,synth_cells,24762
-id_dict,timed_endpoints,21328
-id_dict,wire_length_um,306184
+id_dict,power_mw,249.333
+id_dict,setup_slack_ns,0.007148
+id_dict,synth_cells,24748
+id_dict,timed_endpoints,21368
+id_dict,wire_length_um,308973

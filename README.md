@@ -12,123 +12,129 @@ VDD_DICT) each hold a 2,048-slot linear-probing table in five 256x128 SRAM
 macros, with a tracker that serializes probes of one row and an eight-entry
 stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level of top run 17, release 1.1: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
+![Routed top level of top run 19, release 1.2: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
 
-Release 1.1 is commit 4161f76: bank route run 14 and top run 17
-(runs/runs.rst), made by one `make -j3 signoff SIGNOFF_FLAGS="--record -j
-12" RELEASE=1.1` in a fresh clone with an empty build folder, started once
-and not stopped, every layout stage at eight threads (23:04 to 01:57 UTC,
-2 h 53 min: layout and views of both levels 1 h 48 min, hand-off 2 min,
-the two sign-off runs 22 min, the own checks side by side 41 min), and
-then `signoff run --release` at each level with its own output folder.
-**Release 1.1 is signed off: SIGNOFF PASS at both levels, and SIGNOFF PASS
-with `--release` at both levels.**
+Release 1.2 is commit 6098088: bank route run 15 and top run 19
+(runs/runs.rst). The bank was built by `make -j3 bank-views` on a new
+machine with an empty build folder, and the top by `make -j3 handoff
+RELEASE=1.2` in the same folder, every layout stage at eight threads; make
+kept every bank stage, whose inputs had not changed. The sign-off runs and
+the own checks followed by hand, each level's `--release` run with its own
+output folder. **Release 1.2 is not signed off: the bank gives SIGNOFF PASS
+(also with `--release`), and the top gives SIGNOFF OPEN, because the
+requirement of at most 15 cycles of rewrite latency for every ID is missed
+(32 cycles at 90% table load; `bench_rewrite_latency_cycles` in
+signoff/pending).** Every other check of both levels passes, and so does
+every own check.
 
-- Bank (route run 14): SIGNOFF PASS, 28 checks passing, and SIGNOFF PASS
-  with `--release` (29 checks). Setup +17.8 ps at SS, hold +4.7 ps at FF,
-  port skew 29.0 ps, register clock spread 45.1 ps at SS.
-- Top (run 17): SIGNOFF PASS, 29 checks passing, `levels` and `lock`
-  included, and SIGNOFF PASS with `--release` (30 checks). Setup +7.1 ps at
-  SS, hold +2.6 ps at FF, routing clean, VDD drop 1.76%;
+- Bank (route run 15): SIGNOFF PASS, 28 checks passing, and SIGNOFF PASS
+  with `--release` (29 checks). Every bank database and view is byte for
+  byte those of release 1.1 (bank route run 14): setup +17.8 ps at SS, hold
+  +4.7 ps at FF, port skew 29.0 ps.
+- Top (run 19): SIGNOFF OPEN, 28 checks passing, `levels` and `lock`
+  included, and `goals` open on the latency alone; with `--release`, where
+  nothing may be open, SIGNOFF FAIL on `goals` alone. Setup +7.1 ps at SS,
+  hold +4.3 ps at FF, routing clean, VDD drop 1.42%;
   runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
-- Own checks, from the same make, all pass: scan shift at both levels,
-  four-state, flat timing (hold +4.3 ps, +9.5 ps across a bank boundary),
-  targets (clock insertion across levels 15.0 ps of 30), UPF (the project's
-  own reader of the supply lines stands in for the tool), the hand-off SDC
-  check and its broken cases, and the power cut. See runs/own_checks.rst.
-- A second build of the same commit, side by side, gave every one of the 51
-  stage files of both levels byte for byte, and so did a third in a clone at
-  a longer path (runs/repeatability.rst).
+- Own checks all pass: scan shift at both levels, four-state, flat timing,
+  targets, UPF (the project's own reader of the supply lines stands in for
+  the tool), the hand-off SDC check and its broken cases, and the power cut.
+  See runs/own_checks.rst.
 
-The first commit named release 1.1, 086e37d (bank route run 13, top run 15),
-was not signed off: its top failed `routing` on one router marker and the
-targets check on the clock insertion across levels. Commit 4161f76 adds the
-fixed environment of the stage sessions (Design review F36), the top's
-clock balance aim (F38), the final stage's reroute of router markers (F37)
-and the bank views' early derate in the top SDCs (F39). The commits after
-4161f76 change only run records, pictures, documents and the pending list.
+Release 1.2 mends two faults of the top that release 1.1 had. An abort
+request that came while an abort beat waited was merged into it, and a rise
+of `pwr_iso_en` at the first edge after a reset gave no abort beat. The top
+flow's early derate of the bank views, which stands in for the SDCs' in the
+stages that repair hold, is now 0.85, below the SDCs' 0.88; it was 0.91.
+Each register file's clock driver now stands on a VDD strap: top run 18,
+with the drivers at the macros' corners, failed sign-off with 1.87% of VDD
+drop. The bench's latency run no longer filters its misses, and shows the
+latency miss that release 1.1's run hid (its figure was 15 by construction).
+Release 1.1 (commit 4161f76, bank route run 14, top run 17) is superseded.
 
 ## Targets and measured figures
 
-Layout figures come from the sign-off runs of bank route run 14 and top run
-17, bench figures from their function checks, own-check figures from the
-same make's own-check step. Figures that rest on the typical-only macro views
-are estimates. `.ci/run` passed on clean checkouts of 086e37d, 0124820,
-487767d, 4161f76 (the release commit) and 83c7870 with an empty HOME (7
-of 7 steps).
+Layout figures come from the sign-off runs of bank route run 15 and top run
+19, bench figures from their function checks, own-check figures from
+`make -j3 own-checks` on the same build folder. Figures that rest on the
+typical-only macro views are estimates. `.ci/run` passed on clean checkouts
+of 4161f76 (release 1.1) and 6098088 (release 1.2) with an empty HOME (7 of
+7 steps).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Build rate at 60% load | at least 1.6 IDs a cycle | 1.815 | bench `workload` |
 | Build rate, last third | at least 1.6 IDs a cycle | 1.900 | bench `workload` |
 | Rewrite rate | at least 1.6 IDs a cycle | 1.870 | bench `workload` |
-| Rewrite latency | at most 15 cycles | 15 | bench `latency` |
+| Rewrite latency | at most 15 cycles for every ID | **missed**: 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600); crafted late keys 17 at any load (listed in signoff/pending) | bench `latency` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
-| Bank setup at SS | 0 ps or better | +17.8 ps (the same database as run 13) | bank sign-off |
+| Bank setup at SS | 0 ps or better | +17.8 ps (the same database as runs 13 and 14) | bank sign-off |
 | Bank hold | 0 ps or better | +4.7 ps at FF, +12.6 ps at TT, +20.2 ps at SS | bank sign-off |
 | Bank routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | bank sign-off |
-| Top setup at SS | 0 ps or better | +7.1 ps (run 15: +5.8 ps) | top sign-off |
-| Top hold | 0 ps or better | +2.6 ps at FF, +6.8 ps at TT, +10.0 ps at SS (the bank views derated 0.88 early, F39) | top sign-off |
+| Top setup at SS | 0 ps or better | +7.1 ps (run 18: +7.3 ps) | top sign-off |
+| Top hold | 0 ps or better | +4.3 ps at FF, +12.0 ps at TT, +12.1 ps at SS (the bank views derated 0.88 early, F39) | top sign-off |
 | Top routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | top sign-off |
 | Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 16,986 placed | bank `size`, `placement` |
-| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,762 synthesized, 29,210 placed | top `size`, `placement` |
+| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,748 synthesized, 29,671 placed | top `size`, `placement` |
 | Outline | bank at most 20,200 um2, top at most 112,000 um2 | 19,995 and 110,570 um2 | `goals` |
-| SLVT share | at most 32% | bank 6.8%, top 7.7%, whole design 7.0% of 97,154 cells | `make check-targets` |
+| SLVT share | at most 32% | bank 6.8%, top 7.4%, whole design 6.9% of 97,615 cells | `make check-targets` |
 | Bank utilization | 53% | 52.8% | `make check-targets` |
 | Channels between banks | at most 10 um | 9.95 um | `make check-targets` |
-| Clock insertion across levels | at most 30 ps | 15.0 ps at SS, bank 3 (run 15: 31.2 ps) | `make check-targets` |
-| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.76% (12.3 mV), VSS 1.41%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
+| Clock insertion across levels | at most 30 ps | 25.8 ps at FF, bank 1 after the top (release 1.1: 15.0 ps) | `make check-targets` |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.42% (10.0 mV; run 18: 1.87%), VSS 1.32%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
-| Flat timing, both netlists | 0 ps or better | setup +9.2 ps (func at SS), hold +4.3 ps (scan shift at FF); across a bank boundary setup +42.4 ps at SS, hold +9.5 ps at FF | `make check-flat-timing` |
-| Clock port skew | at most 45.5 ps | bank 29.0 ps, top 25.8 ps | sign-off at both levels |
-| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 33.6 ps (38.1 ps in the flow's reading, worst over its corners) | sign-off at both levels |
+| Flat timing, both netlists | 0 ps or better | setup +4.2 ps (func at SS), hold +4.7 ps (func at FF); across a bank boundary setup +79.6 ps at SS, hold +9.1 ps at FF | `make check-flat-timing` |
+| Clock port skew | at most 45.5 ps | bank 29.0 ps, top 25.2 ps | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 38.8 ps | sign-off at both levels |
 | Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
-| Top power over the build pass, TT | none (for IR) | 249.4 mW with the banks | top sign-off |
-| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); both pass `--release` | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
+| Top power over the build pass, TT | none (for IR) | 249.3 mW with the banks | top sign-off |
+| Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks, and `--release`); **top SIGNOFF OPEN** (28 checks pass, `goals` open on the latency) | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
 | Hand-off SDC read alone | every port and register constrained, port delays as the project's | PASS at both levels and modes (within 0.05 ps, `check_setup` clean); 4 broken cases fail | `make handoff`, `make check-handoff-sdc-cases` |
-| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (39 min) | `make check-power-cut` |
+| Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (33 min) | `make check-power-cut` |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
 ## What is closed and what is open
 
-Closed for release 1.1 (since the run of 9b495d8, bank route run 12 and top
-run 14):
+Closed for release 1.2 (since release 1.1, bank route run 14 and top run
+17):
 
-- Repeatable builds (Design review F33, F34, F36): mirroring runs in a
-  session of its own, the GDS has no time stamps, and every stage session
-  runs in a fixed environment. Two clean builds of 4161f76, side by side
-  with make command lines of different sizes, gave all 51 stage files of
-  both levels byte for byte.
-- The bank's register clock spread (F35): the macro trunk's feed buffer took
-  it from 64.7 to 45.1 ps at SS, and port skew from 37.1 to 29.0 ps.
-- The hand-off SDC stands alone: written from the final database with the
-  reference pin named, read back by OpenSTA from the hand-off folder alone,
-  and published only on a pass. The scan shift SDC holds `scan_en` on its
-  tree's pins, so that OpenSTA clocks the registers behind clock gates.
-- UPF: the project's own reader checks the supply lines against the final
-  layouts, so `check-upf` passes; the `upf` row stays, as no installed tool
-  reads those lines, and says what the reader does not check.
-- The top's router marker of 086e37d (F37): the final stage reroutes the
-  nets around any marker that the closing ECO leaves. Top run 17 had none
-  to reroute, so this reroute has still not acted inside a build.
-- Clock insertion across levels (F38): 15.0 ps in the release build, where
-  086e37d had 31.2 ps.
-- Hold across a bank boundary (F39): the bank views' single clock-to-output
-  arc is the bank's latest path, so the top SDCs derate the views 0.88
-  early; flat timing then passes with +9.5 ps across the boundary.
+- Abort beats: every abort request, each sequence error and every rise of
+  `pwr_iso_en`, now sends an abort beat of its own (up to 255 waiting), and
+  a rise at the first edge after a reset is no longer lost. The bench's new
+  cases fail on the RTL of release 1.1 and pass (runs/bench_and_mutants.rst).
+- The top flow repairs hold across a bank boundary at an early derate of
+  0.85 on the bank views, below sign-off's 0.88, where it used 0.91. The
+  top's hold at FF went from +2.6 to +4.3 ps.
+- The register file clock drivers stand on VDD straps: VDD drop 1.42%, where
+  top run 18 failed with 1.87% and release 1.1 had 1.76%.
+- The Interface specification gives every rewrite ID's latency, misses
+  included, and closes the gaps on abort beats, `pwr_dict_ready`,
+  `pwr_dict_idle`, the build drain and the miss count.
 
 Open:
 
-- The UPF supply lines are read by no installed tool (pending `upf`); the
-  project's own reader stands in.
-- Margins that remain small: top VDD drop 1.76% of 1.8%; the top's hold
-  +2.6 ps at FF in sign-off; flat timing hold +4.3 ps; top setup +7.1 ps at
-  SS.
-- Three top nets keep an M2 wire end under 10 DEF units after two reroutes
+- **The rewrite latency requirement is missed.** A lookup reads one row a
+  cycle, and the stash holds keys within row 5 only until it is full, so late
+  keys and misses along six or more full rows take longer than 15 cycles:
+  32 cycles at 90% table load, 17 at 75%, 13 at 60% in the bench's random
+  tables, and 17 on crafted late keys at any load (Design plan, Rate and
+  latency). It is listed in signoff/pending, and it is why the top is not
+  signed off.
+- The UPF supply lines are read by no installed tool (pending `upf`; OpenROAD
+  26Q2's `read_upf` was tried again and still stops at
+  `create_supply_port`); the project's own reader stands in.
+- Margins that remain small: the top's hold +4.3 ps at FF in sign-off; top
+  setup +7.1 ps at SS; flat timing setup +4.2 ps; the clock insertion across
+  levels 25.8 ps of 30 at FF (the banks late).
+- Four top nets keep an M2 wire end under 10 DEF units after two reroutes
   (the bank has none). The GDS keeps them, and LVS passes.
+- The final stage's marker reroute (F37) has not yet had a marker to act on
+  inside a build.
 - The bank views' SPEF files are one extraction for all three corners, as
   the kit has one set of extraction rules (doc/integration.rst).
+- The bench leaves the late count unchecked in the latency run's random
+  tables at 75% and 90% load, where it depends on the order of inserts.
 - Mutant survivors are listed in runs/bench_and_mutants.rst and
   runs/coverage.rst with their reasons.
 
