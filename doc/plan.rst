@@ -966,8 +966,10 @@ Release 1.1
 
 Release 1.1 is commit 4161f76: bank route run 14 and top run 17, one ``make
 -j3 signoff`` from a fresh clone with an empty build folder, started once and
-not stopped (runs/runs.rst). It is signed off: SIGNOFF PASS at both levels,
-and SIGNOFF PASS with ``--release`` at both levels; every own check passes.
+not stopped (runs/runs.rst). It was signed off: SIGNOFF PASS at both levels,
+and SIGNOFF PASS with ``--release`` at both levels; every own check passed.
+Its latency run filtered the misses that show the latency miss, so under
+the bench of release 1.2 its top would be open on that goal too.
 A second build of the commit, side by side, gave all 51 stage files of both
 levels byte for byte (runs/repeatability.rst). Figures of the release build:
 
