@@ -18,12 +18,14 @@ Release 1.2 is commit 6098088: bank route run 15 and top run 19
 (runs/runs.rst). The bank was built by `make -j3 bank-views` on a new
 machine with an empty build folder, and the top by `make -j3 handoff
 RELEASE=1.2` in the same folder, every layout stage at eight threads. Make
-kept every bank stage, whose inputs had not changed, and top run 19 redid
-the top from the clock tree stage of top run 18, the only stage whose input
-6098088 changed. The sign-off runs and `make -j3 own-checks` followed by
-hand, each level's `--release` run with its own output folder. The commits
-after 6098088 change only run records and documents. **Release 1.2 is not signed off: the bank gives SIGNOFF PASS
-(also with `--release`), and the top gives SIGNOFF OPEN, because the
+kept every bank stage, whose inputs had not changed, and top run 19 kept
+top run 18's stages up to placement and redid the clock tree stage, whose
+script 6098088 changed, and every stage after it. The sign-off runs and
+`make -j3 own-checks` followed by hand, each level's `--release` run with
+its own output folder. The commits after 6098088 change only run records,
+documents and the pending list. **Release 1.2 is not signed off: the bank
+gives SIGNOFF PASS (also with `--release`), and the top gives SIGNOFF OPEN,
+because the
 requirement of at most 15 cycles of rewrite latency for every ID is missed
 (32 cycles at 90% table load; `bench_rewrite_latency_cycles` in
 signoff/pending).** Every other check of both levels passes, and so does
