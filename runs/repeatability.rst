@@ -196,3 +196,13 @@ a fresh clone at a path 17 characters longer
 names "bank route run 14 (third build)" and "top run 17 (third build)", from
 02:24 to 04:15 UTC beside CI. Its ``make stage-hashes`` listing equals build
 C's in all 51 files.
+
+Bank route run 15 on a new machine
+----------------------------------
+
+The bank of release 1.2 was built on a new machine with an empty build
+folder (``make -j3 bank-views`` at 6742d1f). ``scripts/stage_hashes.sh``
+on its folder gave all 31 bank files byte for byte as in builds C and D
+above, from ``dict_bank/synth.v`` (d5ac61e1...) to ``dict_bank/final.odb``
+(139a57a8...) and the three Liberty views. The top of release 1.2 (top run
+19) was built once, so its repeatability was not checked again.
