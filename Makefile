@@ -152,3 +152,9 @@ signoff: handoff
 .PHONY: stage-hashes
 stage-hashes:
 	scripts/stage_hashes.sh $(BUILD) > $(BUILD)/stage_hashes.txt
+
+# Rewrite latency survey for the run records (runs/latency_survey.rst): repeats, and the
+# latency run's tables with other seeds. A measurement, not part of sign-off or CI.
+.PHONY: latency-survey
+latency-survey: $(CHECK_CELLS)
+	$(PYTHON) scripts/latency_survey.py --out $(BUILD)/latency_survey --cells $(CHECK_CELLS) --jobs $(THREADS)
