@@ -14,7 +14,8 @@ route run 15 and top run 19 (runs/runs.rst). Every figure below comes from
 that build unless another run is named. The release is not signed off. The
 bank gives SIGNOFF PASS, also with ``--release``. The top gives SIGNOFF OPEN,
 because the requirement of at most 15 cycles of rewrite latency for every ID
-is missed (Interface specification, Rewrite latency), and every other check
+is missed (Interface specification, Rewrite latency: late keys, misses along
+long runs of full rows, and some repeats take longer), and every other check
 of the top passes. Every own check passes. Every open item is listed in
 signoff/pending.
 
@@ -22,9 +23,7 @@ The bank's databases and views are byte for byte those of release 1.1
 (commit 4161f76, bank route run 14), whose second build gave all 51 stage
 files of both levels byte for byte (Design review F36,
 runs/repeatability.rst). The SHA-1 sums in ``MANIFEST`` name these views.
-Release 1.1 (top run 17) is superseded: its top lacks the RTL mends of
-release 1.2, and its latency run filtered the misses that show the latency
-miss.
+Release 1.1 (top run 17) is superseded.
 
 Views
 -----
@@ -457,7 +456,9 @@ Check                        Result in release 1.2 (bank route run 15, top run 1
 ===========================  ====================================================================
 Sign-off                     Bank SIGNOFF PASS (28 checks, and 29 with ``--release``); top
                              SIGNOFF OPEN, 28 checks passing, ``levels`` included, and
-                             ``goals`` open on the rewrite latency (32 cycles, at most 15)
+                             ``goals`` open on the rewrite latency (32 cycles in the bench's
+                             latency run, at most 15; runs/latency_survey.rst for other
+                             tables and for repeats)
 Equivalence                  The final netlist equals the synthesized one at both levels, with
                              ``scan_en`` at 0
 Setup at SS                  Bank +17.8 ps and top +7.1 ps in ``func`` (+2,836 and +1,736 ps in

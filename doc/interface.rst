@@ -229,10 +229,11 @@ Local ID order within a bank           Free, dense from 0.
 Rewrite latency
 ---------------
 
-With no other traffic, a rewrite ID leaves 10 cycles after its input
-handshake, plus one cycle for each row that its lookup reads after the home
-row. The lookup compares the stash with every row read and ends at the row
-that holds the key, at the first row with an empty slot, or after 256 rows:
+With no other traffic, a rewrite ID that is looked up in a bank leaves 10
+cycles after its input handshake, plus one cycle for each row that its lookup
+reads after the home row. The lookup compares the stash with every row read
+and ends at the row that holds the key, at the first row with an empty slot,
+or after 256 rows:
 
 ===========================================  ==============================
 ID                                           Cycles
@@ -243,9 +244,35 @@ Miss, first row with an empty slot is row d  10 + d
 Miss, every row full                         265
 ===========================================  ==============================
 
+A repeat (Requests that meet) is not looked up. It waits for its first
+copy's result and leaves as follows, with no traffic other than its first
+copy and the other lane of their beats. L is the first copy's latency from
+the table above, and g the idle cycles between the two input handshakes
+(0 for consecutive beats):
+
+=============================================  ================================================
+Repeat                                         Leaves
+=============================================  ================================================
+Lane 1 repeat of lane 0 in the same beat       In the output beat of its first copy (latency L),
+                                               or 3 cycles after it (L + 3) when another result
+                                               is ready for the output in the cycle in which
+                                               the first copy's result is
+Repeat in a later beat                         At the latest of: 3 cycles after its first copy,
+                                               7 cycles after its own input handshake, and 1
+                                               cycle after the repeat before it in the same
+                                               lane; alone, that is max(L + 2 - g, 7) cycles
+=============================================  ================================================
+
+So a repeat in the beat after its first copy takes L + 2 cycles, as does each
+further repeat in consecutive beats, and a repeat whose input handshake comes
+at most 4 cycles before its first copy leaves, or later, takes 7.
+
 Keys within row 5 and misses that reach an empty slot by row 5 therefore
-leave within 15 cycles. A late key (stored past row 5) and a miss along a
-longer run of full rows take more.
+leave within 15 cycles, and so do their repeats except these: a repeat in a
+later beat with L + 2 - g over 15 (up to 17 cycles, for a key in row 4 or 5),
+and a lane 1 repeat of a key in rows 3 to 5 that meets another result (16 to
+18 cycles). A late key (stored past row 5), a miss along a longer run of full
+rows, and their repeats take more.
 
 Reset and power sequence
 ------------------------

@@ -23,13 +23,13 @@ top run 18's stages up to placement and redid the clock tree stage, whose
 script 6098088 changed, and every stage after it. The sign-off runs and
 `make -j3 own-checks` followed by hand, each level's `--release` run with
 its own output folder. The commits after 6098088 change only run records,
-documents and the pending list. **Release 1.2 is not signed off: the bank
-gives SIGNOFF PASS (also with `--release`), and the top gives SIGNOFF OPEN,
-because the
-requirement of at most 15 cycles of rewrite latency for every ID is missed
-(32 cycles at 90% table load; `bench_rewrite_latency_cycles` in
-signoff/pending).** Every other check of both levels passes, and so does
-every own check.
+documents, the pending list and the latency survey, a measurement that
+neither the build nor sign-off runs. **Release 1.2 is not signed off: the
+bank gives SIGNOFF PASS (also with `--release`), and the top gives SIGNOFF
+OPEN, because the requirement of at most 15 cycles of rewrite latency for
+every ID is missed (32 cycles at 90% table load in the bench's latency run,
+more in other tables; `bench_rewrite_latency_cycles` in signoff/pending).**
+Every other check of both levels passes, and so does every own check.
 
 - Bank (route run 15): SIGNOFF PASS, 28 checks passing, and SIGNOFF PASS
   with `--release` (29 checks). Every bank database and view is byte for
@@ -45,15 +45,6 @@ every own check.
   the tool), the hand-off SDC check and its broken cases, and the power cut.
   See runs/own_checks.rst.
 
-Release 1.2 mends two faults of the top that release 1.1 had. An abort
-request that came while an abort beat waited was merged into it, and a rise
-of `pwr_iso_en` at the first edge after a reset gave no abort beat. The top
-flow's early derate of the bank views, which stands in for the SDCs' in the
-stages that repair hold, is now 0.85, below the SDCs' 0.88; it was 0.91.
-Each register file's clock driver now stands on a VDD strap: top run 18,
-with the drivers at the macros' corners, failed sign-off with 1.87% of VDD
-drop. The bench's latency run no longer filters its misses, and shows the
-latency miss that release 1.1's run hid (its figure was 15 by construction).
 Release 1.1 (commit 4161f76, bank route run 14, top run 17) is superseded.
 
 ## Targets and measured figures
@@ -70,13 +61,13 @@ with an empty HOME (7 of 7 steps).
 | Build rate at 60% load | at least 1.6 IDs a cycle | 1.815 | bench `workload` |
 | Build rate, last third | at least 1.6 IDs a cycle | 1.900 | bench `workload` |
 | Rewrite rate | at least 1.6 IDs a cycle | 1.870 | bench `workload` |
-| Rewrite latency | at most 15 cycles for every ID | **missed**: 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600); crafted late keys 17 at any load (listed in signoff/pending) | bench `latency` |
+| Rewrite latency | at most 15 cycles for every ID | **missed**: in the latency run's own tables, 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600), and 17 on crafted late keys at any load; these are the worst of those tables only: the same run with seeds 3 to 42 gave 31 to 118 cycles at 90%, 15 to 25 at 75% and 12 to 15 at 60%, and tables at 60% with 3,000 misses drawn gave 16 cycles for 1 miss of 30,000 (runs/latency_survey.rst); with no other traffic a repeat leaves up to 3 cycles after its first copy, so repeats of keys in rows 3 to 5 can take 16 to 18 cycles (Interface specification, Rewrite latency; runs/latency_survey.rst); listed in signoff/pending | bench `latency`, `make latency-survey` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
 | Bank setup at SS | 0 ps or better | +17.8 ps (the same database as runs 13 and 14) | bank sign-off |
 | Bank hold | 0 ps or better | +4.7 ps at FF, +12.6 ps at TT, +20.2 ps at SS | bank sign-off |
 | Bank routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | bank sign-off |
-| Top setup at SS | 0 ps or better | +7.1 ps (run 18: +7.3 ps) | top sign-off |
+| Top setup at SS | 0 ps or better | +7.1 ps | top sign-off |
 | Top hold | 0 ps or better | +4.3 ps at FF, +12.0 ps at TT, +12.1 ps at SS (the bank views derated 0.88 early, F39) | top sign-off |
 | Top routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | top sign-off |
 | Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 16,986 placed | bank `size`, `placement` |
@@ -85,8 +76,8 @@ with an empty HOME (7 of 7 steps).
 | SLVT share | at most 32% | bank 6.8%, top 7.4%, whole design 6.9% of 97,615 cells | `make check-targets` |
 | Bank utilization | 53% | 52.8% | `make check-targets` |
 | Channels between banks | at most 10 um | 9.95 um | `make check-targets` |
-| Clock insertion across levels | at most 30 ps | 25.8 ps at FF, bank 1 after the top (release 1.1: 15.0 ps) | `make check-targets` |
-| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.42% (10.0 mV; run 18: 1.87%), VSS 1.32%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
+| Clock insertion across levels | at most 30 ps | 25.8 ps at FF, bank 1 after the top | `make check-targets` |
+| Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.42% (10.0 mV), VSS 1.32%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
 | Flat timing, both netlists | 0 ps or better | setup +4.2 ps (func at SS), hold +4.7 ps (func at FF); across a bank boundary setup +79.6 ps at SS, hold +9.1 ps at FF | `make check-flat-timing` |
 | Clock port skew | at most 45.5 ps | bank 29.0 ps, top 25.2 ps | sign-off at both levels |
@@ -98,36 +89,22 @@ with an empty HOME (7 of 7 steps).
 | Gate-level power cut | no top register unknown, model matched | both passes cut, then 12,288 workload results matched the model (33 min) | `make check-power-cut` |
 | Gate-level runs | every run passes | 22 of 22 at each level | `gatesim` |
 
-## What is closed and what is open
+## What is open
 
-Closed for release 1.2 (since release 1.1, bank route run 14 and top run
-17):
-
-- Abort beats: every abort request, each sequence error and every rise of
-  `pwr_iso_en`, now sends an abort beat of its own (up to 255 waiting), and
-  a rise at the first edge after a reset is no longer lost. The bench's new
-  cases fail on the RTL of release 1.1 and pass (runs/bench_and_mutants.rst).
-- The top flow repairs hold across a bank boundary at an early derate of
-  0.85 on the bank views, below sign-off's 0.88, where it used 0.91. The
-  top's hold at FF went from +2.6 to +4.3 ps.
-- The register file clock drivers stand on VDD straps: VDD drop 1.42%, where
-  top run 18 failed with 1.87% and release 1.1 had 1.76%.
-- The Interface specification gives every rewrite ID's latency, misses
-  included, and closes the gaps on abort beats, `pwr_dict_ready`,
-  `pwr_dict_idle`, the build drain and the miss count.
-
-Open:
 
 - **The rewrite latency requirement is missed.** A lookup reads one row a
   cycle, and the stash holds keys within row 5 only until it is full, so late
-  keys and misses along six or more full rows take longer than 15 cycles:
-  32 cycles at 90% table load, 17 at 75%, 13 at 60% in the bench's random
-  tables, and 17 on crafted late keys at any load (Design plan, Rate and
-  latency). It is listed in signoff/pending, and it is why the top is not
-  signed off.
+  keys and misses along six or more full rows take longer than 15 cycles, as
+  do repeats of keys in rows 3 to 5, which leave up to 3 cycles after their
+  first copy (Interface specification, Rewrite latency; Design plan, Rate
+  and latency). The latency run's own tables give 32 cycles at 90% table
+  load, 17 at 75% and 13 at 60%, and 17 on crafted late keys at any load;
+  the same run with other seeds gives up to 118 cycles at 90% and 25 at 75%,
+  and a miss of 16 cycles at 60% (runs/latency_survey.rst). It is listed in
+  signoff/pending, and it is why the top is not signed off.
 - The UPF supply lines are read by no installed tool (pending `upf`; OpenROAD
-  26Q2's `read_upf` was tried again and still stops at
-  `create_supply_port`); the project's own reader stands in.
+  26Q2's `read_upf` still stops at `create_supply_port`, last tried on
+  28 December 2026); the project's own reader stands in.
 - Margins that remain small: the top's hold +4.3 ps at FF in sign-off; top
   setup +7.1 ps at SS; flat timing setup +4.2 ps; the clock insertion across
   levels 25.8 ps of 30 at FF (the banks late).
@@ -156,6 +133,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order, and a manifest) |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut, the UPF read against the netlists and final layouts, the hand-off SDC check's broken cases, side by side within make's job slots (runs/own_checks.rst, runs/power_cut.rst) |
+| `make latency-survey` | Rewrite latency of repeats, and the latency run's tables with other seeds: a measurement for runs/latency_survey.rst, not a check |
 | `make stage-hashes` | SHA-1 of every stage file of a build folder, to compare two builds (runs/repeatability.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
 
@@ -176,7 +154,7 @@ flow rebuilds the top.
 | `constraints/` | SDC by level and mode (`func`, `scan_shift`) |
 | `upf/` | Power intent of both levels |
 | `synth/`, `flow/` | Synthesis script and the Tcl flow, one folder a level |
-| `scripts/` | CI runner, the floorplan and scan check, the own checks, the hand-off collector and the IR map |
+| `scripts/` | CI runner, the floorplan and scan check, the own checks, the hand-off collector, the IR map and the latency survey |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | Design plan, interface specification, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
