@@ -246,33 +246,61 @@ Miss, every row full                         265
 
 A repeat (Requests that meet) is not looked up. It waits for its first
 copy's result and leaves as follows, with no traffic other than its first
-copy and the other lane of their beats. L is the first copy's latency from
-the table above, and g the idle cycles between the two input handshakes
-(0 for consecutive beats):
+copy, its other repeats and the other lane of their beats. A lane 1 repeat
+of lane 0 in the same beat is called a twin. L is the first copy's latency
+from the table above, and g the idle cycles between the input handshakes of
+the repeat and its first copy (0 for consecutive beats):
 
 =============================================  ================================================
 Repeat                                         Leaves
 =============================================  ================================================
-Lane 1 repeat of lane 0 in the same beat       In the output beat of its first copy (latency L),
+Twin                                           In the output beat of its first copy (latency L),
                                                or 3 cycles after it (L + 3) when another result
                                                is ready for the output in the cycle in which
                                                the first copy's result is
 Repeat in a later beat                         At the latest of: 3 cycles after its first copy,
-                                               7 cycles after its own input handshake, and 1
-                                               cycle after the repeat before it in the same
-                                               lane; alone, that is max(L + 2 - g, 7) cycles
+                                               1 cycle after the repeat in the same lane of the
+                                               beat before, and 7 cycles after its own input
+                                               handshake. The 7 cycles do not apply when the
+                                               repeat in the same lane of the beat before
+                                               leaves 5 or more cycles after this handshake, or
+                                               3 or more when it is a twin that left with its
+                                               first copy.
 =============================================  ================================================
 
-So a repeat in the beat after its first copy takes L + 2 cycles, as does each
-further repeat in consecutive beats, and a repeat whose input handshake comes
-at most 4 cycles before its first copy leaves, or later, takes 7.
+The repeats in one lane of successive beats, with or without idle cycles
+between the beats, wait together in the repeat queue and leave one a cycle.
+A repeat that joins repeats still waiting there can leave 6 cycles after its
+handshake, and one that waits alone takes at least 7. Alone, a repeat in a
+later beat therefore takes max(L + 2 - g, 7) cycles. In a run of repeats in
+consecutive beats each repeat takes L + 2 cycles, also where its handshake
+comes 4 or fewer cycles before its first copy leaves. For example, a key in
+row 4 followed by its repeats in lane 0 of the next three beats leaves after
+14 cycles, and the repeats leave after 16 cycles each, one a cycle.
+
+The rows hold where the repeats in later beats stand in one lane and a twin
+is followed by repeats in lane 1 only, and the latency survey
+(runs/latency_survey.rst) found every such repeat on its row. The output
+takes two results a cycle, the oldest waiting repeat first, then bank
+results, then the next repeat. Where a twin is followed by repeats in lane
+0, or repeats stand in both lanes of later beats, a repeat can therefore
+leave later than its row gives, and the repeat after it in the same lane can
+leave in the same cycle as it. The survey found such repeats at most 1 cycle
+off their rows, and twins at up to L + 4.
 
 Keys within row 5 and misses that reach an empty slot by row 5 therefore
-leave within 15 cycles, and so do their repeats except these: a repeat in a
-later beat with L + 2 - g over 15 (up to 17 cycles, for a key in row 4 or 5),
-and a lane 1 repeat of a key in rows 3 to 5 that meets another result (16 to
-18 cycles). A late key (stored past row 5), a miss along a longer run of full
-rows, and their repeats take more.
+leave within 15 cycles. Their repeats take longer in these cases:
+
+- a repeat in a later beat of a key in row 4 or 5, up to L + 2 cycles (16 or
+  17), which each repeat of a run in consecutive beats takes
+- a twin of a key in rows 3 to 5 that meets another result, and a repeat in
+  lane 1 of a later beat behind it, up to L + 3 cycles (16 to 18)
+- a twin followed by repeats in lane 0, and repeats in both lanes, of a key
+  in rows 2 to 5, which the survey found up to 1 cycle later than their rows
+  (16 cycles for a twin of a key in row 2)
+
+A late key (stored past row 5), a miss along a longer run of full rows, and
+their repeats take more.
 
 Reset and power sequence
 ------------------------

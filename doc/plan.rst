@@ -284,25 +284,30 @@ Each row further along the chain adds one cycle, for hits and misses alike
 (Interface specification, Rewrite latency). The stash keeps keys within rows
 0 to 5 of their chain unless it is full, which gives 10 + 5 = 15 cycles, the
 specification's limit, for every key that is not late and every miss whose
-chain has an empty slot by row 5. A repeat is not looked up: it waits in the
-repeat queue for its first copy's result, and leaves 3 cycles after it at
-the earliest (one cycle each to mark the leader slot done, to register the
-run as ready and to move it into the output queue), and 7 cycles after its
-own input handshake at the earliest. A lane 1 repeat of lane 0 in the same
-beat leaves beside its first copy when that result is alone at the output.
-So a repeat in the beat after its first copy takes 2 cycles more than the
-first copy, and a lane 1 repeat whose first copy meets another result 3
-more.
+chain has an empty slot by row 5.
+
+A repeat is not looked up. It waits in the repeat queue for its first copy's
+result and leaves 3 cycles after it at the earliest (one cycle each to mark
+the leader slot done, to register the run as ready and to move it into the
+output queue). The repeats in one lane of successive beats form a run, which
+moves one repeat a cycle. A repeat that starts a run leaves 7 cycles after its
+own input handshake at the earliest, and one that joins a run still waiting 6.
+A twin (a lane 1 repeat of lane 0 in the same beat) leaves beside its first
+copy when that result is alone at the output. So each repeat of a run in
+consecutive beats takes 2 cycles more than its first copy, a twin whose first
+copy meets another result 3 more, and the output, which takes two results a
+cycle, can hold a repeat back by a cycle where repeats stand in both lanes.
 
 Late keys, misses along six or more full rows and their repeats take longer
-than 15 cycles, and so do some repeats of keys in rows 3 to 5, those that
-the Interface specification lists under Rewrite latency. The architecture
-does not bound the first two: a lookup reads one row a cycle, and at high
-load the chains run past the stash. The requirement of at most 15 cycles for every ID is therefore missed. The
-``latency`` run of the bench measures isolated lookups over crafted chains
-and tables at 60%, 75% and 90% load, and the README gives its figures, with
-those of the latency survey (runs/latency_survey.rst), which times repeats
-and the same tables with other seeds.
+than 15 cycles, and so do some repeats of keys in rows 2 to 5, those that the
+Interface specification lists under Rewrite latency. The architecture does not
+bound the first two: a lookup reads one row a cycle, and at high load the
+chains run past the stash. The requirement of at most 15 cycles for every ID
+is therefore missed. The ``latency`` run of the bench measures isolated
+lookups over crafted chains and tables at 60%, 75% and 90% load, and the
+README gives its figures, with those of the latency survey
+(runs/latency_survey.rst), which times repeats and the same tables with other
+seeds.
 
 Floorplan
 ---------

@@ -6,7 +6,7 @@ generator of release 1.2 (unchanged since commit 6098088), on 28 December
 2026. scripts/latency_survey.py writes its cases from the case generator's
 helpers and runs the project's bench, built by Verilator with one added line
 that prints each tag's input cycle, output cycle and latency. Every one of
-its 74 bench runs ended in BENCH PASS: every result right, and every ID of
+its 114 bench runs ended in BENCH PASS: every result right, and every ID of
 the random tables within the model's bound for it. The survey is a
 measurement for this record and for the Interface specification's Rewrite
 latency; neither sign-off nor CI runs it. Given a cell model file that does
@@ -55,6 +55,42 @@ Beats                                           Repeats
 (K, K) four times                               twin with its first copy (L), then each pair of
                                                 repeats L + 2, one pair a cycle
 ==============================================  ==================================================
+
+Random runs of repeats
+----------------------
+
+The same settled dictionary, with K in row 0, 2, 3, 4 or 5, takes 40
+rewrite passes in each of 40 bench runs (seeds 1 to 8). Each pass sends 2 to
+6 beats, with 0 to 3 idle cycles between them (0 to 15 in about a third of
+the passes), in one of five kinds. The survey compares each repeat in a
+later beat with the Interface specification's row for it (Rewrite latency),
+taking the observed output cycles of the repeats before it, and each twin
+with the twin row.
+
+==============================  ======  ============  ================  ================  =======
+Kind                            Passes  Repeats in    Off their row     Twins off         Most
+                                        later beats   (-1, +1 cycles)   their row         cycles
+==============================  ======  ============  ================  ================  =======
+(K, P) beats, K in lane 0       320     960           0, 0              none sent         L + 2
+(P, K) beats, K in lane 1       320     934           0, 0              none sent         L + 2
+(K, K), then (P, K) beats       320     967           0, 0              0 of 320          L + 3
+(K, K), then (K, P) beats       320     965           14, 14            2 of 320, L + 4   L + 4
+Repeats in both lanes           320     1,470         18, 43            0 of 128          L + 3
+==============================  ======  ============  ================  ================  =======
+
+"Most cycles" is the longest latency of any repeat over its first copy's L.
+L + 4 came from the two twins off their row, both of a key in row 2 (16
+cycles). L + 3 came from twins that met another result at rows 2 to 5, from
+repeats in lane 1 behind such a twin, and, with repeats in both lanes, from
+repeats held back at the output at rows 0, 2, 4 and 5. Each of the 32
+repeats that left 1 cycle before its row left in the same cycle as the repeat
+before it in its lane.
+
+The row as it stood before this survey, with the 7 cycles after the handshake
+applied to every repeat, put 34 of the 960 lane 0 repeats and 28 of the 934
+lane 1 repeats a cycle later than they left (scored from the same logs). Each
+of those joined repeats still waiting in its lane and left 6 cycles after its
+handshake.
 
 The latency run's tables with other seeds
 ------------------------------------------

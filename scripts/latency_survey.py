@@ -11,6 +11,11 @@ latency, on cases written here from the case generator's own helpers:
   K in lane 0; and runs of repeats in consecutive beats in lane 0, lane 1
   and both lanes. These lookups have no latency bound; the bench checks
   their results.
+- random runs: passes of 2 to 6 beats with 0 to 3 or 0 to 15 idle cycles
+  between them, in five kinds (K's repeats in lane 0, in lane 1, a twin
+  then lane 0, a twin then lane 1, and repeats in both lanes of later
+  beats), each repeat's output cycle compared with the Interface
+  specification's row for a repeat in a later beat (predicted_exit).
 - tables: the latency run (its crafted chains and its random tables at 60%,
   75% and 90% load, with the same draws of hits and misses) with the case
   generator's seeds 3 to 42 in place of its own seed 2, and tables at 60%
@@ -29,6 +34,7 @@ import argparse
 import concurrent.futures
 import json
 import pathlib
+import random
 import re
 import shutil
 import subprocess
@@ -49,6 +55,10 @@ TABLE_SEEDS = range(3, 43)
 MISS_SEEDS = range(3, 13)
 DEPTHS = (0, 2, 3, 4, 5, 6)
 GAPS = range(0, 20)
+RUN_DEPTHS = (0, 2, 3, 4, 5)
+RUN_SEEDS = range(1, 9)
+RUN_KINDS = ("lane0", "lane1", "twin_lane0", "twin_lane1", "both")
+RUN_PASSES = 8
 
 
 def settled_dictionary(case, depth, bank=0, row=100):
@@ -116,6 +126,102 @@ RUNS = {
 }
 
 
+def random_run(rng, kind):
+    """Flags (K in lane 0, K in lane 1) for each beat, and the idle cycles before each beat.
+
+    Every K after the first beat is a repeat: the same lane of the beat
+    before, or lane 0 of its own beat, holds K.
+    """
+    n = rng.randint(2, 6)
+    longest = 15 if rng.random() < 0.3 else 3
+    gaps = [0] + [rng.randint(0, longest) for _ in range(n - 1)]
+    if kind == "lane0":
+        beats = [(1, 0)] * n
+    elif kind == "lane1":
+        beats = [(0, 1)] * n
+    elif kind == "twin_lane0":
+        beats = [(1, 1)] + [(1, 0)] * (n - 1)
+    elif kind == "twin_lane1":
+        beats = [(1, 1)] + [(0, 1)] * (n - 1)
+    else:
+        lane0_end = rng.randint(2, n)
+        lane1_start = rng.randint(0, lane0_end - 1)
+        beats = [(int(j < lane0_end), int(j >= lane1_start)) for j in range(n)]
+    return beats, gaps
+
+
+def random_runs_case(seed, depth):
+    case = gc.Case(f"survey_random_runs_{seed}_{depth}", 100 + seed)
+    rng = random.Random(1000 * seed + depth)
+    case.power_on(4)
+    key, others = settled_dictionary(case, depth)
+    case.latency_limit(100000)
+    passes = []
+    for index in range(RUN_PASSES * len(RUN_KINDS)):
+        kind = RUN_KINDS[index % len(RUN_KINDS)]
+        beats, gaps = random_run(rng, kind)
+        case.rewrite()
+        for j, (k0, k1) in enumerate(beats):
+            lane0 = key if k0 else others[(2 * j) % 6]
+            lane1 = key if k1 else others[(2 * j + 1) % 6]
+            case.send(dm.data_beat(lane0, lane1), last=j == len(beats) - 1, gap=gaps[j])
+        case.wait_output(4)
+        passes.append((kind, beats, gaps))
+    case.finish()
+    return case, passes
+
+
+def predicted_exit(beats, tags):
+    """Output cycle of each repeat in a later beat by the Interface specification's row.
+
+    At the latest of 3 cycles after the first copy, 1 cycle after the repeat
+    in the same lane of the beat before, and 7 cycles after its own input
+    handshake; the 7 cycles fall away when that repeat leaves 5 or more
+    cycles after the handshake, or 3 or more if it is a twin that left in its
+    first copy's output beat. Observed output cycles stand for the repeats
+    before it.
+    """
+    first_lane = 0 if beats[0][0] else 1
+    first_exit = tags[first_lane][1]
+    predicted = {}
+    for j in range(1, len(beats)):
+        for lane in (0, 1):
+            if not beats[j][lane]:
+                continue
+            handshake = tags[2 * j + lane][0]
+            before = 2 * (j - 1) + lane
+            has_before = beats[j - 1][lane] and before != first_lane
+            terms = [first_exit + 3]
+            after = 7
+            if has_before:
+                before_exit = tags[before][1]
+                terms.append(before_exit + 1)
+                twin_with_first = before == 1 and first_lane == 0 and before_exit == first_exit
+                if before_exit >= handshake + (3 if twin_with_first else 5):
+                    after = None
+            if after is not None:
+                terms.append(handshake + after)
+            predicted[2 * j + lane] = max(terms)
+    return predicted
+
+
+def trace(text, count=None):
+    """Passes of a log, each as {tag: (in, out, latency)}, grouped in input order; the last count if given."""
+    entries = sorted((int(start), int(tag), int(end), int(latency)) for tag, start, end, latency in
+                     re.findall(r"^TAGLAT tag (\d+) in (\d+) out (\d+) latency (\d+)", text, flags=re.M))
+    passes, current = [], {}
+    for start, tag, end, latency in entries:
+        if tag in current:
+            passes.append(current)
+            current = {}
+        current[tag] = (start, end, latency)
+    if current:
+        passes.append(current)
+    if count is None:
+        return passes
+    return passes[-count:] if len(passes) >= count else None
+
+
 def table_case(seed):
     """The latency run's case with another seed."""
     original = gc.Case
@@ -136,6 +242,12 @@ def miss_case(seed):
 
 def write_cases(folder):
     cases = []
+    runs = {}
+    for seed in RUN_SEEDS:
+        for depth in RUN_DEPTHS:
+            case, passes = random_runs_case(seed, depth)
+            cases.append(case)
+            runs[case.name] = (depth, passes)
     for depth in DEPTHS:
         cases += [repeat_case(kind, depth) for kind in ("next", "next1", "twin")]
     for depth in (0, 5):
@@ -144,7 +256,7 @@ def write_cases(folder):
     cases += [miss_case(seed) for seed in MISS_SEEDS]
     for case in cases:
         case.write(folder)
-    return [case.name for case in cases]
+    return [case.name for case in cases], runs
 
 
 def build_bench(out, cells):
@@ -180,22 +292,49 @@ def run_bench(binary, out, name):
     return name, text
 
 
-def trace(text):
-    """Passes of a repeat case, each as {tag: (in, out, latency)}, in the order of the passes."""
-    passes, current = [], {}
-    for match in re.finditer(r"^TAGLAT tag (\d+) in (\d+) out (\d+) latency (\d+)", text, flags=re.M):
-        tag, start, end, latency = map(int, match.groups())
-        if tag in current:
-            passes.append(current)
-            current = {}
-        current[tag] = (start, end, latency)
-    if current:
-        passes.append(current)
-    return passes
+def summarise_runs(results, runs):
+    """Repeats of the random runs against the row, by kind: counts, cycles off, most cycles by row."""
+    lines = ["Random runs: repeats in later beats against the row for a repeat in a later beat"]
+    counts = {kind: {"passes": 0, "repeats": 0, "off": {}, "most": {}, "twins": {}} for kind in RUN_KINDS}
+    for name, (depth, passes) in runs.items():
+        traced = trace(results[name], len(passes))
+        if traced is None:
+            sys.exit(f"FAIL survey: {name} gave fewer passes than the {len(passes)} sent")
+        for (kind, beats, gaps), tags in zip(passes, traced):
+            if sorted(tags) != list(range(2 * len(beats))):
+                sys.exit(f"FAIL survey: {name}, a {kind} pass: tags {sorted(tags)} unexpected")
+            entry = counts[kind]
+            entry["passes"] += 1
+            first_lane = 0 if beats[0][0] else 1
+            if beats[0] == (1, 1):
+                # the twin row: with its first copy, or 3 cycles later when another result left with the first copy
+                first_exit = tags[0][1]
+                met = any(tags[tag][1] == first_exit for tag in tags if tag > 1)
+                after = tags[1][1] - first_exit
+                label = "row" if after == (3 if met else 0) else f"off L{after:+d}"
+                entry["twins"][label] = entry["twins"].get(label, 0) + 1
+            for tag, cycle in predicted_exit(beats, tags).items():
+                entry["repeats"] += 1
+                off = tags[tag][1] - cycle
+                entry["off"][off] = entry["off"].get(off, 0) + 1
+            for j, beat in enumerate(beats):
+                for lane in (0, 1):
+                    if beat[lane] and (j, lane) != (0, first_lane):
+                        most = entry["most"]
+                        most[depth] = max(most.get(depth, 0), tags[2 * j + lane][2] - tags[first_lane][2])
+    for kind in RUN_KINDS:
+        entry = counts[kind]
+        off = ", ".join(f"{value:+d}: {entry['off'][value]}" for value in sorted(entry["off"]))
+        most = " ".join(f"row {depth}: L{entry['most'][depth]:+d}" for depth in sorted(entry["most"]))
+        twins = ", ".join(f"{label}: {entry['twins'][label]}" for label in sorted(entry["twins"]))
+        lines.append(f"  {kind}: {entry['passes']} passes, {entry['repeats']} repeats in later beats, "
+                     f"cycles off the row ({off}); twins against their row ({twins or 'none'}); "
+                     f"most cycles over the first copy's L, any repeat: {most}")
+    return lines
 
 
-def summarise(results):
-    lines = []
+def summarise(results, runs):
+    lines = summarise_runs(results, runs)
     for kind, label in (("next", "K in lane 0, then in lane 0 of a later beat"),
                         ("next1", "K in lane 1, then in lane 1 of a later beat"),
                         ("twin", "K in both lanes, then in lane 0 of a later beat")):
@@ -246,7 +385,7 @@ def main():
         shutil.rmtree(out)
     (out / "tests" / "cases").mkdir(parents=True)
     (out / "logs").mkdir()
-    names = write_cases(out / "tests" / "cases")
+    names, runs = write_cases(out / "tests" / "cases")
     binary = build_bench(out, pathlib.Path(options.cells).resolve())
     results = {}
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
@@ -254,7 +393,7 @@ def main():
             if text is None:
                 sys.exit(f"FAIL survey: {name} did not pass the bench, see {out / 'logs' / (name + '.log')}")
             results[name] = text
-    lines = summarise(results)
+    lines = summarise(results, runs)
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 

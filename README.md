@@ -62,7 +62,7 @@ steps).
 | Build rate at 60% load | at least 1.6 IDs a cycle | 1.815 | bench `workload` |
 | Build rate, last third | at least 1.6 IDs a cycle | 1.900 | bench `workload` |
 | Rewrite rate | at least 1.6 IDs a cycle | 1.870 | bench `workload` |
-| Rewrite latency | at most 15 cycles for every ID | **missed**: in the latency run's own tables, 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600), and 17 on crafted late keys at any load; these are the worst of those tables only: the same run with seeds 3 to 42 gave 31 to 118 cycles at 90%, 15 to 25 at 75% and 12 to 15 at 60%, and tables at 60% with 3,000 misses drawn gave 16 cycles for 1 miss of 30,000 (runs/latency_survey.rst); with no other traffic a repeat leaves up to 3 cycles after its first copy, so repeats of keys in rows 3 to 5 can take 16 to 18 cycles (Interface specification, Rewrite latency; runs/latency_survey.rst); listed in signoff/pending | bench `latency`, `make latency-survey` |
+| Rewrite latency | at most 15 cycles for every ID | **missed**: in the latency run's own tables, 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600), and 17 on crafted late keys at any load; these are the worst of those tables only: the same run with seeds 3 to 42 gave 31 to 118 cycles at 90%, 15 to 25 at 75% and 12 to 15 at 60%, and tables at 60% with 3,000 misses drawn gave 16 cycles for 1 miss of 30,000 (runs/latency_survey.rst); each repeat of a run in consecutive beats takes 2 cycles more than its first copy, a lane 1 repeat of lane 0 in the same beat that meets another result 3 more, and repeats in both lanes up to a cycle more again, so repeats of keys in rows 2 to 5 can take 16 to 18 cycles (Interface specification, Rewrite latency; runs/latency_survey.rst); listed in signoff/pending | bench `latency`, `make latency-survey` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
 | Bank setup at SS | 0 ps or better | +17.8 ps (the same database as runs 13 and 14) | bank sign-off |
@@ -96,10 +96,11 @@ steps).
 - **The rewrite latency requirement is missed.** A lookup reads one row a
   cycle, and the stash holds keys within row 5 only until it is full, so late
   keys and misses along six or more full rows take longer than 15 cycles, as
-  do repeats of keys in rows 3 to 5, which leave up to 3 cycles after their
-  first copy (Interface specification, Rewrite latency; Design plan, Rate
-  and latency). The latency run's own tables give 32 cycles at 90% table
-  load, 17 at 75% and 13 at 60%, and 17 on crafted late keys at any load;
+  do some repeats of keys in rows 2 to 5, since a repeat waits for its first
+  copy's result and each repeat of a run in consecutive beats takes 2 cycles
+  more than its first copy (Interface specification, Rewrite latency; Design
+  plan, Rate and latency). The latency run's own tables give 32 cycles at 90%
+  table load, 17 at 75% and 13 at 60%, and 17 on crafted late keys at any load;
   the same run with other seeds gives up to 118 cycles at 90% and 25 at 75%,
   and a miss of 16 cycles at 60% (runs/latency_survey.rst). It is listed in
   signoff/pending, and it is why the top is not signed off.
@@ -134,7 +135,7 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make` | Both levels to GDS and the hand-off views in `build/handoff` (GDS, bank LEF, Liberty per corner, netlists, SPEF, SDC, UPF, pin order, and a manifest) |
 | `make signoff` | `make`, then `signoff run` on the bank and the top, then the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | Scan shift through every chain, four-state RTL run, flat timing, targets, gate-level power cut, the UPF read against the netlists and final layouts, the hand-off SDC check's broken cases, side by side within make's job slots (runs/own_checks.rst, runs/power_cut.rst) |
-| `make latency-survey` | Rewrite latency of repeats, and the latency run's tables with other seeds: a measurement for runs/latency_survey.rst, not a check |
+| `make latency-survey` | Rewrite latency of repeats, random runs of repeats against the Interface specification's rows, and the latency run's tables with other seeds: a measurement for runs/latency_survey.rst, not a check |
 | `make stage-hashes` | SHA-1 of every stage file of a build folder, to compare two builds (runs/repeatability.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
 
