@@ -82,9 +82,51 @@ proc reroute_markers {stage end_iteration} {
     set report [file join $::report_dir final_$round.drc.rpt]
     detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
     require_routed
-    filler_placement [fill_cells]
-    connect_supplies
-    require_legal_placement
+    refill
     puts "final: round $round routed [llength $nets] nets of router markers again, [count_route_violations $report] markers left"
   }
+}
+
+# Fill put back after a reroute. The placer's grid in this session still holds the fill
+# that remove_fillers took out, and filler_placement alone then placed none, which the
+# final stage's fill check caught. A detailed placement with every cell locked renews
+# that grid and moves nothing; a cell that moved anyway, or no fill placed, fails.
+proc refill {} {
+  set block [ord::get_db_block]
+  set locked {}
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      lappend places [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $locked place $places {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $place} {
+      error "refill: detailed placement moved [$inst getName] from $place to [$inst getLocation]"
+    }
+  }
+  set before [llength [fill_instances]]
+  filler_placement [fill_cells]
+  set placed [expr {[llength [fill_instances]] - $before}]
+  if {$placed <= 0} {
+    error "refill: filler_placement placed no fill"
+  }
+  connect_supplies
+  require_legal_placement
+  puts "refill: $placed fill cells placed"
+}
+
+proc fill_instances {} {
+  set fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      lappend fill $inst
+    }
+  }
+  return $fill
 }
