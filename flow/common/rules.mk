@@ -31,8 +31,11 @@ endef
 # Stage sessions run in a fixed environment. The tools' results depend on the heap's
 # layout through containers ordered by address, and that layout follows the size of the
 # environment: two builds of one commit whose make had other variables parted at the
-# top's clock tree stage (Design review F36).
-STAGE_ENV = env -i PATH=$(PATH) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp HOME=/tmp BANK_ABSTRACT=$(BANK_ABSTRACT)
+# top's clock tree stage (Design review F36). PATH is a variable like any other, so it is
+# fixed too, to the system's default, and a caller's own PATH does not reach the stages.
+# A tool outside it is named by its full path (OPENROAD=/path/to/openroad).
+STAGE_PATH := /usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
+STAGE_ENV = env -i PATH=$(STAGE_PATH) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp HOME=/tmp BANK_ABSTRACT=$(BANK_ABSTRACT)
 
 # $(call stage,LEVEL,STAGE,previous database or netlist)
 define stage

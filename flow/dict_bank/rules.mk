@@ -61,14 +61,14 @@ bank-final: $(BANK)/final.odb
 bank-gds: $(BANK)/final.gds
 bank-image: $(BANK)/final.png
 
-# Views, each corner in a session of its own: with several corners loaded, every view
-# gets the slow clock-to-output. A routed source also gives each corner's SPEF and, with
-# the typical corner, the netlist.
+# Views, each corner in a session of its own, in the stages' fixed environment: with
+# several corners loaded, every view gets the slow clock-to-output. A routed source also
+# gives each corner's SPEF and, with the typical corner, the netlist.
 # $(call bank_views,folder,source stage)
 define bank_views
 $(1)/dict_bank_%.lib: $(BANK)/$(2).odb flow/dict_bank/abstract.tcl flow/common/route.tcl constraints/dict_bank.func.sdc
 	@mkdir -p $$(@D)
-	LEVEL=dict_bank BUILD_DIR=$(BUILD) THREADS=$(THREADS) CORNER=$$* SOURCE_STAGE=$(2) ABSTRACT_DIR=$(1) \
+	$$(STAGE_ENV) LEVEL=dict_bank BUILD_DIR=$(BUILD) THREADS=$(THREADS) CORNER=$$* SOURCE_STAGE=$(2) ABSTRACT_DIR=$(1) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BANK)/logs/views_$(2)_$$*.log \
 	  flow/dict_bank/abstract.tcl > /dev/null || { tail -n 20 $(BANK)/logs/views_$(2)_$$*.log; exit 1; }
 
