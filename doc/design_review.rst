@@ -792,7 +792,7 @@ Findings of the closure runs
        its variables to every recipe.
      - minor
      - Every stage session runs in a fixed environment (``STAGE_ENV`` in
-       flow/common/rules.mk, committed after the release build). Two runs of
+       flow/common/rules.mk), whose PATH is the system's default (F40). Two runs of
        the top's clock tree stage so, under outer environments of different
        sizes, gave one database (eb4f9be96421). In the release build of
        commit 4161f76 and its second build, whose make command lines differed
@@ -813,10 +813,9 @@ Findings of the closure runs
        Routing again all 42 signal nets on the register file's pins within
        2 um of the marker left none (387 s). The final stage of both levels
        now does that for every marker that the closing ECO leaves, at most
-       twice (flow/common/markers.tcl, committed after the release build).
-       Top runs 16 and 17 had no marker from their detailed route on, so the
-       reroute has not yet acted inside a build.
-     - ``routing`` at the top, top run 16
+       twice (flow/common/markers.tcl). In top run 20 the closing ECO left
+       13 markers, and one round routed 18 nets again and left none (F40).
+     - ``routing`` at the top, top runs 16 and 20
    * - F38
      - The targets check found the banks' registers up to 31.2 ps ahead of
        the top's at SS in top run 15, over the 30 ps limit. With the bank's
@@ -861,3 +860,26 @@ Findings of the closure runs
        +10.0 ps at SS, and flat timing passed with
        hold +9.5 ps across a bank boundary (+19.7 ps at SS).
      - ``make check-flat-timing``, top run 17
+   * - F40
+     - ``make signoff`` from a clean checkout stopped in the top's final
+       stage with "the database holds no fill". The closing ECO had left
+       router markers, the final stage routed their nets again and left none,
+       and ``filler_placement`` then placed no fill: ``remove_fillers`` takes
+       the fill out of the database, but the detailed placer's grid in that
+       session still counts its sites as taken. The stage sessions also took
+       PATH from the caller, so a caller's PATH changed the environment's
+       size, which moves the top's results from the clock tree stage on
+       (F36). Two builds of one flow whose stage sessions had PATH variables
+       of 60 and 174 characters gave equal bank files, parted at the top's
+       clock tree stage, and left 13 and 33 markers after the closing ECO.
+     - serious
+     - After a marker reroute the final stage runs a detailed placement with
+       every placed cell locked, which renews the placer's grid and moves
+       nothing, and then places fill. A cell that moved anyway, or no fill
+       placed, stops the stage (``refill`` in flow/common/markers.tcl). The
+       stage sessions and the bank's view sessions get the system's default
+       PATH, whatever the caller's. In top run 20 the final stage routed 18
+       nets of 13 markers again, left no marker and placed 82,489 fill cells.
+       In the other build (PATH of 174 characters) it routed 37 nets of 33
+       markers, left none and placed 82,492.
+     - the final stage's fill check, top run 20, runs/repeatability.rst

@@ -948,3 +948,18 @@ checks, setup +17.8 ps at SS and hold +4.7 ps at FF as in run 14; mutants 30
 of 30 and 19 of 20 (the survivor is ``dict_bank.sv:369``, the clear's idle
 term, as before), coverage 100% of lines and branches, gate-level runs 22 of
 22.
+
+Run 16: the bank of release 1.3
+-------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone of commit
+b7b5d62 with an empty build folder, started at 08:11 UTC beside a second
+build of a variant (runs/repeatability.rst, builds F and G). The bank's
+stage sessions and, from this commit on, its view sessions run with the
+system's default PATH. ``scripts/stage_hashes.sh`` gave all 31 bank files
+byte for byte as in runs 13 to 15, so run 13's rows, figures and tree table
+stand for this run. Stage times, with the other build beside it: floorplan
+22 s, grid 55 s, global placement 251 s, placement 98 s, clock tree 514 s,
+global route 681 s, route 1,178 s, ECO 1,231 s, closing ECO 718 s, final
+99 s. The closing ECO left no router marker, so the final stage's marker
+reroute did not act. Sign-off is in runs/dict_bank_signoff.rst.

@@ -503,3 +503,27 @@ of its own:
 .. code-block:: text
 
    SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bank route run 16: the bank of release 1.3
+------------------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone of commit
+b7b5d62 ran ``signoff run signoff/dict_bank.toml --record -j 8`` on bank route
+run 16, whose databases are byte for byte runs 13 to 15's
+(runs/dict_bank_route.rst, Run 16). Every figure came out as in run 15:
+setup +17.8 ps at SS, hold +4.7 ps at FF, port skew 29.0 ps, IR drop 0.41%,
+43.6 mW. Mutants 30 of 30 and 19 of 20, coverage 100% of lines and branches,
+gate-level runs 22 of 22. The clone has no locked limits beside it, so
+``lock`` was not applicable there.
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/dict_bank.toml --release -j 6`` with an output folder
+of its own, from a checkout of the same commit on the same build folder,
+where ``lock`` applies:
+
+.. code-block:: text
+
+   SIGNOFF PASS dict_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

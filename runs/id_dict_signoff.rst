@@ -605,3 +605,57 @@ fails:
 .. code-block:: text
 
    SIGNOFF FAIL id_dict (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Top run 20: the top of release 1.3
+----------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone of commit
+b7b5d62 (runs/id_dict_route.rst, Run 20) ran ``signoff run
+signoff/id_dict.toml --record -j 8`` after the bank's run. ``levels`` read
+the report of bank route run 16's sign-off. The clone has no locked limits
+beside it, so ``lock`` was not applicable there; the ``--release`` run below
+was made from a checkout of the same commit where it applies.
+
+==============  ========  ===================================================================
+Check           Verdict   Figure
+==============  ========  ===================================================================
+slack           pass      setup +5.8 ps at SS, ``u_repeat_queue.run_slot[2][0]`` to
+                          ``u_repeat_queue.slot_tag[1][15]``; hold +4.0 ps at FF,
+                          ``s_axis_tdata[52]`` to ``base_value[20]``, +11.8 ps at TT,
+                          +12.0 ps at SS; both modes
+clocks          pass      port skew 24.7 ps at SS, 22.7 ps at FF (limit 45.5); clock slew
+                          38.1 ps at TT
+electrical      pass      no pin over a limit; worst data slew 290 ps at SS (limit 320)
+routing         pass      no marker, no short, no open (six nets keep M2 wire ends under
+                          10 DEF units)
+lvs, drc        pass      no short or open; no DRC marker on 231 of 1,152 windows
+ir              pass      VDD 1.42% (9.96 mV) at bank 2's key store register file (277.8,
+                          28.8), VSS 1.32%, VDD_DICT 1.22%; limit 1.8% (runs/id_dict_ir.png)
+levels          pass      the bank's report says PASS
+power           pass      249.3 mW at TT on the workload run, banks included
+goals           open      ``bench_rewrite_latency_cycles`` 32 (at most 15), listed in
+                          signoff/pending; the rates 1.815, 1.900 and 1.870 IDs a cycle
+==============  ========  ===================================================================
+
+.. code-block:: text
+
+   SIGNOFF OPEN id_dict (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Mutants 29 of 30 (one more proved equivalent) and 19 of 20, coverage 100% of
+lines and branches, bench 14 of 14, gate-level runs 22 of 22. Against top
+run 19, setup is 1.3 ps and hold at FF 0.3 ps smaller, and the IR drop is
+the same to the tenth of a millivolt. runs/id_dict_ir.png is this run's IR
+map (``python3 scripts/ir_map.py --ir build/signoff/id_dict/ir --sources
+flow/id_dict/power_sources.toml --out runs/id_dict_ir.png``).
+
+Release bars on top run 20
+--------------------------
+
+``signoff run signoff/id_dict.toml --release -j 6`` with an output folder of
+its own, from a checkout of commit b7b5d62 on the same build folder, where
+``lock`` applies. With ``--release`` nothing may be open, so the pending
+latency goal fails:
+
+.. code-block:: text
+
+   SIGNOFF FAIL id_dict (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults

@@ -206,3 +206,53 @@ on its folder gave all 31 bank files byte for byte as in builds C and D
 above, from ``dict_bank/synth.v`` (d5ac61e1...) to ``dict_bank/final.odb``
 (139a57a8...) and the three Liberty views. The top of release 1.2 (top run
 19) was built once, so its repeatability was not checked again.
+
+Builds F and G: the caller's PATH
+---------------------------------
+
+Build F is bank route run 16 and top run 20, ``make -j3 signoff
+SIGNOFF_FLAGS="--record -j 8"`` of commit b7b5d62 in a fresh clone with an
+empty build folder, whose stage and view sessions get the system's default
+PATH (60 characters). Build G is the same command in a second fresh clone of
+a variant of that commit whose stage sessions get the shell's own PATH
+(174 characters), with the bank's views written outside the fixed
+environment. Both started at 08:11 UTC side by side, and both were stopped
+in the top's final stage at the end of a session; the same commands went on
+from 14:38 UTC, and make redid only that stage (G went no further than the
+final database). ``scripts/stage_hashes.sh`` on the two folders:
+
+.. code-block:: text
+
+   dict_bank, all 31 files       equal, and equal to builds C and D
+   id_dict/floorplan.odb         32f3a9155f5e...  equal
+   id_dict/grid.odb              7b10509723a3...  equal
+   id_dict/gplace.odb            183f2e9d06d5...  equal
+   id_dict/place_unmirrored.odb  17ad76216677...  equal
+   id_dict/place.odb             61bc718faa4b...  equal
+   id_dict/cts_unmirrored.odb    66ee6cf2aa89...  G cd9f01a2e83b...
+   id_dict/cts.odb               97a5b0e68814...  G e1ef3f2a7616...
+   id_dict/grt.odb               e3d238508258...  G 4efd2bad09c8...
+   id_dict/close.odb             e0f59bbc6ab0...  G 260030e747d7...
+   id_dict/final.odb             e58c85fbe1a8...  G b8dab2036b8d...
+
+The top parted at its clock tree stage, as builds A and B did. Both clock
+tree stages and global routes read the same slack (-12.4 ps, then -10.0 ps
+at SS) and cell counts, so the two trees differ in the order of records,
+and the routes that follow differ in earnest:
+
+==================================  ==============  ==============
+Top, SS setup / FF hold             Build F         Build G
+==================================  ==============  ==============
+detailed route                      -20.1 ps        -19.9 ps
+ECO                                 -6.6 ps         -23.3 ps
+closing ECO, setup / hold           +5.8 / +4.0 ps  +5.9 / +5.0 ps
+markers after the closing ECO       13              33
+final stage: nets routed again      18              37
+markers left, fill cells placed     0, 82,489       0, 82,492
+==================================  ==============  ==============
+
+The caller's PATH is thus one more variable that moves the top's results,
+and the stage sessions now take a fixed one (Design review F40). Neither
+build gave the 38 nets of router markers that the final stage routed again
+in clean-checkout builds of commit c4cbaef on two other machines, whose PATH
+and environment are not known here.

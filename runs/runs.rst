@@ -149,6 +149,17 @@ id_dict_route (19)     id_dict    global route     -10.0       -122         +8.2
 id_dict_route (19)     id_dict    detailed route   -19.9       -522         +5.0       n/a       0       29,598       86,203 (79%)
 id_dict_route (19)     id_dict    ECO              -6.2        n/a          +6.3       n/a       1,042*  29,653       86,210 (79%)
 id_dict_route (19)     id_dict    closing ECO      +7.1        0            +4.3       n/a       0       29,671       86,212 (79%)
+dict_bank_route (16)   dict_bank  clock tree       +2.7        0            +4.1       n/a       n/a     16,752       10,184 (53%)
+dict_bank_route (16)   dict_bank  global route     +25.3       0            +8.1       0         n/a     16,920       10,215 (53%)
+dict_bank_route (16)   dict_bank  detailed route   +2.6        0            -20.5      n/a       0       16,920       10,215 (53%)
+dict_bank_route (16)   dict_bank  ECO              +3.6        0            +4.7       n/a       0       16,986       10,220 (53%)
+dict_bank_route (16)   dict_bank  closing ECO      +17.8       0            +4.7       n/a       0       16,986       10,220 (53%)
+id_dict_route (20)     id_dict    clock tree       -12.4       -364         +9.1       n/a       n/a     29,401       86,180 (79%)
+id_dict_route (20)     id_dict    global route     -10.0       -122         +8.2       0         n/a     29,598       86,203 (79%)
+id_dict_route (20)     id_dict    detailed route   -20.1       -589         +4.4       n/a       0       29,598       86,203 (79%)
+id_dict_route (20)     id_dict    ECO              -6.6        n/a          +4.6       n/a       0       29,658       86,211 (79%)
+id_dict_route (20)     id_dict    closing ECO      +5.8        0            +4.0       n/a       13      29,677       86,212 (79%)
+id_dict_route (20)     id_dict    final            +5.8        0            +3.7       n/a       0       29,677       86,212 (79%)
 =====================  =========  ===============  ==========  ===========  =========  ========  ======  ===========  ===========
 
 The ECO rows of bank runs 6 to 9 and top runs 10 and 11, and the closing ECO
@@ -192,7 +203,14 @@ Top run 19 is run 18 again from the clock tree stage at commit 6098088, with
 each register file's clock driver on a VDD strap; its ECO row's marker count
 (1,042*) is the router's own report in the stage's session, and the closing
 ECO routed the 36 nets around them again and left none (runs/id_dict_route.rst,
-Run 19). Second
+Run 19). Bank run 16 and top run 20 are one ``make -j3 signoff`` of commit
+b7b5d62 from a fresh clone with an empty build folder, stopped once in the
+top's final stage at the end of a session and started again with the same
+command, which redid that stage alone; the bank's databases are again byte
+for byte run 13's, so its rows repeat. The top's closing ECO row counts the
+markers that its router left (13); the final stage routed their nets again
+and left none, and its row is read in that stage's session with all corners
+loaded (runs/id_dict_route.rst, Run 20). Second
 builds of both commits and their comparison with the first are in
 runs/repeatability.rst. The records of these runs are in this folder:
 bank_place_trial.rst, top_place_trial.rst, tracker_depth.rst,

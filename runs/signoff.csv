@@ -25,15 +25,15 @@ id_dict,bench_build_tail_ids_per_cycle,1.8998
 id_dict,bench_cycles,13713
 id_dict,bench_rewrite_ids_per_cycle,1.87
 id_dict,bench_rewrite_latency_cycles,32
-id_dict,cell_area_um2,4257.55
+id_dict,cell_area_um2,4258.1
 id_dict,core_area_um2,109045
 id_dict,die_area_um2,110570
 id_dict,excepted_endpoints,0
 id_dict,exceptions,2
-id_dict,hold_slack_ns,0.004273
+id_dict,hold_slack_ns,0.00397
 id_dict,period_ns,0.909
-id_dict,power_mw,249.333
-id_dict,setup_slack_ns,0.007148
+id_dict,power_mw,249.33
+id_dict,setup_slack_ns,0.005829
 id_dict,synth_cells,24748
 id_dict,timed_endpoints,21368
-id_dict,wire_length_um,308973
+id_dict,wire_length_um,308896

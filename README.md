@@ -12,45 +12,51 @@ VDD_DICT) each hold a 2,048-slot linear-probing table in five 256x128 SRAM
 macros, with a tracker that serializes probes of one row and an eight-entry
 stash. The target is the ASAP7 kit at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level of top run 19, release 1.2: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
+![Routed top level of top run 20, release 1.3: the four banks along the north edge, the strip of top logic and register files along the south edge](runs/id_dict_final.png)
 
-Release 1.2 is commit 6098088: bank route run 15 and top run 19
-(runs/runs.rst). The bank was built by `make -j3 bank-views` on a new
-machine with an empty build folder, and the top by `make -j3 handoff
-RELEASE=1.2` in the same folder, every layout stage at eight threads. Make
-kept every bank stage, whose inputs had not changed, and top run 19 kept
-top run 18's stages up to placement and redid the clock tree stage, whose
-script 6098088 changed, and every stage after it. The sign-off runs and
-`make -j3 own-checks` followed by hand, each level's `--release` run with
-its own output folder. The commits after 6098088 change only run records,
-documents, the pending list and the latency survey, a measurement that
-neither the build nor sign-off runs. **Release 1.2 is not signed off: the
-bank gives SIGNOFF PASS (also with `--release`), and the top gives SIGNOFF
-OPEN, because the requirement of at most 15 cycles of rewrite latency for
-every ID is missed (32 cycles at 90% table load in the bench's latency run,
-more in other tables; `bench_rewrite_latency_cycles` in signoff/pending).**
-Every other check of both levels passes, and so does every own check.
+Release 1.3 is commit b7b5d62: bank route run 16 and top run 20
+(runs/runs.rst). Both levels were built by one `make -j3 signoff
+SIGNOFF_FLAGS="--record -j 8"` in a fresh clone with an empty build folder,
+every layout stage at eight threads. The end of a session stopped it once,
+in the top's final stage, and the same command started again redid that
+stage alone and went on through both sign-off runs and the own checks. In
+that stage the final stage's marker reroute acted: the closing ECO had left
+13 router markers, and the stage routed their 18 nets again, left none and
+put the fill back (Design review F37, F40). Each level's `--release` run
+and `make handoff RELEASE=1.3 HANDOFF_BANK_RUN="bank route run 16"
+HANDOFF_TOP_RUN="top run 20"` followed by hand from a checkout of the same
+commit on the same build folder, each run with its own output folder. The commits after b7b5d62 change only run records and documents.
+**Release 1.3 is not signed off: the bank gives SIGNOFF PASS (also with
+`--release`), and the top gives SIGNOFF OPEN, because the requirement of at
+most 15 cycles of rewrite latency for every ID is missed (32 cycles at 90%
+table load in the bench's latency run, more in other tables;
+`bench_rewrite_latency_cycles` in signoff/pending).** Every other check of
+both levels passes, and so does every own check.
 
-- Bank (route run 15): SIGNOFF PASS, 28 checks passing, and SIGNOFF PASS
-  with `--release` (29 checks). Every bank database and view is byte for
-  byte those of release 1.1 (bank route run 14): setup +17.8 ps at SS, hold
-  +4.7 ps at FF, port skew 29.0 ps.
-- Top (run 19): SIGNOFF OPEN, 28 checks passing, `levels` and `lock`
-  included, and `goals` open on the latency alone; with `--release`, where
-  nothing may be open, SIGNOFF FAIL on `goals` alone. Setup +7.1 ps at SS,
-  hold +4.3 ps at FF, routing clean, VDD drop 1.42%;
-  runs/dict_bank_signoff.rst and runs/id_dict_signoff.rst.
+- Bank (route run 16): SIGNOFF PASS, 27 checks passing (`lock` does not
+  apply in a clone without the locked limits beside it), and SIGNOFF PASS
+  with `--release` (29 checks, `lock` included). Every bank database and
+  view is byte for byte those of releases 1.1 and 1.2: setup +17.8 ps at
+  SS, hold +4.7 ps at FF, port skew 29.0 ps.
+- Top (run 20): SIGNOFF OPEN, 27 checks passing, `levels` included, and
+  `goals` open on the latency alone; with `--release`, where nothing may be
+  open, SIGNOFF FAIL on `goals` alone. Setup +5.8 ps at SS, hold +4.0 ps at
+  FF, routing clean, VDD drop 1.42%; runs/dict_bank_signoff.rst and
+  runs/id_dict_signoff.rst.
 - Own checks all pass: scan shift at both levels, four-state, flat timing,
   targets, UPF (the project's own reader of the supply lines stands in for
   the tool), the hand-off SDC check and its broken cases, and the power cut.
   See runs/own_checks.rst.
 
-Release 1.1 (commit 4161f76, bank route run 14, top run 17) is superseded.
+Releases 1.1 (commit 4161f76) and 1.2 (commit 6098088, top run 19) are
+superseded. The stage sessions now run with the system's default PATH, and
+the top's databases differ from release 1.2's from the clock tree stage on
+(runs/repeatability.rst).
 
 ## Targets and measured figures
 
-Layout figures come from the sign-off runs of bank route run 15 and top run
-19, bench figures from their function checks, own-check figures from
+Layout figures come from the sign-off runs of bank route run 16 and top run
+20, bench figures from their function checks, own-check figures from
 `make -j3 own-checks` on the same build folder. Figures that rest on the
 typical-only macro views are estimates. `.ci/run` passed on clean checkouts
 of 4161f76 (release 1.1), 6098088 (release 1.2), 8d54b01 (its records) and
@@ -68,21 +74,21 @@ steps).
 | Bank setup at SS | 0 ps or better | +17.8 ps (the same database as runs 13 and 14) | bank sign-off |
 | Bank hold | 0 ps or better | +4.7 ps at FF, +12.6 ps at TT, +20.2 ps at SS | bank sign-off |
 | Bank routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | bank sign-off |
-| Top setup at SS | 0 ps or better | +7.1 ps | top sign-off |
-| Top hold | 0 ps or better | +4.3 ps at FF, +12.0 ps at TT, +12.1 ps at SS (the bank views derated 0.88 early, F39) | top sign-off |
+| Top setup at SS | 0 ps or better | +5.8 ps | top sign-off |
+| Top hold | 0 ps or better | +4.0 ps at FF, +11.8 ps at TT, +12.0 ps at SS (the bank views derated 0.88 early, F39) | top sign-off |
 | Top routing, DRC, LVS | clean | no marker, no DRC marker, no short or open | top sign-off |
 | Bank cells (estimate 21,000) | at most 1.5 x 42,000 synthesized | 14,687 synthesized, 16,986 placed | bank `size`, `placement` |
-| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,748 synthesized, 29,671 placed | top `size`, `placement` |
+| Top cells of its own (estimate 15,000) | at most 1.5 x 30,000 synthesized | 24,748 synthesized, 29,677 placed | top `size`, `placement` |
 | Outline | bank at most 20,200 um2, top at most 112,000 um2 | 19,995 and 110,570 um2 | `goals` |
-| SLVT share | at most 32% | bank 6.8%, top 7.4%, whole design 6.9% of 97,615 cells | `make check-targets` |
+| SLVT share | at most 32% | bank 6.8%, top 7.2%, whole design 6.9% of 97,621 cells | `make check-targets` |
 | Bank utilization | 53% | 52.8% | `make check-targets` |
 | Channels between banks | at most 10 um | 9.95 um | `make check-targets` |
-| Clock insertion across levels | at most 30 ps | 25.8 ps at FF, bank 1 after the top | `make check-targets` |
+| Clock insertion across levels | at most 30 ps | 25.6 ps at FF, bank 1 after the top | `make check-targets` |
 | Static IR drop at peak (the limits' share of 3% at 1.25x peak) | bank 0.6%, top 1.8% | bank 0.41%; top VDD 1.42% (10.0 mV), VSS 1.32%, VDD_DICT 1.22% (runs/id_dict_ir.png) | sign-off at both levels, over the build pass |
 | Bank power over the build pass, TT | none (for IR) | 43.6 mW | sign-off |
-| Flat timing, both netlists | 0 ps or better | setup +4.2 ps (func at SS), hold +4.7 ps (func at FF); across a bank boundary setup +79.6 ps at SS, hold +9.1 ps at FF | `make check-flat-timing` |
-| Clock port skew | at most 45.5 ps | bank 29.0 ps, top 25.2 ps | sign-off at both levels |
-| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 38.8 ps | sign-off at both levels |
+| Flat timing, both netlists | 0 ps or better | setup +1.7 ps (func at SS), hold +4.6 ps (func at FF); across a bank boundary setup +79.0 ps at SS, hold +9.2 ps at FF | `make check-flat-timing` |
+| Clock port skew | at most 45.5 ps | bank 29.0 ps, top 24.7 ps | sign-off at both levels |
+| Clock slew | at most 60 ps at TT | bank 47.8 ps, top 38.1 ps | sign-off at both levels |
 | Data slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at either level | `electrical` at both levels |
 | Top power over the build pass, TT | none (for IR) | 249.3 mW with the banks | top sign-off |
 | Sign-off at both levels | SIGNOFF PASS | bank SIGNOFF PASS (28 checks, and `--release`); **top SIGNOFF OPEN** (28 checks pass, `goals` open on the latency) | runs/dict_bank_signoff.rst, runs/id_dict_signoff.rst |
@@ -106,14 +112,17 @@ steps).
   signoff/pending, and it is why the top is not signed off.
 - The UPF supply lines are read by no installed tool (pending `upf`; OpenROAD
   26Q2's `read_upf` still stops at `create_supply_port`, last tried on
-  28 December 2026); the project's own reader stands in.
-- Margins that remain small: the top's hold +4.3 ps at FF in sign-off; top
-  setup +7.1 ps at SS; flat timing setup +4.2 ps; the clock insertion across
-  levels 25.8 ps of 30 at FF (the banks late).
-- Four top nets keep an M2 wire end under 10 DEF units after two reroutes
+  29 December 2026); the project's own reader stands in.
+- Margins that remain small: flat timing setup +1.7 ps (from
+  `m_axis_tready` into the result merge); the top's hold +4.0 ps at FF and
+  setup +5.8 ps at SS in sign-off; the clock insertion across levels 25.6 ps
+  of 30 at FF (the banks late).
+- Six top nets keep an M2 wire end under 10 DEF units after two reroutes
   (the bank has none). The GDS keeps them, and LVS passes.
-- The final stage's marker reroute (F37) has not yet had a marker to act on
-  inside a build.
+- The top's results follow the layout of the tools' heap, which the size of
+  the stage sessions' environment moves (Design review F36, F40). The
+  environment is now fixed, PATH included, but release 1.3 was built once,
+  so its top was not compared with a second build.
 - The bank views' SPEF files are one extraction for all three corners, as
   the kit has one set of extraction rules (doc/integration.rst).
 - The bench leaves the late count unchecked in the latency run's random
@@ -139,6 +148,10 @@ Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make stage-hashes` | SHA-1 of every stage file of a build folder, to compare two builds (runs/repeatability.rst) |
 | `make bank-views`, `make top-gds` | One level to its GDS and views |
 
+Every layout stage and every bank view is made in a fixed environment
+whose PATH is the system's default, so that the caller's environment cannot
+change the results (Design review F36, F40). OpenROAD must therefore be
+found there, or named by its full path (`make OPENROAD=/path/to/openroad`).
 Build output goes to `build/`, which can be a link to a scratch disk. Each
 stage saves a database and reruns only when the content of its inputs
 changes. The top's stages depend on the bank's views, so a change in the bank
