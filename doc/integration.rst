@@ -9,30 +9,33 @@ macros fill a strip about 50 um tall along the south edge, where both stream
 ports come in. The banks run on VDD_DICT, which the board switches off between
 ingest jobs, and everything else runs on VDD. There is one clock, ``clk``.
 
-The views described here are those of release 1.2, commit 6098088: bank
-route run 15 and top run 19 (runs/runs.rst). Every figure below comes from
-that build unless another run is named. The release is not signed off. The
-bank gives SIGNOFF PASS, also with ``--release``. The top gives SIGNOFF OPEN,
-because the requirement of at most 15 cycles of rewrite latency for every ID
-is missed (Interface specification, Rewrite latency: late keys, misses along
-long runs of full rows, and some repeats take longer), and every other check
-of the top passes. Every own check passes. Every open item is listed in
-signoff/pending.
+The views described here are those of release 1.3, commit b7b5d62: bank
+route run 16 and top run 20 (runs/runs.rst), both built by one ``make -j3
+signoff`` in a fresh clone with an empty build folder. Every figure below
+comes from that build unless another run is named. The release is not signed
+off. The bank gives SIGNOFF PASS, also with ``--release``. The top gives
+SIGNOFF OPEN, because the requirement of at most 15 cycles of rewrite latency
+for every ID is missed (Interface specification, Rewrite latency: late keys,
+misses along long runs of full rows, and some repeats take longer), and every
+other check of the top passes. Every own check passes. Every open item is
+listed in signoff/pending.
 
-The bank's databases and views are byte for byte those of release 1.1
-(commit 4161f76, bank route run 14), whose second build gave all 51 stage
-files of both levels byte for byte (Design review F36,
-runs/repeatability.rst). The SHA-1 sums in ``MANIFEST`` name these views.
-Release 1.1 (top run 17) is superseded.
+The bank's databases and views are byte for byte those of releases 1.1
+(commit 4161f76, bank route run 14) and 1.2 (commit 6098088, bank route run
+15). The second build of release 1.1 gave all 51 stage files of both levels
+byte for byte (Design review F36, runs/repeatability.rst). The top's
+databases differ from release 1.2's from the clock tree stage on. The SHA-1
+sums in ``MANIFEST`` name these views. Releases 1.1 (top run 17) and 1.2 (top
+run 19) are superseded.
 
 Views
 -----
 
 ``make handoff`` collects the views into ``build/handoff`` from the final
 stage of each level, after building whatever is out of date. The release and
-the recorded runs are named on the command line. For release 1.2 they were
-``RELEASE=1.2 HANDOFF_BANK_RUN="bank route run 15"`` and
-``HANDOFF_TOP_RUN="top run 19"``. ``make handoff`` stops if the top was
+the recorded runs are named on the command line. For release 1.3 they are
+``RELEASE=1.3 HANDOFF_BANK_RUN="bank route run 16"`` and
+``HANDOFF_TOP_RUN="top run 20"``. ``make handoff`` stops if the top was
 built against other bank views than the routed bank's.
 
 =============================  ==================================================================
@@ -82,11 +85,11 @@ files (``fakeregfile_64x64``, eight in the top) have no layout in the kit.
 They are empty cells in both GDS files and must be replaced by the real
 macros' layout. The top's GDS rule stops if any other cell is empty. In top
 run 9 the merged ``dict_bank`` cell held the same 10,021,215 shapes as
-``dict_bank.gds``, a count that was not made again for release 1.2. Both GDS
+``dict_bank.gds``, a count that was not made again for release 1.3. Both GDS
 files come from ``flow/common/stream.py``. It keeps the wire ends under 10 nm
 that the platform's stream script drops, and it writes no time stamps, so
-two streams of one DEF give the same file (Design review F34). Top run 19
-keeps four nets with such wire ends and bank route run 15 none, and LVS
+two streams of one DEF give the same file (Design review F34). Top run 20
+keeps six nets with such wire ends and bank route run 16 none, and LVS
 passes at both levels.
 
 No abstract of ``id_dict`` itself (LEF or Liberty) is made.
@@ -107,7 +110,7 @@ clock, uncertainty, derate, driving cell, load, case analysis and port budget
 is kept. Each port delay carries ``-reference_pin`` with the chosen register's
 clock pin, and a timer that reads the netlist and SPEF then counts from that
 pin's arrival at every corner. The head of each file names the database, the
-pin, the mean at each corner and how far the pin lies from it. In release 1.2
+pin, the mean at each corner and how far the pin lies from it. In release 1.3
 the pins are:
 
 ==========  ============  ================================================  ======================
@@ -116,12 +119,12 @@ Level       Mode          Reference pin                                     From
 ==========  ============  ================================================  ======================
 dict_bank   func          ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
 dict_bank   scan_shift    ``saved_id_word[12]$_DFF_P_/CLK``                 +0.4, 0.0, -0.3 ps
-id_dict     func          ``u_repeat_queue.slot_tag[1][0]$_DFFE_PP_/CLK``   -0.8, -0.1, +0.7 ps
-id_dict     scan_shift    ``u_repeat_queue.slot_tag[1][0]$_DFFE_PP_/CLK``   -0.8, -0.1, +0.7 ps
+id_dict     func          ``u_repeat_queue.slot_tag[1][21]$_DFFE_PP_/CLK``  -0.8, -0.2, +0.5 ps
+id_dict     scan_shift    ``u_repeat_queue.slot_tag[1][21]$_DFFE_PP_/CLK``  -0.8, -0.2, +0.5 ps
 ==========  ============  ================================================  ======================
 
 The means at SS, TT and FF are 257.0, 187.8 and 150.4 ps in the bank and
-432.6, 318.9 and 254.2 ps at the top. Sign-off times one corner a session, so
+433.6, 319.6 and 254.7 ps at the top. Sign-off times one corner a session, so
 at each corner it takes the register nearest that corner's own mean. With the
 pins this close to the mean, the hand-off's budgets and sign-off's should
 differ by less than a picosecond, but that difference was not measured on the
@@ -145,8 +148,8 @@ the arrival at every input, the arrival and required time at every output
 and the worst setup and hold slack, at each corner, must lie within 0.05 ps
 of the same figures from the project's SDC on the final database in
 openroad. A file that sources another file fails. MANIFEST ends with the
-check's lines. No timer other than OpenSTA has read the files. In release
-1.2 the check gave:
+check's lines. No timer other than OpenSTA has read the files. In the build
+of release 1.3 the check gave:
 
 ==========  ============  ==============================================================
 Level       Mode          Check
@@ -161,14 +164,14 @@ id_dict     scan_shift    PASS: 610 port delays on 305 ports and 5,226 timing fi
                           largest difference 0.000 ps
 ==========  ============  ==============================================================
 
-``check_setup`` was clean on all four files, and ``make handoff`` published
-the folder.
+``check_setup`` was clean on all four files, and the folder was published,
+as yet without a release name.
 
 ``make check-handoff-sdc-cases`` runs the check on the broken files in
 ``tests/cases/handoff`` (an output delay left out, a reference pin that does
 not exist, budgets from the ideal clock edge and a file that sources the
 sign-off install), and each must fail with the text on its ``expect`` line.
-In the own checks of release 1.2, with the views of bank route run 15, all
+In the own checks of release 1.3, with the views of bank route run 16, all
 four did.
 
 Supplies and bumps
@@ -206,7 +209,7 @@ Row (y, um)  Over                                     Bumps, west to east
 For static IR drop each bump feeds the two M9 straps of its own net under its
 pad, at the pad's centre row and 6 um above and below it, which gives six feed
 points a bump (``flow/id_dict/power_sources.toml``, which the grid stage
-writes, and which top run 18's grid stage wrote again unchanged).
+writes, and which top run 20's grid stage wrote again unchanged).
 The chip's bumps or redistribution layer must reach these straps at these
 sites for the figures below to hold.
 
@@ -228,9 +231,9 @@ VDD_DICT    0.41% (2.9 mV)         Inside a bank, at the macro clock buffer
 VSS         0.37% (2.6 mV)         Inside a bank, at the same buffer, bank limit 0.6%
 ==========  =====================  ========================================================
 
-The figures are from the sign-off runs of top run 19 and bank route run 15,
+The figures are from the sign-off runs of top run 20 and bank route run 16,
 over the bench's build pass (the peak workload). runs/id_dict_ir.png maps
-the strip's drop in top run 19.
+the strip's drop in top run 20.
 Sign-off counts 249.3 mW for the whole block and 43.6 mW for each bank on the
 ``workload`` run at TT, both estimates for the same reason.
 
@@ -279,7 +282,7 @@ still holds when the block returns are accepted and discarded in the
 no-window state.
 
 The gate-level power cut of the own checks runs this sequence on the routed
-netlists of top run 19 and bank route run 15 (runs/own_checks.rst,
+netlists of top run 20 and bank route run 16 (runs/own_checks.rst,
 runs/power_cut.rst), once in the build pass and once in the rewrite pass.
 Every bank output is forced unknown just after the edge that follows E0 and
 stays so for 400 cycles. The supply then returns with every bank register and
@@ -297,26 +300,26 @@ constraints assume 27 ps of setup and 8 ps of hold uncertainty, 5% OCV on
 cells and wires, and 10% on the macros, whose views are typical-only.
 
 The insertion delay from the ``clk`` pin to the top's registers, from the
-clocks check of top run 19's sign-off (``report.json``, figures
+clocks check of top run 20's sign-off (``report.json``, figures
 ``clock_arrival_clk_func_SS`` to ``_FF`` and the port skew items), is the same
 in both modes:
 
 ======  ==========================  ============================  ======================================
 Corner  Mean register insertion     Port registers from the mean  Farthest port register
 ======  ==========================  ============================  ======================================
-SS      432.6 ps                    up to 24.3 ps (limit 45.5)    ``u_result_merge.queue_count[0][0]``,
-                                                                  456.9 ps
-TT      318.9 ps                    up to 24.0 ps                 ``g_bank[0].u_bank_port.req_key[0]``,
-                                                                  342.9 ps
-FF      254.2 ps                    up to 25.2 ps                 ``g_bank[0].u_bank_port.req_key[0]``,
-                                                                  279.4 ps
+SS      433.6 ps                    up to 24.7 ps (limit 45.5)    ``u_result_merge.queue_count[0][0]``,
+                                                                  458.3 ps
+TT      319.6 ps                    up to 21.3 ps                 ``g_bank[0].u_bank_port.req_key[0]``,
+                                                                  340.9 ps
+FF      254.7 ps                    up to 22.7 ps                 ``g_bank[0].u_bank_port.req_key[0]``,
+                                                                  277.4 ps
 ======  ==========================  ============================  ======================================
 
-The banks' registers are clocked 8.3 to 20.1 ps after the top's at SS and
-17.0 to 25.8 ps after them at FF (``u_bank1`` the most), within the 30 ps
+The banks' registers are clocked 7.8 to 19.5 ps after the top's at SS and
+16.8 to 25.6 ps after them at FF (``u_bank1`` the most), within the 30 ps
 that the targets check allows (Design review F38). Flat timing passes with
-this skew. The clock slew at the top's registers is at most 38.8 ps at TT in
-sign-off (limit 60 ps) and 42.9 ps in the flow's own reading at the final
+this skew. The clock slew at the top's registers is at most 38.1 ps at TT in
+sign-off (limit 60 ps) and 42.3 ps in the flow's own reading at the final
 stage. The leaves of the input slice that the ECO delayed for setup are
 within these figures.
 
@@ -332,7 +335,7 @@ Outputs (stream, ``scan_out``)                             450 ps      4,950 ps
 =========================================================  ==========  ==============
 
 For example, an input from a chip register that is clocked at the same moment
-as the block's registers (461.0 ps after the block's ``clk`` pin at SS) may
+as the block's registers (433.6 ps after the block's ``clk`` pin at SS) may
 arrive up to 410 ps after that edge. The chip's clock tree therefore has to
 bring ``clk`` to the block's pin about one mean insertion ahead of the
 neighbouring registers, or the chip's budgets must carry the difference. In
@@ -359,7 +362,7 @@ The west edge holds, south to north, ``pwr_iso_en``, ``pwr_dict_ready``,
 ``scan_out[i]`` in pairs for i = 0 to 9: 25 pins on M4 at a 1.44 um pitch, from
 y = 8.22 to 42.78 um. The committed file is what its script writes, and the
 placed pins of top run 15 follow it exactly on both edges (compared with the
-run's final DEF). The pins of top run 19 were not compared with the file
+run's final DEF). The pins of top run 20 were not compared with the file
 again.
 
 Scan chains
@@ -386,7 +389,7 @@ Chain  Domain    Logic        Flops  Output
 =====  ========  ===========  =====  ============
 
 The scan check traced and shifted the chains on the routed netlists of top
-run 19 and bank route run 15 (runs/own_checks.rst), 23,905 flops in all, with
+run 20 and bank route run 16 (runs/own_checks.rst), 23,905 flops in all, with
 256 bits through each chain and none wrong or unknown. The lengths and
 inversions are from that check's output (``build/checks/scan/id_dict.log``
 and ``id_dict.trace.txt``), and the domain of each chain follows from its
@@ -434,9 +437,9 @@ on together with the clamps and the buffers ahead of them, and the port
 states and power state table against the power sequence of the Interface
 specification.
 
-In release 1.2 the UPF check passed at both levels on the final layouts of
-bank route run 15 and top run 19. It found the bank's 66,218 instances on
-VDD_DICT and VSS, the top's 115,634 on VDD and VSS with its four banks on
+In release 1.3 the UPF check passed at both levels on the final layouts of
+bank route run 16 and top run 20. It found the bank's 66,218 instances on
+VDD_DICT and VSS, the top's 115,647 on VDD and VSS with its four banks on
 VDD_DICT, and 268 bank outputs (260 under ``iso_dict_outputs`` and 8 under
 ``iso_dict_scan``) reaching 268 clamps on VDD and VSS. All 42 broken cases
 in ``tests/cases/upf`` failed as expected.
@@ -452,27 +455,29 @@ What was checked
 ----------------
 
 ===========================  ====================================================================
-Check                        Result in release 1.2 (bank route run 15, top run 19)
+Check                        Result in release 1.3 (bank route run 16, top run 20)
 ===========================  ====================================================================
-Sign-off                     Bank SIGNOFF PASS (28 checks, and 29 with ``--release``); top
-                             SIGNOFF OPEN, 28 checks passing, ``levels`` included, and
-                             ``goals`` open on the rewrite latency (32 cycles in the bench's
-                             latency run, at most 15; runs/latency_survey.rst for other
-                             tables and for repeats)
+Sign-off                     Bank SIGNOFF PASS (27 checks, and 29 with ``--release``, where
+                             ``lock`` applies); top SIGNOFF OPEN, 27 checks passing,
+                             ``levels`` included, and ``goals`` open on the rewrite latency
+                             (32 cycles in the bench's latency run, at most 15;
+                             runs/latency_survey.rst for other tables and for repeats).
+                             ``lock`` does not apply in a clone without the locked limits
+                             beside it
 Equivalence                  The final netlist equals the synthesized one at both levels, with
                              ``scan_en`` at 0
-Setup at SS                  Bank +17.8 ps and top +7.1 ps in ``func`` (+2,836 and +1,736 ps in
+Setup at SS                  Bank +17.8 ps and top +5.8 ps in ``func`` (+2,836 and +1,737 ps in
                              ``scan_shift``), estimates on paths through a macro
-Hold                         Bank +4.7 ps and top +4.3 ps at FF in both modes, estimates on
+Hold                         Bank +4.7 ps and top +4.0 ps at FF in both modes, estimates on
                              paths through a macro
-Clocks                       Port skew 29.0 ps (bank, SS) and 25.2 ps (top, FF), limit 45.5 ps.
-                             Clock slew at TT 47.8 and 38.8 ps, limit 60 ps
+Clocks                       Port skew 29.0 ps (bank, SS) and 24.7 ps (top, SS), limit 45.5 ps.
+                             Clock slew at TT 47.8 and 38.1 ps, limit 60 ps
 Slew and capacitance         No pin over its limit at either level
-Flat timing                  Setup +4.2 ps at SS and hold +4.7 ps at FF, both in ``func``.
-                             Across a bank boundary setup +79.6 ps at SS and hold +9.1 ps at FF
-Clock insertion across       Banks' registers up to 25.8 ps after the top's at FF, limit 30 ps
+Flat timing                  Setup +1.7 ps at SS and hold +4.6 ps at FF, both in ``func``.
+                             Across a bank boundary setup +79.0 ps at SS and hold +9.2 ps at FF
+Clock insertion across       Banks' registers up to 25.6 ps after the top's at FF, limit 30 ps
 levels
-Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 6.9% of 97,615
+Other targets                Bank utilization 52.8%, channels 9.95 um, SLVT 6.9% of 97,621
                              cells (limit 32%)
 Routing                      No marker at either level
 LVS                          No short or open at either level
@@ -485,9 +490,10 @@ Four-state RTL               No control output of the top or a bank unknown in 1
                              after reset
 UPF                          Passes at both levels (see Power intent)
 Hand-off SDC                 4 of 4 files pass, and the 4 broken cases fail
-Repeatability                The bank's 31 stage files byte for byte those of release 1.1,
-                             whose second build gave all 51 files of both levels byte for
-                             byte; the top of release 1.2 was built once
+Repeatability                The bank's 31 stage files byte for byte those of releases 1.1
+                             and 1.2. The second build of release 1.1 gave all 51 files of
+                             both levels byte for byte. The top of release 1.3 was built
+                             once
 ===========================  ====================================================================
 
 Sign-off's figures are in runs/id_dict_signoff.rst and runs/dict_bank_signoff.rst,
