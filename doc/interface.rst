@@ -280,24 +280,59 @@ row 4 followed by its repeats in lane 0 of the next three beats leaves after
 
 The rows hold where the repeats in later beats stand in one lane and a twin
 is followed by repeats in lane 1 only, and the latency survey
-(runs/latency_survey.rst) found every such repeat on its row. The output
-takes two results a cycle, the oldest waiting repeat first, then bank
-results, then the next repeat. Where a twin is followed by repeats in lane
-0, or repeats stand in both lanes of later beats, a repeat can therefore
-leave later than its row gives, and the repeat after it in the same lane can
-leave in the same cycle as it. The survey found such repeats at most 1 cycle
-off their rows, and twins at up to L + 4.
+(runs/latency_survey.rst) found every such repeat on its row. Where repeats
+stand in both lanes, or a twin is followed by repeats in lane 0, the rows do
+not hold, because of the order in which the repeat queue and the output take
+results:
+
+- The output takes two results a cycle: the oldest waiting repeat, then the
+  bank results, then the next repeat. While a bank result is ready in every
+  cycle, repeats leave one a cycle however many wait.
+- The repeat queue moves at most one repeat a cycle from each run, two in
+  all, into a four-entry output queue, and only in a cycle in which that
+  queue holds two or fewer. Which of two ready runs moves first turns every
+  cycle. The output can therefore take a single result in a cycle in which
+  repeats wait.
+- The repeat queue holds six leader slots and four runs, and takes a beat
+  only while two of each stay free after the beat before. Otherwise the next
+  beat waits in the hash pipeline, with ``s_axis_tready`` falling behind it,
+  until a run has emptied. A run starts with the first repeat in each lane
+  and with a twin of a repeat after a lookup in lane 1, so three runs can be
+  in use a few beats into a pass. Every ID of the waiting beat leaves later,
+  lookups included.
+
+Counted from the observed output cycle of the repeat before it, a repeat in a
+later beat whose beat did not wait left up to 4 cycles after its row, or 1
+cycle before it, in the same cycle as the repeat before it in its lane. One
+whose beat waited left up to 8 cycles after its row, and a lookup in such a
+beat took up to 11 cycles more than the table above gives. A twin left up to
+2 cycles after its row. These are the largest offsets that the latency survey
+found over every pass of up to five beats with 0 to 3 idle cycles between
+them and of up to six beats with 0 to 2, each started at four cycles (one at
+each turn of the run order), and over random longer passes. They are not proven bounds.
+
+The offsets add up, because each row counts from the repeat before it. Where
+beats with the key in both lanes alternate with beats of the key and a
+lookup, one beat a cycle, the input offers two IDs a cycle, as many as the
+output takes, and every cycle in which the output takes a single result
+delays every later repeat by a cycle. For example, six beats (K, K) and six
+beats (K, P), repeated 40 times with K in its home row, gave repeats of 16
+cycles in the first 24 beats and of up to 91 cycles later in the pass, and
+with K in row 5 up to 94 cycles. The design gives such repeats no
+bound, and the survey did not find their largest latency.
 
 Keys within row 5 and misses that reach an empty slot by row 5 therefore
-leave within 15 cycles. Their repeats take longer in these cases:
+leave within 15 cycles when they are looked up alone. These IDs take longer:
 
 - a repeat in a later beat of a key in row 4 or 5, up to L + 2 cycles (16 or
   17), which each repeat of a run in consecutive beats takes
 - a twin of a key in rows 3 to 5 that meets another result, and a repeat in
   lane 1 of a later beat behind it, up to L + 3 cycles (16 to 18)
-- a twin followed by repeats in lane 0, and repeats in both lanes, of a key
-  in rows 2 to 5, which the survey found up to 1 cycle later than their rows
-  (16 cycles for a twin of a key in row 2)
+- where repeats stand in both lanes, or a twin is followed by repeats in
+  lane 0, a repeat of a key in any row, with no bound (in passes of up to six
+  beats, up to L + 5 cycles, 20 for a key in row 5)
+- every ID of a beat that waits for a run of the repeat queue, up to 21 cycles
+  in the survey for a key in its home row
 
 A late key (stored past row 5), a miss along a longer run of full rows, and
 their repeats take more.

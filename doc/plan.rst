@@ -294,16 +294,26 @@ moves one repeat a cycle. A repeat that starts a run leaves 7 cycles after its
 own input handshake at the earliest, and one that joins a run still waiting 6.
 A twin (a lane 1 repeat of lane 0 in the same beat) leaves beside its first
 copy when that result is alone at the output. So each repeat of a run in
-consecutive beats takes 2 cycles more than its first copy, a twin whose first
-copy meets another result 3 more, and the output, which takes two results a
-cycle, can hold a repeat back by a cycle where repeats stand in both lanes.
+consecutive beats takes 2 cycles more than its first copy, and a twin whose
+first copy meets another result 3 more.
+
+Where repeats stand in both lanes, the output has no spare room. It takes two
+results a cycle, and a second repeat only when no bank result is ready, and
+the repeat queue refills its four-entry output queue only while that queue
+holds two or fewer. A cycle in which a single result leaves then delays every
+later repeat of the run, and where such beats alternate with beats of a
+repeat and a lookup at one beat a cycle, these delays add up over the pass
+(94 cycles in the latency survey for a key in row 5). The repeat queue also
+holds only six leader slots and four runs, and takes a beat only while two of
+each stay free, so a beat can wait in the hash pipeline, lookups and all (up
+to 21 cycles in the survey for a key in its home row).
 
 Late keys, misses along six or more full rows and their repeats take longer
-than 15 cycles, and so do some repeats of keys in rows 2 to 5, those that the
-Interface specification lists under Rewrite latency. The architecture does not
-bound the first two: a lookup reads one row a cycle, and at high load the
-chains run past the stash. The requirement of at most 15 cycles for every ID
-is therefore missed. The ``latency`` run of the bench measures isolated
+than 15 cycles, and so do the repeats and lookups that the Interface
+specification lists under Rewrite latency. The architecture bounds none of
+these: a lookup reads one row a cycle, at high load the chains run past the
+stash, and repeats in both lanes can fill the output. The requirement of at
+most 15 cycles for every ID is therefore missed. The ``latency`` run of the bench measures isolated
 lookups over crafted chains and tables at 60%, 75% and 90% load, and the
 README gives its figures, with those of the latency survey
 (runs/latency_survey.rst), which times repeats and the same tables with other
@@ -365,6 +375,10 @@ valid and ID macro fits below K3 with 9.7 um to spare. The bank has 172
 signal pins (105 inputs with ``clk``, 67 outputs), which take 0.64 um each on
 average along the 110.84 um south edge.
 
+The ID macro stands 2.16 um (8 rows) below K3. Abutted, K3's lowest pin lay
+within the M4 spacing of the ID macro's obstruction, and no route to it was
+clean.
+
 Top
 ~~~
 
@@ -418,6 +432,12 @@ puts each register file midway between a VDD and a VSS bump. For bank 0 that
 is 24 um east of its request pins, since the column west of them would push
 the pair out of the core.
 
+The banks are stepped by 120.816 um (2,517 M5 pitches), which leaves 9.954 um
+channels, and the register files stand on whole 0.048 um steps, so that the
+pins of both lie on the top's tracks. A BUFx4 stands beside each bank's
+``rst_n`` pin, so that the bank's view, which assumes a sharp edge at the pin,
+holds for the reset too.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -450,6 +470,16 @@ about 1.4 W/mm2 over its outline. At that density the top's 1.8% holds only if
 each bump feeds its straps at several points under its pad (about 1.5%,
 estimated), not at a single point (about 3.1%). Sign-off is therefore given
 the feed points under the bump pads as sources.
+
+The bank's M5 straps are 2.7 um apart. In the top's strip, each M5 strap lies
+under the M7 strap of its own net, so that current climbs to M7 without
+running along M6, and M7 gives each net a strap every 5.4 um. The strip has
+one row of bumps, so its M8 straps are the widest that the layer takes
+(2 um), on a 6 um pitch, and three VSS straps on M9 between the bump columns
+join them to the VSS bumps over the banks. A register file draws about
+10 mA, more than the one or two strip straps of each net that cross it can
+carry, so each one has seven M5 straps of its own per net. Sign-off takes
+power and IR drop over the bench's build pass, the peak workload.
 
 Clocking and timing
 -------------------
@@ -484,6 +514,24 @@ channel, up to 180 um of wire to the merge beside the valid and ID macro, the
 first match and the ID select. The insert write is the tightest by estimate,
 at about 570 ps, because the slot select fans out to 512 write-data bits and
 the macro inputs need hold buffers.
+
+Neither tree has a non-default rule, and the tree builder puts at most four
+clock gates within 20 um on one buffer. The bank's macro leaves are BUFx12f,
+on a trunk with a feed buffer of its own. At the top, the banks' clock pins
+hang on a trunk of their own. Each bank's view stage writes its register
+clock latency beside the view, measured with ``clk`` driven by the top's
+BUFx12, and delay buffers at the root of the early side aim the banks'
+registers 13.6 ps after the top's at SS, which is how far the top's registers
+drift later through routing. Top leaves whose registers form two groups more
+than 20 um apart are split, early gated branches get delay buffers while they
+are more than 13 ps early, the bucket buffers are clocked 80 ps ahead of the
+registers, and each register file's clock driver stands on the nearest VDD
+strap column.
+
+The top's SDCs derate the bank views' arcs 0.88 early, since each view gives
+one clock-to-output arc, the bank's latest path (Design review, F39). The
+flow's hold repair reads 0.85 in their place, which leaves about 6 ps at FF
+above sign-off on the paths that leave a bank.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -605,6 +653,55 @@ with ``scan_en`` too. A bank's view has a setup arc on its scan inputs in
 every mode, and without the gate the func mode would time the 420 um from the
 west edge to bank 3 at the core clock.
 
+Layout flow
+-----------
+
+Both levels run the same stages: synthesis, floorplan, placement, clock tree,
+global route, detailed route, ECO, closing ECO and a final stage that writes
+the GDS and the views. Each stage saves a database and reruns only when the
+content of its inputs changes. Every stage session runs in a fixed
+environment (``STAGE_ENV`` in flow/common/rules.mk), because the tools'
+results followed the size of the process environment (Design review, F36).
+The placement and clock tree stages save their database unmirrored and run
+``optimize_mirroring`` in a session of its own (F33), and the GDS is written
+without time stamps (F34), so two runs of a stage from one database give
+equal files byte for byte.
+
+==================  ===========================================================================
+Stage               What it does
+==================  ===========================================================================
+Placement           Routability-driven, at a target density of 0.45 in the bank and 0.50 at the
+                    top
+Global route        The top holds back 10% of each layer, and routes again every clock net that
+                    runs more than 40 um beyond the box of its pins. The bank repairs setup
+                    with a 25 ps margin for what detailed routing takes.
+Detailed route      Up to sixteen router passes, stopping early when no marker is left, then
+                    the fill
+ECO                 One round: a clock buffer halfway along each leaf wire whose pin has over
+                    60 ps of slew, a buffer on each net within 10% of the 320 ps slew limit,
+                    past a macro row or midway to its slow loads, port buffers (midway where
+                    a port is over 50 um from its driver), then slew, setup and hold repair,
+                    with the changed nets routed again. The top also delays the clock leaves
+                    of input-slice registers that miss setup, within 30 ps of the registers'
+                    mean at SS.
+Closing ECO         Times the ECO's database as sign-off does, one session a corner and mode,
+                    and mends only what that finds: a BUFx2 ahead of each endpoint under 4 ps
+                    of hold (at most three, keeping 10 ps of setup), and where setup is under
+                    6 ps, faster cell flavors on the path or a BUFx4 ahead of the capture
+                    register's clock pin
+Final               Routes again the nets of every router marker that the closing ECO left,
+                    with the signal nets on a macro's pins within 2 um of it, at most twice,
+                    and then puts the fill back (flow/common/markers.tcl, F37)
+==================  ===========================================================================
+
+Where the ECO's router stops on a pin without an access point (DRT-1231),
+that pin's net loses its wires and the router runs again, at most three more
+times. Nets whose route ends in an M2 piece under 10 DEF units are routed
+again in the ECO. The final stage lists any that are left, and the GDS keeps
+them for sign-off's LVS to judge. Markers that the top's ECO router leaves
+are listed in its report and not routed again, because a reroute there moved
+no marker and cost the repaired setup.
+
 Test plan
 ---------
 
@@ -684,353 +781,24 @@ no control output is unknown after reset. They run in ``make signoff``
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4f83c8d, in which the clamps close on
+The RTL was frozen at commit 4f83c8d, in which the clamps close on
 ``iso_hold`` and the bank scan outputs are gated by ``scan_en``. Coverage
 runs in CI from then on. A later RTL change needs a reason from a report, a
-review or a failing test, and is listed in the Design review.
+review or a failing test. These are the changes since the freeze:
 
-Since the freeze the top's RTL has changed once: the bank scan inputs are
-gated by ``scan_en`` (Design review, F7), because top run 6 missed setup by
-164.3 ps at global route from ``scan_in[8]`` to bank 3 in the func mode, on a
-path that no placement can meet.
-
-Changes after the first full pass
----------------------------------
-
-The first pass to GDS at both levels (runs/dict_bank_route.rst run 3,
-runs/id_dict_route.rst run 4, and the sign-off records) led to these changes,
-which the top's run 5 is built with (Design review, F1 to F5).
-
-* Top floorplan: the banks are stepped by 120.816 um (2,517 M5 pitches),
-  which leaves 9.954 um channels, and the register files sit on whole
-  0.048 um steps in y, so that the macro pins lie on the top's tracks. The
-  route stage only checks this.
-* Bank views: the view script reads its extracted SPEF back before it writes
-  the Liberty views. Before, the views were timed without wire parasitics.
-  Beside each view the bank flow writes its register clock latency at that
-  corner, measured with the ``clk`` pin driven by the top's BUFx12 (240.7 ps
-  at SS, 145.4 ps at FF).
-* Top clock tree: the bank trunk (root at the port, a centre buffer, a branch
-  buffer between each pair of banks and a driver under each bank pin) is
-  balanced so that the bank registers (pin arrival plus that latency) meet the
-  top's registers. Delay buffers go at the root of whichever side is early.
-* Top grid: in the strip, M8 straps are 2 um wide on a 6 um pitch, and M7
-  gives each net a strap every 5.4 um.
-* Top route: the fill goes in after the router, as in the bank, and the router
-  runs four passes. Both ECO stages share one round (port buffers, slew,
-  setup and hold repair, then the changed nets rerouted in four passes).
-* Bank assertions wait for a first reset, so that the top's gate-level runs,
-  in which the bank's reset comes from a top register, do not stop at time 0.
-
-Still open from that pass: ``scan_in[9:8]`` lie 420 um from bank 3, and the
-bank's IR drop and port skew need a rebuild of the bank.
-
-Changes after top run 5
------------------------
-
-Top run 5 stopped in global route, and the bank was rebuilt. These changes
-followed (Design review, F6 to F8), and top run 7 is built with all of them.
-
-* Bank grid: M5 straps every 2.7 um. The rebuilt bank (bank run 4) drops
-  0.32% and meets its port skew limit.
-* Top global route holds back 10% of each layer, not a quarter, and a check
-  lists every clock net whose route spans more than 40 um beyond its pins'
-  box and routes it again. With a quarter held back, one branch of the
-  register tree went 311 um round a bank and clocked its registers 600 ps
-  late.
-* The bank scan inputs are gated by ``scan_en`` at the top (the one RTL change
-  since the freeze), and the flow drops setup from ``scan_in[9:2]`` as it does
-  for ``scan_out[9:2]``.
-* Top grid: each register file gets its own M5 straps, seven per net on a
-  1.08 um pitch and clear of its pin edges. The strip's M5 straps lie under
-  the M7 straps of their own net, its M6 straps are 0.416 um wide, and three
-  VSS straps on M9 run between the bump columns. Sign-off counts 7.54 mW for
-  each register file (its Liberty power on the workload plus the 1.5 mW that
-  the configuration adds), and that current had reached M7 only through one
-  or two thin M5 straps per net.
-* The layout stages run on eight threads at the top and four in the bank, as
-  the recorded runs did.
-
-Changes after the rebuild on a replaced machine
------------------------------------------------
-
-The build folder was lost with the machine, and both levels were rebuilt
-(bank route run 5, top run 8). These changes to the ECO stage of both levels
-followed (Design review, F9 and F10); the bank's recorded ECO and the top's
-run 8 were made with them.
-
-* Clock pins over 80 ps of slew at the loaded corners get a clock buffer
-  halfway along their leaf wire, ahead of the timing round. This mends the
-  slew; a late branch behind such a pin stays late, and the bank's port
-  skew misses on one register for it.
-* Where the ECO's router stops on a pin without an access point (DRT-1231),
-  that pin's net loses its wires and the router runs again, at most three
-  more times. Each retry routes from the start, which costs another full
-  router run at that level.
-
-Changes for top run 9
----------------------
-
-Top run 9 is built by ``make`` against the routed bank's hand-off views
-(bank route run 5). These changes to the top's flow came with it (Design
-review, F11 to F13).
-
-* Top grid: the bump pattern's phase is turned, so that the strip's first
-  bump, at its west end, is ground. Run 8's worst drops on both rails lay at
-  register files and their clock buffers 25 to 45 um from the nearest strip
-  bump of their rail (VSS 1.88% at bank 0's west register file); with the
-  phase turned, each of those points has a bump of its rail within 24 um. The
-  number of bumps on each rail is unchanged. In run 9 VSS passed (1.36%),
-  but VDD rose to 2.43% at bank 0's west register file, now 40 um from a
-  VDD bump: a register file draws on both rails, and needs a bump of each
-  near it (open). The grid itself does not follow the bump nets (every pad
-  has M9 straps of all three nets), so the phase changes only sign-off's
-  feed points; run 9's grid stage log matches run 8's.
-* Top placement: routability-driven, as in the bank, at a target density of
-  0.50 for 0.60. At 0.60 the logic lay at up to 0.71 of each 10 um bin between
-  x 170 and 310 um, and global route there needed 69 extra rounds against
-  overflow and sent two clock nets 180 and 276 um out of their way (run 9's
-  first attempt, stopped in its global route stage). The peak is now 0.51.
-* Top route: the route and ECO stages run up to sixteen router passes, for
-  four. The router stops early when no marker is left. The bank keeps four
-  passes until it is rebuilt (its route stage left 44 markers; a trial from
-  the same global route with sixteen left 4, but its ECO still left 235,
-  runs/dict_bank_route.rst).
-
-Changes for the closure run
----------------------------
-
-The closure run rebuilds both levels (bank route run 6, top run 10) with
-these changes (Design review, F14 to F19 and C1 to C5).
-
-* Clock trees at both levels: the tree builder treats the clock gates as it
-  treats macros and clustered them in groups of four within 168 um in the
-  bank and 361 um at the top, so that one leaf buffer drove gates far
-  apart. Once routed, the bank's far gates came 80 and 30 ps late. Gates are
-  now clustered four within 20 um.
-* No non-default rule on either tree, so that the route and ECO stages route
-  one set of rules (the bank's ECO router had left 235 markers, most of them
-  on the rule's nets).
-* Top tree: leaves whose registers form two groups more than 20 um apart are
-  split, and a leaf buffer that stands far from its registers moves to them.
-  Early gated branches get delay buffers ahead of their gate, while more than
-  half a buffer's delay (13 ps) early.
-* Both ECO stages split clock pins over 60 ps of slew at the loaded corners
-  (80 ps before), and slew repair keeps a 5% margin under the 320 ps limit.
-* Bank global route: setup repair with a 25 ps margin, for what detailed
-  routing takes (run 5's route stage lost up to 26 ps on a path).
-* Bank route and ECO: sixteen router passes, as at the top.
-* Top floorplan: the register file pairs move as described under Floorplan,
-  for the IR drop at bank 0's west register file (2.43% on VDD in run 9).
-* Sign-off takes power and IR drop over the bench's build pass, the peak
-  workload, and not the whole run.
-* The layout stages of both levels run on eight threads.
-
-Bank runs 6 and 7 led to three more changes (Design review, F20 to F22),
-which bank run 8 and top run 10 are built with.
-
-* Bank floorplan: the ID macro stands 2.16 um below K3. Abutted, K3's lowest
-  pin lay within M4 spacing of the ID macro's obstruction, and no route to it
-  was clean.
-* ECO at both levels: one round, as before (three rounds on each new
-  extraction left corner spacing markers in the bank), and then every net
-  whose route ends in an M2 piece under 10 DEF units with no extension is
-  routed again, since the GDS stream drops such a piece. The bank's final
-  stage fails if one is left; the top's lists them.
-* Top ECO: where the round's router leaves markers, every signal net is
-  routed again from the guides.
-
-
-Changes for release 1.0
------------------------
-
-The release run (bank route run 9, top run 11) is one ``make signoff`` from a
-clean checkout, with these changes to the ECO stages (Design review, F23 to
-F27). The stages before the ECO are as in bank run 8 and top run 10.
-
-* ECO at both levels: before its repair, the round reads the routed
-  parasitics and puts a buffer on every net with a load pin over 288 ps of
-  slew, past the macro row's free end where the macros separate the loads
-  from the driver, or else midway to the slow loads. An output port more
-  than 50 um from its driver gets its buffer midway.
-* Top ECO: leaf buffers that clock input-slice setup misses get delay
-  buffers ahead of them, while their own registers keep launch slack.
-* Top flow: an early derate of 0.91 on the bank views' arcs, for hold on the
-  bank's outputs; sign-off's SDC keeps the specification's 0.95.
-* Top ECO: no reroute after the round (F22 is withdrawn by F27).
-
-Release 1.0
------------
-
-Release 1.0 is commit 07b4873: bank route run 9 and top run 11, built and
-signed off by the release run's ``make signoff`` (runs/runs.rst). The commits
-after it change the pending list, the documents and the run records, and no
-input of the build. The release is not signed off: the bank is SIGNOFF OPEN on
-one hold miss at FF (-2.2 ps), and the top misses setup by 1.0 ps and hold by
-5.6 ps at FF on input paths, with ``levels`` open (signoff/pending). The
-hand-off views in ``build/handoff`` are of this run.
-
-Changes for the closing run
----------------------------
-
-The closing run (bank route run 10, top run 12) keeps the bank's stages up to
-its ECO from run 9 and rebuilds the top, with these changes (Design review,
-F28 to F30):
-
-* Both levels: a closing ECO stage (``close``) between the ECO and the final
-  stage. It times the ECO's database as sign-off does, one openroad session
-  for each corner and mode, and repairs only what that timing finds: a BUFx2
-  delay buffer ahead of each endpoint under 4 ps of hold (while 10 ps of
-  setup stays), and, where setup is under 3 ps, the cells of the path swapped
-  to a faster flavor in place. The new buffers' nets alone are routed again,
-  and the stage writes sign-off's per-corner timing of its result to its
-  report (``close.signoff_slacks.txt``).
-* Top placement: a BUFx4 beside each bank's ``rst_n`` pin, so that the bank's
-  view, found with a sharp edge at the pin, holds for the reset too.
-
-Top run 12 showed two more faults (Design review F31), changed for run 12b:
-
-* Top ECO: an input-slice leaf is delayed only while each of its registers
-  stays at most 30 ps after the registers' mean at SS, inside sign-off's port
-  skew limit of 45.5 ps.
-* Closing ECO: where the flavor swaps leave a setup miss, a BUFx4 between the
-  leaf and the capture register's clock pin (at most two), within the hold
-  target at the register's data pins, 10 ps on its own launches and the same
-  30 ps after the mean. A buffer that breaks one of these is taken out by
-  odb.
-
-The clean-checkout run
-----------------------
-
-Bank route run 11 and top run 13 are one ``make -j3 signoff`` on a fresh
-clone with an empty build folder (runs/runs.rst). The flow is that of run 12b
-with these changes:
-
-* ``route_changes``, the legalization and routing of an ECO's changes, is one
-  procedure in flow/common/route.tcl that ends both the ECO round and the
-  closing ECO; both levels' closing ECO calls ``close_level``. The bank's
-  closing ECO on run 10's ECO database gave the same database with either
-  form.
-* Make rules: the top's clock stage hashes the bank views only once they
-  are built, and each level's final SPEF is named as a product of its final
-  stage, so that a parallel make from an empty build folder runs through.
-* Top ECO and closing ECO: a round that routes the nets named by the
-  router's markers again (flow/common/marker_reroute.tcl). On run 13 it read
-  markers that only the stage's session held (Design review F32), and is to
-  be changed at the next rebuild.
-
-The uninterrupted clean-checkout run
-------------------------------------
-
-Bank route run 12 and top run 14 are one ``make -j3 signoff`` on a fresh
-clone of commit 9b495d8 with an empty build folder, started once and not
-stopped (runs/runs.rst). The flow is that of the runs above with these
-changes:
-
-* Top ECO and closing ECO: the marker round is taken out (Design review F32).
-* Closing ECO at both levels: flavor swaps and capture clock delays wherever
-  sign-off's setup is under 6 ps, aiming at 6 ps (F30); run 13 aimed at 3 ps
-  and only where setup missed, and passed by 0.5 ps.
-* Make: the own checks run side by side within make's job slots, each with
-  its own output folder, and each one that fails is named.
-
-These runs still mirrored cells inside the clock tree session (F33) and
-wrote GDS time stamps (F34).
-
-Changes for release 1.1
------------------------
-
-Release 1.1 changes no RTL, limit, margin or outline. Its flow is that of run
-12 and run 14 with these changes:
-
-* Placement and clock tree stages at both levels: the stage saves its
-  database unmirrored, and a new openroad session runs ``optimize_mirroring``,
-  the stage's reports and the save (flow/common/mirror.tcl, Design review
-  F33). Two runs of each stage from one database then give byte-equal
-  databases.
-* GDS at both levels: written without KLayout's time stamps (F34).
-* Bank clock tree: the trunk to the macro row is fed by a buffer of its own,
-  placed beside the driver of the tree node that the lead search picks, and
-  the macro leaves are BUFx12f. Hung straight on the root net, the trunk's
-  100 um of wire had loaded the balanced tree and made the gated registers 6
-  to 15 ps later than the ungated ones (Design review F35).
-* Hand-off: the SDC of each level and mode is written by
-  scripts/handoff/write_sdc.tcl with the port budgets' reference pin named,
-  and read back with OpenSTA from the hand-off folder alone.
-* Scan shift SDC: ``scan_en`` is held by case analysis on the pins that its
-  buffer tree reaches, not on the port, leaving out the clock gates' SE pins.
-  OpenSTA passes no rising clock edge through an ICG whose SE is held at 1,
-  which had left 3,967 bank and 1,926 top endpoints unclocked in the flow's
-  and the hand-off's shift timing. Sign-off's timing checks gave the same
-  figures on run 12 and run 14 before and after.
-* UPF: the supply lines that no installed tool reads are checked by the
-  project's own reader against each level's final layout
-  (scripts/checks/check_upf_layout.tcl).
-* Stage run times in ``runtime.txt`` name their thread count, and
-  ``make stage-hashes`` lists the SHA-1 of every stage file of a build.
-* Stage sessions at both levels run in a fixed environment (``STAGE_ENV`` in
-  flow/common/rules.mk): the tools' results had followed the size of the
-  process environment, which make's command-line variables change (F36).
-* Top clock balance: the banks' registers are aimed 13.6 ps after the top's
-  at SS, for the drift of the top's registers through routing (F38).
-* Final stage at both levels: the nets around each router marker that the
-  closing ECO leaves, and the signal nets on a macro's pins within 2 um of
-  it, are routed again, at most twice (flow/common/markers.tcl, F37).
-* Top SDCs: the bank views take an early cell derate of 0.88. Each view
-  gives one clock-to-output arc, the bank's latest path without derate,
-  where the earliest derated path to the same pin was 0.884 to 0.912 of it;
-  the late derate stays 1.05 (F39).
-
-Release 1.1
------------
-
-Release 1.1 is commit 4161f76: bank route run 14 and top run 17, one ``make
--j3 signoff`` from a fresh clone with an empty build folder, started once and
-not stopped (runs/runs.rst). It was signed off: SIGNOFF PASS at both levels,
-and SIGNOFF PASS with ``--release`` at both levels; every own check passed.
-A second build of the commit, side by side, gave all 51 stage files of both
-levels byte for byte (runs/repeatability.rst). Figures of the release build:
-
-* Bank: setup +17.8 ps at SS, hold +4.7 ps at FF, register clock insertion
-  257.0 ps at SS and 150.4 ps at FF (mean), spread 45.1 ps at SS, port skew
-  29.0 ps, IR drop 0.41% on VDD_DICT.
-* Top: setup +7.1 ps at SS, hold +2.6 ps at FF, register clock insertion
-  440.2 ps at SS and 257.2 ps at FF (mean), port skew 25.8 ps, IR drop 1.76%
-  on VDD, 1.41% on VSS and 1.22% on VDD_DICT.
-* Across levels: the banks' registers 3.6 to 15.0 ps ahead of the top's at
-  SS and 1.8 to 11.9 ps after them at FF (targets check, at most 30 ps);
-  flat timing setup +9.2 ps and hold +4.3 ps, +42.4 and +9.5 ps across a bank
-  boundary.
-* Scan: ten chains of 2,389 or 2,390 registers, two in the top and two in
-  each bank, 23,895 registers in all, shift 256 bits each with none wrong or
-  unknown (runs/own_checks.rst).
-
-The first commit named release 1.1, 086e37d (bank route run 13, top run 15),
-was not signed off: the top failed sign-off's routing check on one router
-marker (F37), and the targets check on the clock insertion across levels,
-31.2 ps (F38). Top run 16 tried the fixes for both on a copy of that build
-and then failed flat timing on hold across a bank boundary, -3.7 ps at SS
-(F39), which the top SDCs' derate of the bank views closed in the release
-build.
-
-Changes for release 1.2
------------------------
-
-Release 1.2 changes two top RTL modules, the top's flow, and the bench. The
-bank is unchanged.
-
-* ``result_merge`` counts the abort beats owed, so every abort request gets
-  a beat of its own, and ``pwr_dict_ready`` waits for the last of them.
-  ``power_seq`` samples ``pwr_iso_en`` during reset too, so a rise at the
-  first edge after a reset sends its abort beat (Interface specification,
-  Window and pass sequence, and Reset and power sequence).
-* Top flow: the early derate on the bank views' arcs is 0.85, below the top
-  SDCs' 0.88 (F39), in every stage that repairs hold.
-* Top clock tree: each register file's clock driver stands on the nearest
-  VDD strap column, so that its rail ends at a strap.
-* Bench: the ``latency`` run draws keys and misses of random tables at 60%,
-  75% and 90% load, each looked up alone under the model's bound for it (Rate
-  and latency).
+==========================  =============================================================
+Module                      Change
+==========================  =============================================================
+Bank modules                The simulation assertions check only after the first reset,
+                            since the bank's ``rst_n`` comes from a top register (Design
+                            review, F1)
+``id_dict``                 The bank scan inputs are ANDed with ``scan_en``, as the bank
+                            scan outputs are (Design review, F7)
+``result_merge``,           Every abort request owes a beat of its own, and
+``power_seq``               ``power_seq`` samples ``pwr_iso_en`` during reset (Interface
+                            specification, Window and pass sequence, and Reset and power
+                            sequence)
+==========================  =============================================================
 
 Release 1.2
 -----------
@@ -1042,6 +810,9 @@ top gives SIGNOFF OPEN: every check passes but ``goals``, which is open on
 the rewrite latency, 32 cycles against the specification's 15 (Rate and
 latency). Every own check passes. Figures of the build:
 
+* Bank: setup +17.8 ps at SS, hold +4.7 ps at FF, register clock insertion
+  257.0 ps at SS and 150.4 ps at FF (mean), spread 45.1 ps at SS, port skew
+  29.0 ps, IR drop 0.41% on VDD_DICT.
 * Top: setup +7.1 ps at SS, hold +4.3 ps at FF, register clock insertion
   432.6 ps at SS and 254.2 ps at FF (mean), port skew 25.2 ps, IR drop 1.42%
   on VDD, 1.32% on VSS and 1.22% on VDD_DICT, 29,671 cells.

@@ -92,6 +92,103 @@ lane 1 repeats a cycle later than they left (scored from the same logs). Each
 of those joined repeats still waiting in its lane and left 6 cycles after its
 handshake.
 
+Repeats in both lanes: sweeps
+-----------------------------
+
+The random runs above sent no pass in which a beat waited for room in the
+repeat queue and none longer than six beats, so their offsets of at most one
+cycle are those of that sample only. Sweeps on 29 December 2026, on the RTL
+of commit b7b5d62 (unchanged since commit 6098088), timed repeats in both
+lanes further. They ran the bench as the survey builds it, with two more
+trace lines (the cycle in which each beat passes the scatter, and the turn
+of the run order at each input handshake), on cases written with the
+survey's helpers by a driver that is not kept in the repository, four bench
+runs at a time. Every bench run ended in BENCH PASS.
+
+The dictionary is settled as under Repeats, with K in row d of bank 0 and
+the P keys in home rows of banks 1 to 3. Each pass sends beats (K, P),
+(P, K) and (K, K), K in the first beat and every later K a repeat, each P
+different from the key in the same lane of the beat before, with the output
+always ready:
+
+=====  ==================================================================  ===============
+Sweep  Passes                                                              Passes a row
+=====  ==================================================================  ===============
+A      Every pass of 2 to 5 beats with 0 to 3 idle cycles between beats,   56,160
+       each started at four cycles, one at each turn of the run order
+B      The same for 2 to 6 beats with 0 to 2 idle cycles                   111,960 (row 2:
+                                                                           one short)
+C      Random, 2 to 9 beats, 0 to 3 idle cycles (up to L + 3 in about a    48,739 to
+       third of the passes), P keys of the banks in six orders             49,108
+D      Random blocks, 2 to 5 blocks of 1 to 20 beats of one kind, up to    5,985 to 5,994
+       60 beats
+=====  ==================================================================  ===============
+
+Each repeat in a later beat is scored against the Interface specification's
+row for it, taking the observed output cycles of the repeats before it, and
+each twin in the first beat against the twin row. A beat waited when it
+passed the scatter later than two cycles after its input handshake. Results
+of sweeps A to C, in cycles:
+
+=====  ==  ===============  ===========  ============  ===========  ================
+Row d  L   Most, any        Off the row  Off the row,  Twin, off    Most, a lookup
+           repeat           (least)      beat waited   its row      in a beat that
+                                                                    waited
+=====  ==  ===============  ===========  ============  ===========  ================
+0      10  15 (L + 5)       3 (-1)       7             0            16
+1      11  16 (L + 5)       3 (-1)       7             2            18
+2      12  17 (L + 5)       3 (-1)       7             2            19
+3      13  18 (L + 5)       3 (-1)       8             2            20
+4      14  19 (L + 5)       3 (-1)       8             2            20
+5      15  20 (L + 5)       3 (-1)       8             2            21
+=====  ==  ===============  ===========  ============  ===========  ================
+
+The first copy left after L cycles in every pass. Every repeat that left a
+cycle before its row left in the same cycle as the repeat before it in its
+lane. Sweep D found offsets of up to 4 cycles (rows 2 and 4) where the beat
+did not wait and up to 7 where it did, and repeats of up to 33 cycles (row
+5), because the offsets add up over a long pass. The cases that the
+Interface specification's earlier text did not match left as follows, with
+the beats at the cycles given from A:
+
+===============================================  ==================================================
+Case                                             Observed
+===============================================  ==================================================
+Row 2: (K, P1) at A, (K, P2) at A+3, (K, P3) at  The lane 1 repeat of A+9 leaves at A+19, 2 cycles
+A+5, (K, K) at A+7, (P4, K) at A+8, (P5, K) at   after its row (A+17), in 7 of 8 starts, and at
+A+9                                              A+18 in the other
+Row 4: the same beats at A, A+2, A+3, A+6, A+7,  The lane 1 repeat of A+10 leaves at A+21, 2 cycles
+A+10                                             after its row (A+19), in 6 of 8 starts, and at
+                                                 A+20 in the others
+Row 5: (K, K) at A, (K, P1) at A+1, (K, P2) at   The twin leaves at A+18, or at A+19 (19 cycles)
+A+5, (K, P3) at A+8                              with the repeat of A+1 at A+18, by the start
+===============================================  ==================================================
+
+Long passes at one beat a cycle, each started at eight cycles, most cycles
+of any repeat over the eight:
+
+===========================================  =====  =====
+Beats, repeated                              Row 0  Row 5
+===========================================  =====  =====
+(K, K) 6 times, (K, P) 6 times; 40 times     91     94
+(K, K) 3 times, (K, P) 3 times; 60 times     77     77
+(K, K) 10 times, (K, P) 10 times; 20 times   51     54
+(K, K) 4 times, (K, P) 8 times; 30 times     81     77
+(K, K) 6 times, (P, K) 6 times; 40 times     14     20
+===========================================  =====  =====
+
+In the first of these, with K in its home row, the repeats took 16 cycles in
+the first 24 beats at every start, 30 cycles in beats 72 to 95 of one start,
+and 91 at the most. With K in row 5, one start rose to 85 cycles by beat
+353 and fell back from beat 354, where beats began to wait for a run. No bound was found for such
+repeats, and none is proven.
+
+Not covered: lookups in K's own bank (3,000 random passes at row 5, outside
+these tables, held K's own lookup a cycle behind a lookup ahead of it in
+that bank, so the rows' L no longer applied), lookups outside their home
+rows, misses and late keys as first copies, repeats of two different keys in
+one pass, passes longer than 480 beats, and any stall of ``m_axis_tready``.
+
 The latency run's tables with other seeds
 ------------------------------------------
 
