@@ -164,8 +164,10 @@ id_dict     scan_shift    PASS: 610 port delays on 305 ports and 5,226 timing fi
                           largest difference 0.000 ps
 ==========  ============  ==============================================================
 
-``check_setup`` was clean on all four files, and the folder was published,
-as yet without a release name.
+``check_setup`` was clean on all four files, and the folder was published
+without a release name. ``make handoff`` with ``RELEASE=1.3`` and the run
+names, from a checkout of the same commit on the same build folder, then
+checked the four files again and published the folder as release 1.3.
 
 ``make check-handoff-sdc-cases`` runs the check on the broken files in
 ``tests/cases/handoff`` (an output delay left out, a reference pin that does

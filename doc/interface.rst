@@ -318,8 +318,9 @@ output takes, and every cycle in which the output takes a single result
 delays every later repeat by a cycle. For example, six beats (K, K) and six
 beats (K, P), repeated 40 times with K in its home row, gave repeats of 16
 cycles in the first 24 beats and of up to 91 cycles later in the pass, and
-with K in row 5 up to 94 cycles. The design gives such repeats no
-bound, and the survey did not find their largest latency.
+with K in row 5 up to 94 cycles. Their latency grew with the length of the
+pass in the survey, so no bound is given for them, and their largest latency
+was not found.
 
 Keys within row 5 and misses that reach an empty slot by row 5 therefore
 leave within 15 cycles when they are looked up alone. These IDs take longer:

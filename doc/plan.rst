@@ -659,9 +659,10 @@ Layout flow
 Both levels run the same stages: synthesis, floorplan, placement, clock tree,
 global route, detailed route, ECO, closing ECO and a final stage that writes
 the GDS and the views. Each stage saves a database and reruns only when the
-content of its inputs changes. Every stage session runs in a fixed
-environment (``STAGE_ENV`` in flow/common/rules.mk), because the tools'
-results followed the size of the process environment (Design review, F36).
+content of its inputs changes. Every stage session and every bank view
+session runs in a fixed environment (``STAGE_ENV`` in flow/common/rules.mk),
+PATH included, because the tools' results followed the size of the process
+environment (Design review, F36 and F40).
 The placement and clock tree stages save their database unmirrored and run
 ``optimize_mirroring`` in a session of its own (F33), and the GDS is written
 without time stamps (F34), so two runs of a stage from one database give
@@ -691,7 +692,8 @@ Closing ECO         Times the ECO's database as sign-off does, one session a cor
                     register's clock pin
 Final               Routes again the nets of every router marker that the closing ECO left,
                     with the signal nets on a macro's pins within 2 um of it, at most twice,
-                    and then puts the fill back (flow/common/markers.tcl, F37)
+                    and then puts the fill back after a locked detailed placement
+                    (flow/common/markers.tcl, F37 and F40)
 ==================  ===========================================================================
 
 Where the ECO's router stops on a pin without an access point (DRT-1231),
@@ -800,24 +802,24 @@ Bank modules                The simulation assertions check only after the first
                             sequence)
 ==========================  =============================================================
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is commit 6098088: bank route run 15 and top run 19
-(runs/runs.rst). It is not signed off. The bank gives SIGNOFF PASS, also
-with ``--release``, and its databases are byte for byte release 1.1's. The
-top gives SIGNOFF OPEN: every check passes but ``goals``, which is open on
-the rewrite latency, 32 cycles against the specification's 15 (Rate and
-latency). Every own check passes. Figures of the build:
+Release 1.3 is commit b7b5d62: bank route run 16 and top run 20
+(runs/runs.rst), built by one ``make -j3 signoff`` from an empty build
+folder. It is not signed off. The bank gives SIGNOFF PASS, also with
+``--release``, and its databases are byte for byte those of releases 1.1
+and 1.2. The top gives SIGNOFF OPEN: every check passes but ``goals``, which
+is open on the rewrite latency, 32 cycles against the specification's 15
+(Rate and latency). Every own check passes. Figures of the build:
 
 * Bank: setup +17.8 ps at SS, hold +4.7 ps at FF, register clock insertion
   257.0 ps at SS and 150.4 ps at FF (mean), spread 45.1 ps at SS, port skew
   29.0 ps, IR drop 0.41% on VDD_DICT.
-* Top: setup +7.1 ps at SS, hold +4.3 ps at FF, register clock insertion
-  432.6 ps at SS and 254.2 ps at FF (mean), port skew 25.2 ps, IR drop 1.42%
-  on VDD, 1.32% on VSS and 1.22% on VDD_DICT, 29,671 cells.
-* Across levels: the banks' registers 8.3 to 20.1 ps after the top's at SS
-  and 17.0 to 25.8 ps after them at FF (targets check, at most 30 ps); flat
-  timing setup +4.2 ps and hold +4.7 ps, +79.6 and +9.1 ps across a bank
+* Top: setup +5.8 ps at SS, hold +4.0 ps at FF, register clock insertion
+  433.6 ps at SS and 254.7 ps at FF (mean), port skew 24.7 ps, IR drop 1.42%
+  on VDD, 1.32% on VSS and 1.22% on VDD_DICT, 29,677 cells.
+* Across levels: the banks' registers 7.8 to 19.5 ps after the top's at SS
+  and 16.8 to 25.6 ps after them at FF (targets check, at most 30 ps); flat
+  timing setup +1.7 ps and hold +4.6 ps, +79.0 and +9.2 ps across a bank
   boundary.
-

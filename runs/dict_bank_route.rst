@@ -506,8 +506,8 @@ Run 6: the closure changes
 --------------------------
 
 ``make bank-views bank-image`` at commit cf15c71 (the bank flow) on eight
-threads for every layout stage, with the changes listed in the Design plan
-under Changes for the closure run (Design review, F14 to F16 and C1 to C3).
+threads for every layout stage, with the changes of Design review F14 to F16
+and C1 to C3.
 The settings were edited once more while the global route stage ran (its
 margins, C1 and C2), and that stage was restarted; the stages before it do not
 read those settings, and their recorded input hashes were brought up to date
