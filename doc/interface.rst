@@ -305,7 +305,8 @@ Counted from the observed output cycle of the repeat before it, a repeat in a
 later beat whose beat did not wait left up to 4 cycles after its row, or 1
 cycle before it, in the same cycle as the repeat before it in its lane. One
 whose beat waited left up to 8 cycles after its row, and a lookup in such a
-beat took up to 11 cycles more than the table above gives. A twin left up to
+beat took up to 11 cycles more than the table above gives (12 in the long
+pass of the example below). A twin left up to
 2 cycles after its row. These are the largest offsets that the latency survey
 found over every pass of up to five beats with 0 to 3 idle cycles between
 them and of up to six beats with 0 to 2, each started at four cycles (one at
@@ -319,8 +320,10 @@ delays every later repeat by a cycle. For example, six beats (K, K) and six
 beats (K, P), repeated 40 times with K in its home row, gave repeats of 16
 cycles in the first 24 beats and of up to 91 cycles later in the pass, and
 with K in row 5 up to 94 cycles. Their latency grew with the length of the
-pass in the survey, so no bound is given for them, and their largest latency
-was not found.
+pass in the survey until beats began to wait for a run of the repeat queue,
+and the same twelve beats repeated 400 times (4,800 beats) gave up to 94
+cycles with K in either row. None of these is a proven bound, so no bound is
+given for them, and their largest latency was not found.
 
 Keys within row 5 and misses that reach an empty slot by row 5 therefore
 leave within 15 cycles when they are looked up alone. These IDs take longer:
@@ -332,8 +335,9 @@ leave within 15 cycles when they are looked up alone. These IDs take longer:
 - where repeats stand in both lanes, or a twin is followed by repeats in
   lane 0, a repeat of a key in any row, with no bound (in passes of up to six
   beats, up to L + 5 cycles, 20 for a key in row 5)
-- every ID of a beat that waits for a run of the repeat queue, up to 21 cycles
-  in the survey for a key in its home row
+- every ID of a beat that waits for a run of the repeat queue, with no bound
+  given (22 cycles for a key in its home row in the long pass of the example
+  above)
 
 A late key (stored past row 5), a miss along a longer run of full rows, and
 their repeats take more.

@@ -305,8 +305,8 @@ later repeat of the run, and where such beats alternate with beats of a
 repeat and a lookup at one beat a cycle, these delays add up over the pass
 (94 cycles in the latency survey for a key in row 5). The repeat queue also
 holds only six leader slots and four runs, and takes a beat only while two of
-each stay free, so a beat can wait in the hash pipeline, lookups and all (up
-to 21 cycles in the survey for a key in its home row).
+each stay free, so a beat can wait in the hash pipeline, lookups and all (22
+cycles seen for a key in its home row).
 
 Late keys, misses along six or more full rows and their repeats take longer
 than 15 cycles, and so do the repeats and lookups that the Interface

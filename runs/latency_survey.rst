@@ -187,7 +187,50 @@ Not covered: lookups in K's own bank (3,000 random passes at row 5, outside
 these tables, held K's own lookup a cycle behind a lookup ahead of it in
 that bank, so the rows' L no longer applied), lookups outside their home
 rows, misses and late keys as first copies, repeats of two different keys in
-one pass, passes longer than 480 beats, and any stall of ``m_axis_tready``.
+one pass, passes longer than 480 beats (but for the one pattern of the next
+section), and any stall of ``m_axis_tready``.
+
+The long pass of the Interface specification's example
+-------------------------------------------------------
+
+On 30 December 2026, on the RTL of commit ffc0d18 (unchanged since commit
+6098088), the bench as the survey builds it (its one trace line, no other)
+ran the Interface specification's example of a long pass: six beats (K, K)
+and six beats (K, P), repeated, one beat offered in every cycle, the output
+always ready, each P a key in its home row and different from the P before
+it. K stood in its home row or in row 5 of a chain in bank 1 with the P keys
+in banks 0, 2 and 3, and again in bank 0 with the P keys in banks 1 to 3.
+Passes of 480 beats started at eight cycles (0 to 7 idle cycles before the
+first beat), passes of 4,800 beats (the same twelve beats 400 times) at
+four. The 48 bench runs came from a driver written with the survey's helpers
+that is not kept in the repository, eight at a time, and every one ended in
+BENCH PASS. A beat waited when the handshake after it came later than the
+next cycle. Both banks of K gave the same figures:
+
+==========  ======  ======  ===================  ==========  =============  ============
+Beats       Row of  Starts  Beats that waited    Most, any   Most, a        Most, a
+            K                                    repeat      lookup in a    lookup in
+                                                             beat that      another beat
+                                                             waited
+==========  ======  ======  ===================  ==========  =============  ============
+480         0       8       14 to 18             73 to 91    22             13
+480         5       8       17 to 19             76 to 94    22             14 or 15
+4,800       0       4       173 to 176           94          22             15
+4,800       5       4       176 or 177           94          22             15
+==========  ======  ======  ===================  ==========  =============  ============
+
+Each P alone leaves after 10 cycles, so a lookup in a beat that waited took
+up to 12 cycles more than the table of the Interface specification gives,
+where the sweeps above found 11, and 22 cycles where they found 21 at most.
+With K in its home row, the P of beat 354 took 22 cycles at every start of
+the passes of 480 beats. At the start with no idle cycles before the first
+beat, counted from the handshake of beat 354, the handshakes of beats 348 to
+356 came at -12, -11, -10, -9, -8, -4, 0, 4 and 8 cycles, and the lane 0
+repeat of K in beat 354 left after 19 cycles. The first beat to wait
+was beat 16 in every run. No repeat took more than 94 cycles in the passes
+of 4,800 beats, with K in its home row as well, where the passes of 480
+beats gave 91 at most. These are the largest figures of these 48 runs, not
+bounds.
 
 The latency run's tables with other seeds
 ------------------------------------------

@@ -68,7 +68,7 @@ minutes.
 | Build rate at 60% load | at least 1.6 IDs a cycle | 1.815 | bench `workload` |
 | Build rate, last third | at least 1.6 IDs a cycle | 1.900 | bench `workload` |
 | Rewrite rate | at least 1.6 IDs a cycle | 1.870 | bench `workload` |
-| Rewrite latency | at most 15 cycles for every ID | **missed**: in the latency run's own tables, 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600), and 17 on crafted late keys at any load; these are the worst of those tables only: the same run with seeds 3 to 42 gave 31 to 118 cycles at 90%, 15 to 25 at 75% and 12 to 15 at 60%, and tables at 60% with 3,000 misses drawn gave 16 cycles for 1 miss of 30,000 (runs/latency_survey.rst); each repeat of a run in consecutive beats takes 2 cycles more than its first copy and a lane 1 repeat of lane 0 in the same beat that meets another result 3 more, but where repeats stand in both lanes the specification gives repeats of a key in any row no bound (94 cycles in a long pass with the key in row 5, 91 in its home row), and every ID of a beat that waits for room in the repeat queue takes longer too (21 cycles for a key in its home row) (Interface specification, Rewrite latency; runs/latency_survey.rst); listed in signoff/pending | bench `latency`, `make latency-survey` |
+| Rewrite latency | at most 15 cycles for every ID | **missed**: in the latency run's own tables, 32 cycles at 90% load (101 of 900 IDs over 15), 17 at 75% (2 of 750), 13 at 60% (none of 600), and 17 on crafted late keys (a table at 2.4% load); these are the worst of those tables only: the same run with seeds 3 to 42 gave 31 to 118 cycles at 90%, 15 to 25 at 75% and 12 to 15 at 60%, and tables at 60% with 3,000 misses drawn gave 16 cycles for 1 miss of 30,000 (runs/latency_survey.rst); each repeat of a run in consecutive beats takes 2 cycles more than its first copy and a lane 1 repeat of lane 0 in the same beat that meets another result 3 more, but where repeats stand in both lanes the specification gives repeats of a key in any row no bound (94 cycles seen in long passes, with the key in its home row or in row 5), and every ID of a beat that waits for room in the repeat queue takes longer too, with no bound given (22 cycles seen for a key in its home row) (Interface specification, Rewrite latency; runs/latency_survey.rst); listed in signoff/pending | bench `latency`, `make latency-survey` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | `coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 (one more proved equivalent) and 19, bank 30 and 19 | `mutants` |
 | Bank setup at SS | 0 ps or better | +17.8 ps (the same database as runs 13 and 14) | bank sign-off |
@@ -106,16 +106,17 @@ minutes.
   consecutive beats takes 2 cycles more than its first copy. Where repeats
   stand in both lanes, the output has no spare room and their delays add up
   over a pass, with no bound (94 cycles seen). A beat that waits for room in
-  the repeat queue delays its lookups too, to 21 cycles for a key in its home
-  row (Interface specification, Rewrite latency; Design plan, Rate and
-  latency). The latency run's own tables give 32 cycles at 90%
-  table load, 17 at 75% and 13 at 60%, and 17 on crafted late keys at any load;
-  the same run with other seeds gives up to 118 cycles at 90% and 25 at 75%,
-  and a miss of 16 cycles at 60% (runs/latency_survey.rst). It is listed in
-  signoff/pending, and it is why the top is not signed off.
+  the repeat queue delays its lookups too, with no bound given (22 cycles
+  seen for a key in its home row) (Interface specification, Rewrite latency;
+  Design plan, Rate and latency). The latency run's own tables give 32 cycles
+  at 90% table load, 17 at 75% and 13 at 60%, and 17 on crafted late keys (a
+  table at 2.4% load); the same run with the seeds 3 to 42 gives up to 118
+  cycles at 90% and 25 at 75%, and tables at 60% load with 3,000 misses drawn
+  (seeds 3 to 12) give a miss of 16 cycles (runs/latency_survey.rst). It is
+  listed in signoff/pending, and it is why the top is not signed off.
 - The UPF supply lines are read by no installed tool (pending `upf`; OpenROAD
   26Q2's `read_upf` still stops at `create_supply_port`, last tried on
-  29 December 2026); the project's own reader stands in.
+  30 December 2026); the project's own reader stands in.
 - Margins that remain small: flat timing setup +1.7 ps (from
   `m_axis_tready` into the result merge); the top's hold +4.0 ps at FF and
   setup +5.8 ps at SS in sign-off; the clock insertion across levels 25.6 ps
