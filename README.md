@@ -59,9 +59,9 @@ Layout figures come from the sign-off runs of bank route run 16 and top run
 20, bench figures from their function checks, own-check figures from
 `make -j3 own-checks` on the same build folder. Figures that rest on the
 typical-only macro views are estimates. `.ci/run` passed on clean checkouts
-of 4161f76 (release 1.1), 6098088 (release 1.2) and 2f84e56 (the records
-of release 1.3) with an empty HOME, 7 of 7 steps, the last in about 19
-minutes.
+of 4161f76 (release 1.1), 6098088 (release 1.2), 2f84e56 (the records
+of release 1.3) and 33d24fd with an empty HOME, 7 of 7 steps, the last in
+about 16 minutes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
